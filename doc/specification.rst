@@ -1,0 +1,413 @@
+Pasilla-CHZ specification
+=========================
+
+Pasilla-CHZ is a 16-channel oversampled polyphase channelizer for one receive
+antenna path. It takes complex baseband samples at 307.2 MSps on an AXI4-Stream
+input and delivers 16 channels of 19.2 MHz spacing at 38.4 MSps. Each channel
+passes through its own Farrow fractional decimator, and up to two channels can
+instead be split again into eight 4.8 MHz sub-channels at 9.6 MSps. The block
+runs on one clock, ``clk``, at 1228.8 MHz, and is hardened as one flat level in
+the ASAP7 PDK with eight SRAM macros.
+
+This document is the reference for the RTL, the NumPy model in ``model/`` and
+the testbench. Every width and rounding point below is normative: the model and
+the RTL must agree bit for bit. The port-level behaviour that you need to
+drive and check the block is collected in the interface description
+(``doc/interface.rst``).
+
+Data flow
+---------
+
+Samples enter at the west edge, are captured and broadcast to the first-bank
+tap stages, and leave the 16-point FFT as one 16-channel frame every 32
+cycles. A router sends each channel of each frame to exactly one place: it is
+dropped when the channel is disabled, sent to the sub-bank when a sub-bank slot
+names it, and sent to the Farrow stage otherwise. Farrow and sub-bank results
+meet in the output merge, which applies the gain, rounds, saturates and drives
+the output stream at the east edge.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Reset tree
+     - ``reset_tree``
+     - Registers ``rst_n`` at the pin and distributes it through a pipelined tree
+   * - Input capture
+     - ``input_capture``
+     - Captures ``s_axis_*``, applies the sample spacing rule, decodes configuration beats
+   * - Configuration
+     - ``config_regs``
+     - Staging, pending and active copies of the configuration registers
+   * - Sample buffer
+     - ``sample_buffer``
+     - Holds the newest samples and broadcasts one per branch slot
+   * - Tap stages
+     - ``tap_stage`` (``TAPS`` copies)
+     - One 16x18 multiplier and partial-sum adder per tap
+   * - Tap RAMs
+     - ``tap_ram`` (``TAPS`` copies)
+     - Wrappers of the 32x46 macros that hold partial sums between stages
+   * - FFT
+     - ``fft16``
+     - 16-point radix-2\ :sup:`2` single-path delay feedback FFT
+   * - Router
+     - ``channel_router``
+     - Sends each channel to the Farrow stage, the sub-bank or nowhere
+   * - Farrow stage
+     - ``farrow_stage``, ``farrow_history``
+     - Phase accumulators, cubic Lagrange interpolator, 48x32 3R2W register file
+   * - Sub-bank
+     - ``sub_bank``, ``sub_ram``, ``fft8``
+     - Two 8-branch slots with their 64x64 macros and a shared 8-point FFT
+   * - Output merge
+     - ``output_merge``
+     - Priority merge, 16-entry FIFO, gain, rounding, saturation, output register
+
+Number formats and rounding
+---------------------------
+
+All data are two's-complement integers. Where this document gives a value a
+scale, for example "in units of 2\ :sup:`-9` sample LSB", the integer stored in
+hardware is the value divided by that unit.
+
+Two operations are used throughout.
+
+``rc(x, k)``
+   Convergent rounding (round half to even) of the integer ``x`` divided by
+   2\ :sup:`k`. With ``q = floor(x / 2^k)`` and ``r = x - q * 2^k``, the result
+   is ``q + 1`` when ``r > 2^(k-1)``, ``q + (q mod 2)`` when ``r = 2^(k-1)``,
+   and ``q`` otherwise. ``rc(x, 0) = x``.
+
+``sat16(x)``
+   Saturation of ``x`` to the range -32768 to 32767.
+
+Complex values are written ``a + jb`` and every operation on them applies to
+the real and the imaginary part separately, unless a complex product is
+stated. ``floor(x / 2^k)`` is an arithmetic right shift.
+
+Input stream
+------------
+
+A beat is a cycle in which ``s_axis_tvalid`` is 1 while the block is out of
+reset (see Reset). A beat with ``s_axis_tuser`` = 0 is a sample beat: I in
+``tdata[15:0]`` and Q in ``tdata[31:16]``, each a signed 16-bit integer. A beat
+with ``s_axis_tuser`` = 1 is a configuration beat.
+
+A sample beat is accepted when no sample beat was accepted in the three
+previous cycles. A sample beat that comes fewer than four cycles after the
+previous accepted sample beat is discarded, and it does not restart the
+spacing. The first sample beat after reset is always accepted. Configuration
+beats are accepted in any cycle and do not affect the spacing rule.
+``s_axis_tlast`` is ignored on sample beats.
+
+Accepted samples are numbered ``x[0], x[1], ...`` from the first one after
+reset. Every sample ``x[n]`` with ``n < 0`` is zero. Eight samples make a
+frame: frame ``m`` is completed by sample ``x[8m + 7]``, and the cycle in which
+that sample beat arrives is the frame boundary of frame ``m``.
+
+Configuration
+-------------
+
+A configuration beat carries a register address in ``tdata[31:24]`` and data
+in ``tdata[23:0]``. Beats to other addresses write nothing, but their
+``tlast`` still counts.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Format
+     - Reset value
+   * - 0x00 to 0x0F
+     - ``rate[n]``, Farrow rate word D of channel n
+     - unsigned Q4.20 in [23:0]; a value below 1.0 (0x100000) acts as 1.0
+     - 0x100000 (1.0)
+   * - 0x10
+     - ``enable``
+     - channel n enabled when bit n is 1, [15:0]
+     - 0xFFFF
+   * - 0x11
+     - ``slots``
+     - slot A channel [3:0], slot A enable [4], slot B channel [11:8], slot B enable [12]
+     - 0x000000
+   * - 0x12
+     - ``gain``
+     - unsigned Q4.8 in [11:0]
+     - 0x100 (1.0)
+
+Bits that the format does not name are stored but have no effect.
+
+The configuration exists in three copies. A configuration beat writes its
+register in the staging copy and marks that register as written. A
+configuration beat with ``tlast`` = 1 first makes its own write, then copies
+every marked register from staging into the pending copy and clears the marks.
+At each frame boundary the pending copy is copied into the active copy, and
+frame ``m`` is processed from end to end with the active copy of its own
+boundary. A packet therefore applies from the first frame whose completing
+sample beat arrives after the packet's ``tlast`` beat. A packet whose ``tlast``
+has not arrived by a boundary waits for the following boundary as a whole, and
+two packets completed before one boundary both apply at it, the later one
+winning on a register that both wrote. A configuration beat and a frame
+boundary cannot fall into the same cycle, because each is a beat of its own.
+
+Slot B is ignored in a frame when slot A is enabled and names the same
+channel. An enabled slot whose channel is disabled receives nothing.
+
+First bank
+----------
+
+The first bank is a 16-branch polyphase filter bank with decimation 8. Its
+prototype filter ``h[0 .. 16*TAPS-1]`` has 18-bit signed coefficients in units
+of 2\ :sup:`-20`, designed by ``model/design_coefficients.py``, with a
+sum of 1.0 (within rounding) and a largest branch sum of magnitudes
+``max over p of sum over t of |h[p + 16t]|`` below 0.125. ``TAPS`` is 6.
+
+For frame ``m``, branch ``p`` (0 to 15) takes ``u_p[m] = x[8m + 7 - p]``, and
+tap ``t`` (0 to ``TAPS``-1) computes the partial sum
+
+.. code-block:: text
+
+   s_t,p[m] = floor(h[p + 16t] * u_p[m] / 2^11) + s_t+1,p[m - 2]
+   s_TAPS,p[m] = 0,   s_t,p[m] = 0 for m < 0
+
+for I and Q alike. Partial sums are 23-bit values in units of 2\ :sup:`-9`
+sample LSB, and the coefficient bound keeps them from overflowing. The branch
+sum is ``v_p[m] = s_0,p[m]``. Stage ``t`` stores ``s_t`` in ``tap_ram[t]``,
+where stage ``t-1`` reads it two frames later, and the FFT reads ``v`` from
+``tap_ram[0]``. A stage adds zero in place of a partial sum that was not
+written since reset, so the macros need no clearing.
+
+FFT
+---
+
+Frame ``m`` enters the FFT rotated by eight branches on odd frames, with the
+branch sums rounded to 18 bits in units of 2\ :sup:`-4` sample LSB:
+
+.. code-block:: text
+
+   V[n] = rc(v_((n + 8 * (m mod 2)) mod 16)[m], 5)        n = 0 .. 15
+
+The bound on the coefficients keeps ``|V| < 2^16``. The FFT computes
+``Y[k] = sum over n of V[n] exp(+j 2 pi n k / 16) / 16`` in four radix-2
+stages, each followed by ``rc(., 1)``, and one twiddle multiply, in the
+radix-2\ :sup:`2` decomposition below. Indices are ``n = 8 n1 + 4 n2 + n3`` and
+``k = k1 + 2 k2 + 4 q1 + 8 q2``, with ``n1, n2, k1, k2, q1, q2`` in {0, 1} and
+``n3`` in {0, 1, 2, 3}.
+
+.. code-block:: text
+
+   A[k1][n2][n3] = rc(V[4 n2 + n3] + (-1)^k1 * V[8 + 4 n2 + n3], 1)
+   B[k1][k2][n3] = rc(A[k1][0][n3] + j^k1 * (-1)^k2 * A[k1][1][n3], 1)
+   C[k1][k2][n3] = cmul(B[k1][k2][n3], T16[n3 * (k1 + 2 k2)])
+   D[k1][k2][q1][b] = rc(C[k1][k2][b] + (-1)^q1 * C[k1][k2][2 + b], 1)      b in {0, 1}
+   E[k1][k2][q1][q2] = rc(D[k1][k2][q1][0] + j^q1 * (-1)^q2 * D[k1][k2][q1][1], 1)
+   Y[k1 + 2 k2 + 4 q1 + 8 q2] = E[k1][k2][q1][q2]
+
+Multiplication by ``j`` maps ``a + jb`` to ``-b + ja`` exactly. The twiddle
+table holds ``T16[e] = round(65536 cos(2 pi e / 16)) + j round(65536 sin(2 pi e
+/ 16))`` for ``e`` = 0 to 9, 18-bit signed values in units of 2\ :sup:`-16`.
+The complex product rounds each part once:
+
+.. code-block:: text
+
+   cmul(a + jb, c + js) = rc(a c - b s, 16) + j rc(a s + b c, 16)
+
+Every stage result fits in 18 bits. The channel value is ``z_k[m] =
+sat16(Y[k])`` in sample LSB. Channel ``k`` is centred at ``k`` x 19.2 MHz
+(channels 8 to 15 at negative frequencies), and carries a fixed phase of
+``2 pi 7 k / 16`` with respect to the band translated to zero frequency. The
+FFT delivers the channels of a frame in bit-reversed order (0, 8, 4, 12, 2,
+10, 6, 14, 1, 9, 5, 13, 3, 11, 7, 15), one every two cycles, and this order is
+kept at the output within a frame.
+
+Router
+------
+
+With the active copy of frame ``m``, channel ``k`` goes to:
+
+1. nowhere, when ``enable[k]`` is 0;
+2. slot A of the sub-bank, when slot A is enabled and names ``k``;
+3. slot B, when slot B is enabled, names ``k`` and is not ignored;
+4. the Farrow stage otherwise.
+
+A channel is fresh in frame ``m`` when frame ``m-1`` did not send it to the
+Farrow stage (in particular in the first frame after reset). A slot is fresh
+in frame ``m`` when it receives a channel in frame ``m`` and in frame ``m-1``
+received nothing or another channel.
+
+Farrow stage
+------------
+
+Each channel ``k`` has a phase accumulator ``acc[k]``, unsigned Q4.20 in 24
+bits, and a history of its last three samples. Let ``w[0], w[1], ...`` be the
+samples ``z_k`` of the frames that send channel ``k`` to the Farrow stage,
+numbered from its last fresh frame, with ``w[i] = 0`` for ``i < 0``. For the
+sample ``w[i]`` of frame ``m``, with ``D = max(rate[k], 0x100000)`` from the
+active copy of frame ``m``:
+
+1. When the channel is fresh, ``acc[k]`` is first set to zero.
+2. When ``acc[k] < 0x100000`` (integer part zero), an output is produced at
+   ``mu = acc[k]`` (20-bit fraction, units of 2\ :sup:`-20`), and
+   ``acc[k]`` becomes ``acc[k] + D - 0x100000``.
+3. Otherwise no output is produced and ``acc[k]`` becomes ``acc[k] - 0x100000``.
+
+Because ``D`` is below 16.0, the accumulator stays below 16.0. The output is
+the cubic Lagrange interpolation through ``a = w[i-3]``, ``b = w[i-2]``,
+``c = w[i-1]`` and ``d = w[i]`` at position ``mu`` between ``b`` and ``c``,
+evaluated by Horner's rule on integers, for I and Q alike:
+
+.. code-block:: text
+
+   S1 = -2a - 3b + 6c - d
+   S2 =  3a - 6b + 3c
+   S3 =  -a + 3b - 3c + d
+   H2 = S2 + rc(S3 * mu, 20)
+   H1 = S1 + rc(H2 * mu, 20)
+   H0 = rc(H1 * mu, 20)
+   y  = rc((6b + H0) * 174763, 20)
+
+174763 is ``round(2^20 / 6)``. ``y`` is an 18-bit value in sample LSB; the
+Lagrange weights sum in magnitude to at most 1.25, so ``|y|`` stays below
+40960 and no saturation is needed here. At ``mu`` = 0 the output equals
+``b`` exactly.
+
+The history of all 16 channels is kept in ``farrow_history``, a 48 x 32
+register file of standard cells with three read ports and two write ports.
+Channel ``k`` owns words ``3k``, ``3k+1`` and ``3k+2``, and a 2-bit pointer
+``oldest[k]`` (0 to 2) names the word that holds ``w[i-3]``. The other two
+words, in the order ``oldest+1`` and ``oldest+2`` modulo 3, hold ``w[i-2]``
+and ``w[i-1]``. In the channel's two-cycle slot the three read ports read the
+three words, write port 0 writes ``w[i]`` over the oldest word and the pointer
+advances by one modulo 3. For a fresh channel the reads are replaced by zero,
+write port 0 writes ``w[i]`` to word ``3k``, write port 1 writes zero to words
+``3k+1`` and ``3k+2``, and the pointer is set to 1. The two write ports never
+address the same word; if they did, port 0 would win. A read has its address
+registered at the start of a cycle and its data registered at the end of the
+same cycle.
+
+Sub-bank
+--------
+
+Each of the two slots is an 8-branch polyphase filter bank with decimation 4
+on the samples of one first-bank channel. Its prototype ``g[0 .. 31]`` has
+18-bit signed coefficients in units of 2\ :sup:`-19`, with a sum of 1.0 within
+rounding and a largest branch sum of magnitudes below 0.25, designed by the
+same script. Both slots use the same prototype.
+
+Let ``y[0], y[1], ...`` be the samples ``z_c`` that a slot received since its
+last fresh frame, with ``y[i] = 0`` for ``i < 0``. Sub-frame ``r`` of the slot
+is completed by ``y[4r + 3]``. Branch ``p`` (0 to 7) takes ``u_p[r] =
+y[4r + 3 - p]``, and tap ``t`` (0 to 3) computes
+
+.. code-block:: text
+
+   s_t,p[r] = floor(g[p + 8t] * u_p[r] / 4) + s_t+1,p[r - 2]
+   s_4,p[r] = 0,   s_t,p[r] = 0 for r < 0
+
+in 32-bit partial sums in units of 2\ :sup:`-17` sample LSB. All four stages
+of a slot keep their two parities of eight branches in the slot's 64 x 64
+macro (``sub_ram[0]`` for slot A, ``sub_ram[1]`` for slot B), I in bits
+[31:0] and Q in bits [63:32]. Fill flags make a stage add zero in place of a
+word that was not written since the slot's last fresh frame.
+
+The branch sums ``v_p[r] = s_0,p[r]`` enter the shared 8-point FFT rotated by
+four branches on odd sub-frames and rounded to 18 bits in units of
+2\ :sup:`-3` sample LSB:
+
+.. code-block:: text
+
+   V[n] = rc(v_((n + 4 * (r mod 2)) mod 8)[r], 14)        n = 0 .. 7
+
+With ``n = 4 n1 + 2 n2 + n3`` and ``k = k1 + 2 k2 + 4 k3``, all digits in
+{0, 1}, and ``T8[e] = T16[2e]``:
+
+.. code-block:: text
+
+   A[k1][n2][n3] = rc(V[2 n2 + n3] + (-1)^k1 * V[4 + 2 n2 + n3], 1)
+   B[k1][k2][n3] = rc(A[k1][0][n3] + j^k1 * (-1)^k2 * A[k1][1][n3], 1)
+   C[k1][k2][n3] = cmul(B[k1][k2][n3], T8[n3 * (k1 + 2 k2)])
+   Y[k1 + 2 k2 + 4 k3] = rc(C[k1][k2][0] + (-1)^k3 * C[k1][k2][1], 1)
+
+``Y[q]`` is sub-channel ``q``, an 18-bit value in sample LSB. The sub-channels
+of one sub-frame leave in the order 0, 4, 2, 6, 1, 5, 3, 7.
+
+Output
+------
+
+Each result carries an 18-bit I and Q and a channel tag:
+
+.. list-table:: Channel tags
+   :header-rows: 1
+
+   * - Source
+     - Tag [7:0]
+   * - Farrow output of channel ``k``
+     - ``{4'b0000, k[3:0]}``
+   * - Sub-channel ``q`` of the slot on channel ``c``
+     - ``{1'b1, c[3:0], q[2:0]}``
+
+The gain of a result is the ``gain`` register of the active copy of the frame
+that delivered its last input: frame ``m`` for a Farrow output from frame
+``m``, and the frame of ``y[4r + 3]`` for sub-frame ``r``. With ``G`` the
+gain zero-extended to 13 bits, each part leaves as
+
+.. code-block:: text
+
+   out = sat16(rc(value * G, 8))
+
+First-bank beats have priority in the merge, so their latency never depends
+on sub-bank traffic. Sub-bank beats wait in a 16-entry FIFO, which never
+overflows because the Farrow stage delivers at most one beat every two cycles
+and the sub-bank at most 16 beats per four frames. Within each tag, beats
+leave in the order of their frames.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the cycle of the sample beat that completes frame
+``m`` to the cycle in which a Farrow output beat of frame ``m`` is valid at
+``m_axis``. It is at most 180 cycles for every such beat. Under sustained
+input (one sample beat every four cycles) a frame is completed every 32 cycles
+and the first output beats of consecutive frames are 32 cycles apart. The
+output carries at most 0.5625 beats per cycle on average (fourteen channels at
+one beat per frame and two slots at two beats per frame each), and never two
+beats in one cycle.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the pin and
+distributed through a pipelined tree, so every unit sees the same internal
+reset three cycles after the pin register, four cycles after ``rst_n``. The input stream is delayed by the
+same number of register stages before any beat is judged, so beats are
+accepted exactly in the cycles in which ``rst_n`` is sampled high, including
+the first cycle after reset ends. While the internal reset is asserted:
+
+* input beats are ignored, and no sample or configuration beat is accepted;
+* ``m_axis_tvalid`` is low (from at most six cycles after ``rst_n`` is first
+  sampled low until the first result after reset);
+* the sample buffer is cleared, every channel and slot is marked fresh, and
+  the sample and frame counts restart at zero;
+* every configuration copy returns to its reset value and the written marks
+  are cleared;
+* frames and results in flight are discarded.
+
+Every clock-gate enable includes the internal reset, so gated registers see
+the reset while their unit is idle. The minimum reset length is 64 cycles of
+``rst_n`` low, which covers the four-cycle reset tree and the deepest pipeline
+that the reset clears. The macros are not cleared; the fill counts make every
+unit ignore words written before the reset.
+
+Test and clock gating
+---------------------
+
+Every flip-flop is replaced by a scan flip-flop after synthesis and stitched
+into one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
+200 MHz with ``scan_en`` = 1. The RTL declares the scan ports and drives
+``scan_out`` low. Clock gating uses the ASAP7 integrated clock gate behind the
+``clock_gate`` wrapper, with ``scan_en`` on its test enable, at unit level on
+the units' valid or enable signals.
