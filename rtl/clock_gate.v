@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module clock_gate (
+  input  clk,
+  input  enable,
+  input  scan_en,
+  output gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gated_clock)
+  );
+
+endmodule
