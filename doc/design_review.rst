@@ -1,0 +1,163 @@
+Pasilla-CHZ design review
+=========================
+
+The architecture plan of Pasilla-CHZ was reviewed against its requirements
+before design work started, by working concrete cases through it and
+recomputing its budgets. The table keeps each finding with its failing case,
+its severity, the fix that the specification and the design carry, and the
+test or run that covers it. Findings 1 to 7 are serious and 8 to 13 are minor.
+
+The testbench runs named below (workload, config, fresh, fullscale,
+rate_limits, slot_b, reset, spacing and random) are runs of the top-level
+testbench ``tb/pasilla_chz_tb.sv`` with vectors from ``model/gen_vectors.py``.
+Coverage marked as planned for the first full pass has not been run yet. The
+table names the coverage only, and the results are kept with the runs in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Clock gates block the synchronous reset. With ``rst_n`` low for 64
+       cycles and no input, the unit valids that enable the clock gates stay
+       low, so the gated registers see no clock edge and keep their power-up
+       values. ``m_axis_tvalid`` is then unknown after the reset in a
+       four-state simulation.
+     - Serious
+     - Every clock-gate enable includes the internal reset. The minimum reset
+       length of 64 cycles covers the four-cycle reset tree and the deepest
+       pipeline that the reset clears.
+     - Four-state reset simulation with every unit idle (Icarus, part of
+       ``make signoff``, planned for the first full pass). Testbench run
+       reset, which is two-state and shows only a missed reset that leaves a
+       wrong value.
+   * - 2
+     - The Farrow result overflows 16 bits. Samples (-32768, 32767, 32767,
+       -32768) at ``mu`` = 0.5 give 40959, which wraps to -24577 when rounded
+       to 16 bits before the gain. A gain of 0.5 then sends -12288 instead of
+       20480.
+     - Serious
+     - Farrow and sub-bank results stay 18 bits wide through the merge and
+       the FIFO, are multiplied by the 13-bit gain and are saturated to
+       16 bits once, at the output.
+     - Testbench run fullscale (this case at ``D`` = 1.5 with gains 0.5, 1.0
+       and 8.0).
+   * - 3
+     - A configuration packet can be split across two frames. With a single
+       shadow copy, packet P1 ends with ``tlast`` in cycle 29, packet P2
+       writes ``rate[0]`` in cycle 30 and ``rate[1]`` with ``tlast`` in cycle
+       33, and the boundary in cycle 32 commits ``rate[0]`` without
+       ``rate[1]``.
+     - Serious
+     - Staging, pending and active copies. The ``tlast`` beat copies its
+       packet into pending, and a frame boundary copies pending into active.
+     - Testbench run config (a packet straddling a boundary, two packets
+       before one boundary, ``tlast`` in the cycle just before and just after
+       the completing sample beat).
+   * - 4
+     - Farrow history and sub-bank partial sums survive routing changes. A
+       channel enabled, disabled and enabled again on consecutive boundaries
+       resumes with old history, and clearing at the commit is overwritten by
+       frames still in flight. A slot moved from channel 3 to channel 5 sends
+       six sub-frames of channel 3's sums tagged as channel 5.
+     - Serious
+     - A channel is fresh when the previous frame did not send it to the
+       Farrow stage. Its history reads are replaced by zero, its phase
+       accumulator restarts at zero, and write ports 0 and 1 rewrite its three
+       words in its own slot. A slot is fresh when it starts receiving a
+       channel or changes channel, and its fill flags then restart.
+     - Testbench run fresh (enable toggling, slot assignment and release,
+       slot moved from channel 3 to 5), bit-exact against the model.
+   * - 5
+     - The platform macro models cannot be simulated. The 32x46 model does not
+       parse, the 64x64 model has one address port and a ``ce_in`` pin that
+       its LEF lacks, and both OR a write into the stored word, so a second
+       write to a partial-sum word corrupts it.
+     - Serious
+     - The project's own models (``sim/macros/fakeregfile_32x46.v`` and
+       ``sim/macros/fakeregfile_64x64.v``) with the LEF pin names, plain
+       overwrite and the write mask honoured. They are used in every
+       simulation, and the sign-off configuration must name them for the
+       netlist simulations.
+     - Macro model test in ``tests/unit/front`` (a word written twice with
+       different data and read back, masked writes, random traffic). The
+       testbench runs on RTL and on both netlists.
+   * - 6
+     - The east half would hold about 72% of the logic. With the FFT, Farrow
+       stage, register file, sub-bank and merge east of the centre, about
+       4,300 um\ :sup:`2` of cells sit in about 5,400 um\ :sup:`2` of free
+       area (86% local density) while the west half is at 21%.
+     - Serious
+     - The tap row starts with ``tap_ram[0]`` at the west end, the FFT is
+       placed in the south-west, and the Farrow stage and register file in
+       the south centre. Each unit's region is sized from its synthesized
+       area, and no region exceeds about 65%.
+     - Density map per region in the trial placement record in ``runs/``.
+       Floorplan check in CI (``scripts/check_floorplan``).
+   * - 7
+     - The stage channels in the tap row are too small. A stage of about
+       187 um\ :sup:`2` of placed cells in a 10 um channel beside a 16.8 um
+       macro is near 100% density, and widening the channels to 18 um makes
+       the row 216 um long against a 162 um edge.
+     - Serious
+     - Each stage is placed beside and south of its macro at a pitch of about
+       20 um, with each 2 um halo counted once.
+     - Density and congestion maps in the trial placement record in
+       ``runs/``. Floorplan check in CI (``scripts/check_floorplan``).
+   * - 8
+     - Standard-cell area was low by 10 to 15%. The 8,800 SDFHx1 scan flops
+       alone take about 3,200 um\ :sup:`2`, which leaves too little for the
+       rest of a 6,000 um\ :sup:`2` estimate.
+     - Minor
+     - The estimate is about 6,700 um\ :sup:`2`, with a core of about
+       170 x 85 um until the first synthesis fixes the outline.
+     - Area report of the first synthesis. Utilization in the floorplan check
+       in CI.
+   * - 9
+     - The macro clock offset was stated at no corner. An offset of 40 ps
+       built at SS is about 22 ps at FF, short of the 63 ps hold that the
+       macro inputs need, and 50 fF of macro clock pins added to a tree node
+       after CTS shift every register below it by about 26 ps.
+     - Minor
+     - The macro clocks arrive at least 30 ps early at FF (about 60 ps at
+       SS). Each macro's two clock pins get a buffer of their own, and skew
+       repair and both corners are rerun after the reconnection.
+     - Hold at the fast corner in the sign-off timing and the clock-tree
+       record (planned for the first full pass).
+   * - 10
+     - The phase accumulator overflows. With ``D`` = 15.5 and a fraction of
+       0.75, adding ``D`` gives 16.25, which wraps in Q4.20.
+     - Minor
+     - ``D`` - 1.0 is added in the same step as the decrement, so the
+       accumulator stays below 16.0.
+     - Testbench run rate_limits (``D`` = 0xFFFFFF and 15.5).
+   * - 11
+     - Slot B is dropped while slot A is disabled. Writing 0x001000 to
+       ``slots`` enables slot B on channel 0 with slot A disabled, and the
+       rule as first written dropped slot B.
+     - Minor
+     - Slot B is ignored only when slot A is enabled and names the same
+       channel.
+     - Testbench run slot_b.
+   * - 12
+     - Unwritten FFT input and stale samples after reset. The first FFT read
+       after reset takes a word that was never written, and the first frames
+       use samples from before the reset.
+     - Minor
+     - The sample buffer is cleared during reset and samples before ``x[0]``
+       count as zero. Every tap stage adds zero in place of a partial sum
+       not written since reset, so every result from frame 0 on depends on
+       the samples after the reset alone.
+     - Testbench run reset (reset in mid-traffic, checked against the model).
+   * - 13
+     - The gain was taken as signed. A gain of 0x800 (8.0) in a signed 12-bit
+       operand is -8.0, so a result of 1000 leaves as -8000 instead of 8000.
+     - Minor
+     - The gain is zero-extended to 13 bits.
+     - Testbench run fullscale (gains 8.0 and 15.996).
