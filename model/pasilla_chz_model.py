@@ -35,7 +35,7 @@ FARROW = 2
 
 ZERO = (0, 0)
 
-Beat = namedtuple("Beat", "tag i q tdata cycle first_bank optional frame")
+Beat = namedtuple("Beat", "tag i q tdata cycle first_bank optional frame raw")
 
 
 class ModelError(AssertionError):
@@ -275,6 +275,7 @@ class Model:
         self.reset_cycles = []
         self.discarded = 0
         self.channel_log = [] if record_channels else None
+        self.frame_log = []
         self.reset()
 
     def reset(self):
@@ -343,6 +344,7 @@ class Model:
         if self.channel_log is not None:
             self.channel_log.append((frame, channels))
         routes = self.route()
+        self.frame_log.append((self.cycle, frame, self.active, routes))
 
         # Run the Farrow stage in FFT order
         for channel in CHANNEL_ORDER:
@@ -395,7 +397,8 @@ class Model:
     def emit(self, tag, value, gain, first_bank_beat, frame):
         i = apply_gain(value[0], gain)
         q = apply_gain(value[1], gain)
-        self.beats.append(Beat(tag, i, q, pack(tag, i, q), self.cycle, first_bank_beat, False, frame))
+        self.beats.append(Beat(tag, i, q, pack(tag, i, q), self.cycle, first_bank_beat, False, frame,
+                               tuple(value)))
 
     def finish(self):
         beats = []

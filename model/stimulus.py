@@ -70,15 +70,19 @@ class Stimulus:
         self.rows.append((1, 1, 1, int(last), config_word(address, data)))
 
     def stream(self, samples, beats=None):
-        # Place configuration beats in the three free cycles after a sample
+        # Place configuration beats in the free cycles after each sample
+        # A None entry keeps its cycle idle, so a beat can be put in the last free cycle.
         beats = beats or {}
         for index, value in enumerate(samples):
             self.sample(value)
             queued = list(beats.get(index, []))
             if len(queued) > SAMPLE_PERIOD - 1:
                 raise ValueError("more than three beats after sample %d" % index)
-            for address, data, last in queued:
-                self.config(address, data, last)
+            for beat in queued:
+                if beat is None:
+                    self.idle()
+                else:
+                    self.config(*beat)
             self.idle(SAMPLE_PERIOD - 1 - len(queued))
 
     def lines(self):

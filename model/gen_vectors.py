@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+# Test vector generator
+
+import os
+import random
+
+import numpy as np
+
+import pasilla_chz_model as chz
+from stimulus import (FULL_SCALE, Stimulus, channel_frequency, config_word, packet, spread,
+                      tones)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+TAIL_CYCLES = 512
+
+ENABLE = chz.ENABLE
+SLOTS = chz.SLOTS
+GAIN = chz.GAIN
+
+
+def rate_word(value):
+    return int(round(value * chz.UNITY_RATE))
+
+
+def slots_word(a_channel=0, a_enable=0, b_channel=0, b_enable=0):
+    return a_channel | (a_enable << 4) | (b_channel << 8) | (b_enable << 12)
+
+
+def multitone(count, seed, peak, channels=range(16), offset=6.0, noise=0.01):
+    # Put one tone in each channel and scale the peak part to the given fraction
+    generator = np.random.default_rng(seed)
+    components = []
+    for channel in channels:
+        frequency = channel_frequency(channel, generator.uniform(-offset, offset))
+        components.append((frequency, generator.uniform(0.3, 1.0), generator.uniform(0, 2 * np.pi)))
+    raw = tones(count, [(frequency, 1000.0 * amplitude, phase)
+                        for frequency, amplitude, phase in components])
+    largest = max(max(abs(i), abs(q)) for i, q in raw)
+    scale = peak * FULL_SCALE / largest
+    return tones(count, [(frequency, 1000.0 * amplitude * scale, phase)
+                         for frequency, amplitude, phase in components],
+                 noise=noise * FULL_SCALE, seed=seed + 1)
+
+
+def square_wave(count, frequency, start=0):
+    phase = 2.0 * np.pi * frequency / 307.2 * np.arange(start, start + count)
+    return [(FULL_SCALE if np.cos(angle) >= 0 else -32768, FULL_SCALE if np.sin(angle) >= 0 else -32768)
+            for angle in phase]
+
+
+def require(condition, message):
+    if not condition:
+        raise AssertionError("vector does not cover: %s" % message)
+
+
+def frames_of(model):
+    return [(frame, active, routes) for cycle, frame, active, routes in model.frame_log]
+
+
+def tags_in(beats):
+    return set(beat.tag for beat in beats)
+
+
+# Vector files
+
+def write_case(name, stimulus):
+    model = chz.Model()
+    for row in stimulus.rows:
+        model.step(*row)
+    beats = model.finish()
+
+    lines = stimulus.lines()
+    with open(os.path.join(CASES, name + ".stim.hex"), "w") as handle:
+        handle.write("%09x\n" % len(lines))
+        for line in lines:
+            handle.write("%09x\n" % line)
+
+    with open(os.path.join(CASES, name + ".expect.hex"), "w") as handle:
+        handle.write("%020x\n" % len(beats))
+        for beat in beats:
+            flags = int(beat.first_bank) | (int(beat.optional) << 1)
+            handle.write("%020x\n" % ((flags << 72) | (beat.cycle << 40) | beat.tdata))
+
+    first = len([beat for beat in beats if beat.first_bank])
+    optional = len([beat for beat in beats if beat.optional])
+    print("%-12s cycles %5d  sample beats %4d  discarded %3d  frames %3d  beats %5d  "
+          "first-bank %5d  sub-bank %4d  optional %4d"
+          % (name, len(lines), len([row for row in stimulus.rows if row[0] and row[1] and not row[2]]),
+             model.discarded, len(model.frame_log), len(beats), first, len(beats) - first, optional))
+    return model, beats
+
+
+# Tests
+
+def workload():
+    stimulus = Stimulus(101)
+    stimulus.reset()
+    samples = multitone(848, 11, 0.5)
+
+    # Set fractional rates, both slots and unity gain
+    rates = {1: 1.25, 2: 1.5, 3: 2.75, 4: 3.3, 9: 1.5, 12: 1.25, 14: 2.0}
+    writes = [(channel, rate_word(rates.get(channel, 1.0))) for channel in range(16)]
+    writes += [(ENABLE, 0xFFFF), (SLOTS, slots_word(6, 1, 11, 1)), (GAIN, 0x100)]
+    schedule = spread(packet(writes), 0)
+
+    # Change two rates halfway
+    spread(packet([(1, rate_word(2.75)), (5, rate_word(1.75))]), 400, 1, schedule)
+
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("workload", stimulus)
+
+    tags = tags_in(beats)
+    require(all(channel in tags for channel in range(16) if channel not in (6, 11)), "Farrow channels")
+    require(all(chz.sub_tag(channel, sub) in tags for channel in (6, 11) for sub in range(8)),
+            "both slots")
+    require(6 not in tags and 11 not in tags, "slot channels leave the Farrow stage")
+
+
+def config():
+    stimulus = Stimulus(102)
+    stimulus.reset()
+    samples = multitone(712, 12, 0.5)
+    schedule = {}
+
+    # Write every rate word, ending after the first boundary
+    writes = [(channel, 0x100000 + channel * 0x0A0000) for channel in range(15)]
+    writes.append((15, 0x0A0000))
+    spread(packet(writes), 2, 3, schedule)
+
+    # Write enable, slots and gain with unnamed bits set
+    schedule[8 * 12 + 2] = packet([(ENABLE, 0xA5F7EF)])
+    schedule[8 * 20 + 2] = packet([(SLOTS, 0x5A3C52)])
+    schedule[8 * 28 + 2] = packet([(GAIN, 0xABC0C0)])
+
+    # Straddle the boundary of frame 36
+    schedule[8 * 36 + 6] = [(GAIN, 0x180, False)]
+    schedule[8 * 36 + 7] = [(7, 0x200000, True)]
+
+    # Complete two packets before the boundary of frame 44
+    schedule[8 * 44 + 1] = [(GAIN, 0x140, False), (8, 0x300000, True)]
+    schedule[8 * 44 + 3] = [(GAIN, 0x0A0, False), (9, 0x1A0000, True)]
+
+    # End a packet just before the sample that completes frame 52
+    schedule[8 * 52 + 6] = [None, None, (GAIN, 0x100, True)]
+
+    # End a packet just after the sample that completes frame 56
+    schedule[8 * 56 + 7] = [(GAIN, 0x0E0, True)]
+
+    # Write unused addresses, one of them ending a real packet
+    schedule[8 * 60 + 1] = [(10, 0x240000, False), (0x13, 0xFFFFFF, False), (0xFF, 0x123456, True)]
+    schedule[8 * 62 + 1] = [(0x7F, 0x000000, True)]
+    schedule[8 * 63 + 1] = [(0x20, 0x000001, False), (0x80, 0x000005, True)]
+
+    # Spread one packet over six samples
+    writes = [(11, 0x1C0000), (12, 0x0C0000), (ENABLE, 0xFFFF), (SLOTS, slots_word(3, 1, 13, 1)),
+              (GAIN, 0x100), (0, 0x180000)]
+    spread(packet(writes), 8 * 66, 1, schedule)
+
+    # Stage a write that no tlast ever commits
+    schedule[8 * 80 + 2] = [(GAIN, 0x000, False)]
+
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("config", stimulus)
+
+    active = dict((frame, configuration) for frame, configuration, routes in frames_of(model))
+    require(active[0][0] == 0x100000 and active[1][14] == 0x100000 + 14 * 0x0A0000, "rate packet at frame 1")
+    require(active[11][ENABLE] == 0xFFFF and active[12][ENABLE] == 0xA5F7EF, "enable write")
+    require(active[19][SLOTS] == 0 and active[20][SLOTS] == 0x5A3C52, "slots write")
+    require(active[27][GAIN] == 0x100 and active[28][GAIN] == 0xABC0C0, "gain write")
+    require(active[36][GAIN] == 0xABC0C0 and active[37][GAIN] == 0x180 and active[37][7] == 0x200000,
+            "straddling packet")
+    require(active[43][GAIN] == 0x180 and active[44][GAIN] == 0x0A0 and active[44][8] == 0x300000
+            and active[44][9] == 0x1A0000, "two packets at one boundary")
+    require(active[51][GAIN] == 0x0A0 and active[52][GAIN] == 0x100, "tlast just before a boundary")
+    require(active[56][GAIN] == 0x100 and active[57][GAIN] == 0x0E0, "tlast just after a boundary")
+    require(active[60][10] == 0x240000, "unused address ending a packet")
+    require(active[66][SLOTS] == slots_word(3, 1, 13, 1) and active[65][SLOTS] == 0x5A3C52,
+            "spread packet")
+    require(active[87][GAIN] == 0x100, "uncommitted staging write")
+    tags = tags_in([beat for beat in beats if 14 <= beat.frame < 66])
+    require(4 not in tags and 11 not in tags, "disabled channels")
+    require(chz.sub_tag(2, 0) in tags and chz.sub_tag(12, 0) in tags, "slots on 2 and 12")
+
+
+def fresh():
+    stimulus = Stimulus(103)
+    stimulus.reset()
+    samples = multitone(8 * 80, 13, 0.5)
+    schedule = {}
+
+    # Give the toggled channels fractional rates
+    writes = [(3, rate_word(1.5)), (5, rate_word(2.75)), (7, rate_word(1.25)), (9, rate_word(1.0))]
+    schedule[1] = packet(writes[:3])
+    schedule[2] = packet(writes[3:])
+
+    # Toggle channel 7 on consecutive boundaries
+    schedule[8 * 10 + 1] = packet([(ENABLE, 0xFF7F)])
+    schedule[8 * 11 + 1] = packet([(ENABLE, 0xFFFF)])
+
+    # Assign slot A to channel 3 and release it
+    schedule[8 * 20 + 1] = packet([(SLOTS, slots_word(3, 1))])
+    schedule[8 * 32 + 1] = packet([(SLOTS, slots_word(3, 0))])
+
+    # Re-point slot A from channel 3 to channel 5
+    schedule[8 * 40 + 1] = packet([(SLOTS, slots_word(3, 1))])
+    schedule[8 * 52 + 1] = packet([(SLOTS, slots_word(5, 1))])
+
+    # Disable channel 5 under its slot for one frame
+    schedule[8 * 64 + 1] = packet([(ENABLE, 0xFFDF)])
+    schedule[8 * 65 + 1] = packet([(ENABLE, 0xFFFF)])
+
+    # Release the slot
+    schedule[8 * 74 + 1] = packet([(SLOTS, 0x000000)])
+
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("fresh", stimulus)
+
+    routes = dict((frame, route) for frame, active, route in frames_of(model))
+    require(routes[9][7] == chz.FARROW and routes[10][7] == chz.NOWHERE and routes[11][7] == chz.FARROW,
+            "channel 7 toggled")
+    require(routes[20][3] == chz.SLOT_A and routes[32][3] == chz.FARROW, "slot assigned and released")
+    require(routes[51][3] == chz.SLOT_A and routes[52][5] == chz.SLOT_A and routes[52][3] == chz.FARROW,
+            "slot re-pointed")
+    require(routes[64][5] == chz.NOWHERE and routes[65][5] == chz.SLOT_A, "channel disabled under its slot")
+    require(chz.sub_tag(5, 0) in tags_in(beats), "sub-bank beats on channel 5")
+
+
+def fullscale():
+    stimulus = Stimulus(104)
+    stimulus.reset()
+    schedule = {}
+
+    # Set D = 1.5 on the loaded channels and slot A on channel 9
+    writes = [(channel, rate_word(1.5)) for channel in (0, 1, 2, 15)]
+    writes += [(SLOTS, slots_word(9, 1))]
+    spread(packet(writes), 0, 3, schedule)
+
+    # Step the gain through 0.5, 1.0, 8.0 and 15.996 on both halves
+    for half in range(2):
+        for step, gain in enumerate((0x080, 0x100, 0x800, 0xFFF)):
+            schedule[8 * (40 * half + 10 * step) + 6] = packet([(GAIN, gain)])
+
+    # Drive full-scale square waves, first on channel 0 and then on channel 9
+    samples = square_wave(320, 5.0) + square_wave(320, channel_frequency(9, 2.0), 320)
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("fullscale", stimulus)
+
+    farrow_raw = [part for beat in beats if beat.first_bank for part in beat.raw]
+    sub_raw = [part for beat in beats if not beat.first_bank for part in beat.raw]
+    largest = max(abs(value) for value in farrow_raw)
+    print("             largest Farrow value %d, largest sub-bank value %d"
+          % (largest, max(abs(value) for value in sub_raw)))
+    require(largest > FULL_SCALE, "Farrow value beyond 16 bits")
+    for gain in (0x080, 0x100, 0x800, 0xFFF):
+        chosen = [beat for beat in beats if model.frame_log[beat.frame][2][GAIN] == gain]
+        require(len(chosen) > 0, "gain 0x%03x" % gain)
+        if gain >= 0x100:
+            require(any(abs(beat.i) >= FULL_SCALE for beat in chosen if beat.first_bank),
+                    "saturated output at gain 0x%03x" % gain)
+    require(any(abs(beat.i) >= FULL_SCALE for beat in beats if not beat.first_bank), "saturated sub-bank")
+
+
+def rate_limits():
+    stimulus = Stimulus(105)
+    stimulus.reset()
+    samples = multitone(800, 15, 0.5)
+
+    # Set the extreme and the clamped rate words
+    writes = [(0, 0xFFFFFF), (1, 0xF80000), (2, 0x000000), (3, 0x0C0000), (4, 0x100000),
+              (5, 0x0FFFFF), (6, 0x100001), (7, 0x800000)]
+    schedule = spread(packet(writes), 0)
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("rate_limits", stimulus)
+
+    counts = dict((channel, len([beat for beat in beats if beat.tag == channel])) for channel in range(8))
+    print("             Farrow beats per channel 0 to 7: %s" % " ".join("%d" % counts[c] for c in range(8)))
+    frames = len(model.frame_log)
+    require(counts[2] == counts[3] == counts[4] == counts[5] == frames, "rates below 1.0 act as 1.0")
+    near = [[beat.frame for beat in beats if beat.tag == channel] for channel in (0, 1)]
+    require(counts[0] >= 6 and near[0] != near[1], "rates near 16")
+
+
+def slot_b():
+    stimulus = Stimulus(106)
+    stimulus.reset()
+    samples = multitone(8 * 76, 16, 0.5)
+    schedule = {}
+
+    # Run slot B alone on channel 0, then on channel 10
+    schedule[1] = packet([(SLOTS, 0x001000)])
+    schedule[8 * 16 + 1] = packet([(SLOTS, slots_word(3, 0, 10, 1))])
+
+    # Point slot A at the same channel, then disable slot A
+    schedule[8 * 28 + 1] = packet([(SLOTS, slots_word(10, 1, 10, 1))])
+    schedule[8 * 44 + 1] = packet([(SLOTS, slots_word(10, 0, 10, 1))])
+
+    # Run both slots, then both on one channel, then none
+    schedule[8 * 56 + 1] = packet([(SLOTS, slots_word(10, 1, 12, 1))])
+    schedule[8 * 64 + 1] = packet([(SLOTS, slots_word(12, 1, 12, 1))])
+    schedule[8 * 72 + 1] = packet([(SLOTS, 0x000000)])
+
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("slot_b", stimulus)
+
+    routes = dict((frame, route) for frame, active, route in frames_of(model))
+    require(routes[1][0] == chz.SLOT_B and routes[16][10] == chz.SLOT_B, "slot B alone")
+    require(routes[28][10] == chz.SLOT_A and chz.SLOT_B not in routes[30], "slot B ignored")
+    require(routes[44][10] == chz.SLOT_B, "slot B takes over")
+    require(routes[56][10] == chz.SLOT_A and routes[56][12] == chz.SLOT_B, "both slots")
+    require(routes[64][12] == chz.SLOT_A and chz.SLOT_B not in routes[64], "both slots on one channel")
+    require(chz.sub_tag(0, 0) in tags_in(beats), "sub-bank beats on channel 0")
+
+
+def reset():
+    stimulus = Stimulus(107)
+    samples = multitone(8 * 80, 17, 0.5)
+    position = 0
+
+    # Reset twice with no traffic
+    stimulus.reset()
+    stimulus.idle(150)
+    stimulus.reset()
+    stimulus.idle(50)
+
+    # Configure and run 30 frames, then reset in the middle of a frame
+    writes = [(2, rate_word(1.5)), (4, rate_word(2.25)), (SLOTS, slots_word(4, 1)),
+              (GAIN, 0x180), (ENABLE, 0xBFFF)]
+    stimulus.stream(samples[position:position + 8 * 30 + 3], spread(packet(writes), 0))
+    position += 8 * 30 + 3
+    stimulus.reset()
+
+    # Send a sample in the first cycle after reset and run 24 frames on defaults
+    stimulus.stream(samples[position:position + 8 * 24])
+    position += 8 * 24
+
+    # Reset again with traffic, then twice more in quick succession
+    stimulus.reset()
+    stimulus.stream(samples[position:position + 8 * 3])
+    position += 8 * 3
+    stimulus.reset()
+
+    # Send a configuration beat with tlast in the first cycle after reset
+    stimulus.config(GAIN, 0x0C0, True)
+    stimulus.idle(1)
+    stimulus.stream(samples[position:position + 8 * 20])
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("reset", stimulus)
+
+    required = [beat for beat in beats if not beat.optional]
+    require(any(beat.optional for beat in beats), "optional beats before a reset")
+    log = model.frame_log
+    after_first = [entry for entry in log if entry[1] == 0]
+    require(len(after_first) == 4, "frame counts restart")
+    require(after_first[1][2] == chz.RESET_VALUES, "configuration back to defaults")
+    require(after_first[3][2][GAIN] == 0x0C0, "configuration beat right after reset")
+    require(len(required) > 0 and chz.sub_tag(4, 0) in tags_in(beats), "traffic before the reset")
+
+
+def spacing():
+    stimulus = Stimulus(108)
+    stimulus.reset()
+    generator = random.Random(208)
+    samples = iter(multitone(1200, 18, 0.5))
+    gaps = [4, 1, 1, 1, 1, 5, 7, 13, 4, 2, 2, 4, 3, 1, 40, 6, 4, 4, 9, 2, 3, 17, 4, 1, 3]
+
+    # Cycle through the gaps and fill every other cycle with a configuration beat
+    step = 0
+    while stimulus.cycle < 3200:
+        stimulus.sample(next(samples))
+        for _ in range(gaps[step % len(gaps)] - 1):
+            choice = generator.random()
+            if choice < 0.5:
+                stimulus.config(generator.choice([0x13, 0x40, 0xFE]), generator.getrandbits(24),
+                                generator.random() < 0.2)
+            elif choice < 0.75:
+                stimulus.config(generator.randrange(16), generator.choice([0x100000, 0x140000, 0x180000]),
+                                generator.random() < 0.3)
+            else:
+                stimulus.config(GAIN, generator.choice([0x100, 0x0F0, 0x110]), generator.random() < 0.3)
+        step += 1
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("spacing", stimulus)
+    require(model.discarded > 100, "discarded samples")
+
+
+def random_traffic():
+    stimulus = Stimulus(109)
+    stimulus.reset()
+    generator = random.Random(209)
+    samples = iter(multitone(2000, 19, 0.7))
+    addresses = list(range(0x13)) + [ENABLE, SLOTS, GAIN] * 2 + [0x13, 0x55, 0xFF]
+
+    # Draw each cycle as a sample, a configuration beat or an idle cycle
+    while stimulus.cycle < 3600:
+        if stimulus.cycle == 1900:
+            stimulus.reset()
+        choice = generator.random()
+        if choice < 0.24:
+            stimulus.sample(next(samples))
+        elif choice < 0.28:
+            address = generator.choice(addresses)
+            if address < 16:
+                data = generator.choice([0x100000, generator.randrange(0x080000, 0x400000),
+                                         generator.getrandbits(24)])
+            elif address == ENABLE:
+                data = generator.choice([0xFFFF, 0xFFFF, generator.getrandbits(24)])
+            elif address == SLOTS:
+                data = slots_word(generator.randrange(16), generator.randrange(2),
+                                  generator.randrange(16), generator.randrange(2))
+                data |= generator.choice([0, generator.getrandbits(24) & 0xFFE0E0])
+            else:
+                data = generator.randrange(0x000, 0x300)
+            stimulus.config(address, data, generator.random() < 0.35)
+        else:
+            stimulus.idle()
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("random", stimulus)
+    require(len([beat for beat in beats if not beat.first_bank]) > 0, "sub-bank beats")
+
+
+def main():
+    if not os.path.isdir(CASES):
+        os.makedirs(CASES)
+    workload()
+    config()
+    fresh()
+    fullscale()
+    rate_limits()
+    slot_b()
+    reset()
+    spacing()
+    random_traffic()
+    total = sum(os.path.getsize(os.path.join(CASES, name)) for name in os.listdir(CASES))
+    print("tests/cases holds %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
