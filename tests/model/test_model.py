@@ -3,6 +3,7 @@
 
 import cmath
 import os
+import re
 import sys
 import traceback
 
@@ -86,6 +87,34 @@ def test_twiddles():
     check_equal(chz.T16[2], (46341, 46341), "T16[2]")
     check_equal(chz.T16[4], (0, 65536), "T16[4]")
     check_equal(chz.T16[9], (-60547, -25080), "T16[9]")
+
+
+# Generated tables
+
+def read_cases(path):
+    tables = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            block = re.search(r"TAPS == (\d+)", line)
+            if block:
+                current = int(block.group(1))
+            entry = re.match(r"\s*\d+'d(\d+): coefficient = (-?)18'sd(\d+);", line)
+            if entry:
+                value = int(entry.group(3)) * (-1 if entry.group(2) else 1)
+                tables.setdefault(current, {})[int(entry.group(1))] = value
+    return tables
+
+
+def test_rtl_tables():
+    tables = read_cases(os.path.join(ROOT, "rtl", "tap_coefficients.v"))
+    check_equal(sorted(tables), sorted(chz.TAP_COEFFICIENTS), "TAPS blocks in tap_coefficients.v")
+    for taps, prototype in chz.TAP_COEFFICIENTS.items():
+        expected = dict((tap * 16 + branch, prototype[branch + 16 * tap])
+                        for tap in range(taps) for branch in range(16))
+        check_equal(tables[taps], expected, "tap_coefficients.v for TAPS = %d" % taps)
+    tables = read_cases(os.path.join(ROOT, "rtl", "sub_coefficients.v"))
+    check_equal(tables[None], dict(enumerate(chz.SUB_COEFFICIENTS)), "sub_coefficients.v")
 
 
 # Transforms against floating point
@@ -349,6 +378,7 @@ def test_detects_wrong_value():
 TESTS = [
     test_rc,
     test_twiddles,
+    test_rtl_tables,
     test_fft16,
     test_fft8,
     test_channel_tone,
