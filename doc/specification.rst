@@ -12,8 +12,7 @@ the ASAP7 PDK with eight SRAM macros.
 This document is the reference for the RTL, the NumPy model in ``model/`` and
 the testbench. Every width and rounding point below is normative: the model and
 the RTL must agree bit for bit. The port-level behaviour that you need to
-drive and check the block is collected in the interface description
-(``doc/interface.rst``).
+drive and check the block is collected in the interface description.
 
 Data flow
 ---------
@@ -139,7 +138,8 @@ in ``tdata[23:0]``. Beats to other addresses write nothing, but their
      - unsigned Q4.8 in [11:0]
      - 0x100 (1.0)
 
-Bits that the format does not name are stored but have no effect.
+Bits that the format does not name have no effect. The registers cannot be
+read back.
 
 The configuration exists in three copies. A configuration beat writes its
 register in the staging copy and marks that register as written. A
@@ -338,7 +338,9 @@ of one sub-frame leave in the order 0, 4, 2, 6, 1, 5, 3, 7.
 Output
 ------
 
-Each result carries an 18-bit I and Q and a channel tag:
+Each result carries an 18-bit I and Q and a channel tag. An output beat
+carries I in ``m_axis_tdata[15:0]``, Q in ``[31:16]`` and the tag in
+``[39:32]``.
 
 .. list-table:: Channel tags
    :header-rows: 1
@@ -368,11 +370,16 @@ leave in the order of their frames.
 Latency and throughput
 ----------------------
 
-Latency is counted from the cycle of the sample beat that completes frame
-``m`` to the cycle in which a Farrow output beat of frame ``m`` is valid at
-``m_axis``. It is at most 180 cycles for every such beat. Under sustained
-input (one sample beat every four cycles) a frame is completed every 32 cycles
-and the first output beats of consecutive frames are 32 cycles apart. The
+A cycle is named by the rising edge that ends it, at which the block samples
+its inputs and the environment samples its outputs. Latency is counted from
+the cycle of the sample beat that completes frame ``m`` to the cycle in which
+a Farrow output beat of frame ``m`` is valid at ``m_axis``. It is at most 180
+cycles for every such beat. Sub-bank beats have no latency bound of their own
+beyond leaving within 512 cycles of their last input. Under sustained input
+(one sample beat every four cycles) a frame is completed every 32 cycles, and
+every Farrow output of a frame comes a fixed number of cycles after its
+boundary, so the same channel's beats of consecutive frames are 32 cycles
+apart. The
 output carries at most 0.5625 beats per cycle on average (fourteen channels at
 one beat per frame and two slots at two beats per frame each), and never two
 beats in one cycle.
@@ -388,8 +395,9 @@ accepted exactly in the cycles in which ``rst_n`` is sampled high, including
 the first cycle after reset ends. While the internal reset is asserted:
 
 * input beats are ignored, and no sample or configuration beat is accepted;
-* ``m_axis_tvalid`` is low (from at most six cycles after ``rst_n`` is first
-  sampled low until the first result after reset);
+* ``m_axis_tvalid`` is low (it falls at most six cycles after ``rst_n`` is
+  first sampled low and stays low until the first result after reset, so
+  results of frames completed shortly before the reset may or may not leave);
 * the sample buffer is cleared, every channel and slot is marked fresh, and
   the sample and frame counts restart at zero;
 * every configuration copy returns to its reset value and the written marks
@@ -408,6 +416,6 @@ Test and clock gating
 Every flip-flop is replaced by a scan flip-flop after synthesis and stitched
 into one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
 200 MHz with ``scan_en`` = 1. The RTL declares the scan ports and drives
-``scan_out`` low. Clock gating uses the ASAP7 integrated clock gate behind the
+``scan_out`` low. ``scan_en`` must be 0 in functional operation. Clock gating uses the ASAP7 integrated clock gate behind the
 ``clock_gate`` wrapper, with ``scan_en`` on its test enable, at unit level on
 the units' valid or enable signals.

@@ -1,0 +1,53 @@
+# Pasilla-CHZ
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/pasilla_chz.toml
+
+include flow/flow.mk
+
+.PHONY: all ci test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
+
+all: final
+
+# Model, coefficient tables and vectors
+model:
+	$(PYTHON) model/design_coefficients.py
+	$(PYTHON) tests/model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+# Regenerate the committed tables and vectors and fail if they differ
+check-vectors:
+	$(PYTHON) model/design_coefficients.py
+	$(PYTHON) model/gen_vectors.py
+	git diff --exit-code -- rtl/tap_coefficients.v rtl/sub_coefficients.v model/coefficients.py tests/cases
+
+# Unit tests of the RTL engineers
+unit:
+	$(MAKE) -C tests/unit/front
+	$(MAKE) -C tests/unit/farrow
+	$(MAKE) -C tests/unit/subbank
+
+# Top-level testbench on the RTL
+bench:
+	tb/run_bench.sh
+
+lint:
+	verilator --lint-only -Wall --top-module pasilla_chz rtl/*.v sim/macros/*.v sim/cells/*.v
+
+# Flow stages
+synth: flow-synth
+place: flow-place
+cts: flow-cts
+route: flow-route
+final: flow-finish
+
+# What CI runs on every landing
+ci:
+	.ci/run
+
+clean:
+	rm -rf build/flow build/bench build/signoff
