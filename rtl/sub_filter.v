@@ -1,0 +1,253 @@
+// Sub-bank slot filter
+
+module sub_filter (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        scan_en,
+  input  wire        sample_valid,
+  input  wire [31:0] sample_data,
+  input  wire        sample_fresh,
+  input  wire [3:0]  sample_channel,
+  input  wire [11:0] sample_gain,
+  output reg         job_ready,
+  output reg  [3:0]  job_channel,
+  output reg  [11:0] job_gain,
+  input  wire        drain_enable,
+  input  wire [2:0]  drain_index,
+  output reg  [63:0] read_word,
+  output reg         read_enable,
+  output reg  [5:0]  read_address,
+  input  wire [63:0] read_data,
+  output reg         write_enable,
+  output reg  [5:0]  write_address,
+  output wire [63:0] write_data
+);
+
+  // Macro words are addressed {stage, parity, branch}. The parity is a
+  // free-running sub-frame toggle rather than r mod 2, so a slot that is
+  // re-pointed writes its first sub-frame beside the last one of the old
+  // stream, whose branch sums may still be waiting for the FFT.
+  reg  [2:0] pointer;
+  reg  [1:0] phase;
+  reg  [1:0] fill;
+  reg        parity;
+  reg        odd;
+
+  wire complete = sample_valid && !sample_fresh && phase == 2'd3;
+
+  // Track the stream since its fresh frame
+  always @(posedge clk) begin
+    if (reset) begin
+      pointer <= 3'd0;
+      phase <= 2'd0;
+      fill <= 2'b00;
+      parity <= 1'b0;
+      odd <= 1'b0;
+    end else if (sample_valid) begin
+      pointer <= pointer + 3'd1;
+      if (sample_fresh) begin
+        phase <= 2'd1;
+        fill <= 2'b00;
+        odd <= 1'b0;
+      end else begin
+        phase <= phase + 2'd1;
+        if (complete) begin
+          fill[parity] <= 1'b1;
+          parity <= !parity;
+          odd <= !odd;
+        end
+      end
+    end
+  end
+
+  // Keep the newest eight samples
+  // The buffer is not cleared on a fresh frame, because a run of the old
+  // stream may still read it. The first sub-frame masks branches 4 to 7
+  // instead, which gives y[i] = 0 for i < 0.
+  wire [255:0] buffer;
+
+  genvar position;
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : entry
+      localparam [2:0] SLOT = position;
+      wire       entry_clock;
+      reg [31:0] word;
+
+      clock_gate u_cg (
+        .clk(clk),
+        .enable((sample_valid && pointer == SLOT) || reset),
+        .scan_en(scan_en),
+        .gated_clock(entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        word <= sample_data;
+      end
+
+      assign buffer[32*position +: 32] = word;
+    end
+  endgenerate
+
+  // Sequence a run of 64 multiplies
+  // Cycle c issues branch 7 - c[5:3], tap c[2:1], I when c[0] is 0 and Q
+  // when it is 1. Branches go from 7 down to 0 because the next sample
+  // overwrites the entry of branch 7 first, at the earliest two cycles after
+  // the completing sample when the slot is re-pointed.
+  reg       running;
+  reg [6:0] cycle;
+
+  wire [2:0] branch = ~cycle[5:3];
+  wire [1:0] tap = cycle[2:1];
+  wire       quadrature = cycle[0];
+  wire       run_end = cycle == 7'd67;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      cycle <= 7'd0;
+      job_ready <= 1'b0;
+    end else begin
+      if (complete) begin
+        running <= 1'b1;
+        cycle <= 7'd0;
+      end else if (running) begin
+        cycle <= cycle + 7'd1;
+        if (run_end) begin
+          running <= 1'b0;
+        end
+      end
+      if (running && run_end) begin
+        job_ready <= 1'b1;
+      end else if (drain_enable) begin
+        job_ready <= 1'b0;
+      end
+    end
+  end
+
+  // Capture the sub-frame
+  reg [2:0] last;
+  reg       run_parity;
+  reg       run_odd;
+  reg       run_first;
+  reg       run_previous;
+  wire      job_clock;
+
+  clock_gate u_cg_job (
+    .clk(clk),
+    .enable(complete || reset),
+    .scan_en(scan_en),
+    .gated_clock(job_clock)
+  );
+
+  always @(posedge job_clock) begin
+    last <= pointer;
+    run_parity <= parity;
+    run_odd <= odd;
+    run_first <= fill == 2'b00;
+    run_previous <= fill[parity];
+    job_channel <= sample_channel;
+    job_gain <= sample_gain;
+  end
+
+  // Select the sample of the next branch
+  wire [2:0] next_branch = complete ? 3'd7 : branch - 3'd1;
+  wire [2:0] newest = complete ? pointer : last;
+  wire [2:0] index = newest - next_branch;
+  wire       first = complete ? fill == 2'b00 : run_first;
+  wire       masked = first && next_branch[2];
+
+  // Look up g[p + 8t]
+  wire [17:0] coefficient;
+
+  sub_coefficients u_coefficients (
+    .tap(tap),
+    .branch(branch),
+    .coefficient(coefficient)
+  );
+
+  // Multiply, accumulate and write back
+  reg  [31:0] operand;
+  reg  [15:0] multiplicand;
+  reg  [17:0] tap_coefficient;
+  reg  [25:0] product_low;
+  reg  [24:0] product_high;
+  reg  [31:0] term;
+  reg  [31:0] sum;
+  reg  [31:0] sum_previous;
+  wire        run_clock;
+
+  wire signed [25:0] multiplicand_wide = {{10{multiplicand[15]}}, multiplicand};
+  wire signed [25:0] coefficient_low = {17'd0, tap_coefficient[8:0]};
+  wire signed [24:0] multiplicand_narrow = {{9{multiplicand[15]}}, multiplicand};
+  wire signed [24:0] coefficient_high = {{16{tap_coefficient[17]}}, tap_coefficient[17:9]};
+  // verilator lint_off UNUSEDSIGNAL
+  // The floor of g * u / 4 drops the two low product bits.
+  wire [33:0] product = {product_high, 9'd0} + {{8{product_low[25]}}, product_low};
+  // verilator lint_on UNUSEDSIGNAL
+
+  wire [2:0]  sum_step = cycle[2:0] - 3'd3;
+  wire        add_previous = run_previous && sum_step[2:1] != 2'd3;
+  wire [31:0] previous = sum_step[0] ? read_word[63:32] : read_word[31:0];
+
+  clock_gate u_cg_run (
+    .clk(clk),
+    .enable(complete || running || reset),
+    .scan_en(scan_en),
+    .gated_clock(run_clock)
+  );
+
+  always @(posedge run_clock) begin
+    if (complete || cycle[2:0] == 3'd7) begin
+      operand <= masked ? 32'd0 : buffer[32*index +: 32];
+    end
+    multiplicand <= quadrature ? operand[31:16] : operand[15:0];
+    tap_coefficient <= coefficient;
+    product_low <= multiplicand_wide * coefficient_low;
+    product_high <= multiplicand_narrow * coefficient_high;
+    term <= product[33:2];
+    sum <= term + (add_previous ? previous : 32'd0);
+    sum_previous <= sum;
+  end
+
+  // The I sum of a step is one cycle older than its Q sum
+  assign write_data = {sum, sum_previous};
+
+  // Drive the macro ports
+  // Step k reads stage t + 1 in cycle 2k + 1 and writes stage t in cycle
+  // 2k + 5, so a word is always read before the next tap overwrites it.
+  // The drain reads stage 0 only after the run has ended.
+  reg        capture;
+  wire [6:0] write_cycle = cycle - 7'd4;
+  wire       engine_read = running && !cycle[6] && !quadrature && run_previous && tap != 2'd3;
+  wire [5:0] engine_address = {tap + 2'd1, run_parity, branch};
+  wire [5:0] drain_address = {2'b00, run_parity, drain_index[2] ^ run_odd, drain_index[1:0]};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      read_enable <= 1'b0;
+      capture <= 1'b0;
+      write_enable <= 1'b0;
+    end else begin
+      read_enable <= engine_read || drain_enable;
+      capture <= read_enable;
+      write_enable <= running && !write_cycle[6] && !write_cycle[0];
+    end
+    read_address <= drain_enable ? drain_address : engine_address;
+    write_address <= {write_cycle[2:1], run_parity, ~write_cycle[5:3]};
+  end
+
+  // Register the read data
+  wire read_clock;
+
+  clock_gate u_cg_read (
+    .clk(clk),
+    .enable(capture || reset),
+    .scan_en(scan_en),
+    .gated_clock(read_clock)
+  );
+
+  always @(posedge read_clock) begin
+    read_word <= read_data;
+  end
+
+endmodule
