@@ -1,0 +1,77 @@
+# Pasilla-CHZ constraints
+
+# Select the mode
+# Sign-off names the mode in SIGNOFF_MODE. The flow leaves it unset, which
+# times the functional clock with scan_en free so that shift paths get hold
+# repair too.
+if {[info exists ::SIGNOFF_MODE]} {
+  set pasilla_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set pasilla_mode $::env(SIGNOFF_MODE)
+} else {
+  set pasilla_mode flow
+}
+if {$pasilla_mode ni {func shift flow}} {
+  error "pasilla_chz.sdc: unknown mode $pasilla_mode"
+}
+
+# Define clock clk
+set clk_period [expr {$pasilla_mode eq "shift" ? 5000.0 : 813.8}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the register files harder
+# The fakeregfile views exist only at the typical corner, so their delays
+# carry 10% each way at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Hold scan_en for the mode
+if {$pasilla_mode eq "func"} {
+  # Functional mode: scan_en is low, so every flop loads D and every clock gate follows its enable.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$pasilla_mode eq "shift"} {
+  # Shift mode: scan_en is high, so every flop loads SI and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drive inputs and load outputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budget ports against the mean clock arrival
+# Before the tree this is '-clock clk'. Re-sourced after the tree with
+# clock_tree_built set, it adds the reference pin of the register nearest
+# the mean arrival at every corner.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Constrain the input stream s_axis
+set stream_inputs [get_ports s_axis_*]
+set_input_delay {*}$outside -max 530 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+
+# Constrain reset and scan inputs
+set control_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 400 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# Constrain the output stream m_axis
+set stream_outputs [get_ports m_axis_*]
+set_output_delay {*}$outside -max 370 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# Constrain scan outputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

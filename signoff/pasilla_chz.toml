@@ -1,0 +1,34 @@
+include = "signoff/pasilla_chz.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/pasilla_chz/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pasilla_chz/base/6_final.odb"
+gds = "build/flow/results/asap7/pasilla_chz/base/6_final.gds"
+
+# Register files, with the project's own simulation models
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pasilla_chz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pasilla_chz.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
