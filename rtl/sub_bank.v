@@ -82,12 +82,12 @@ module sub_bank (
   // Grant the FFT to a waiting slot
   // A grant at phase 3 puts V[0] into the FFT input register at phase 0,
   // five cycles later. Grants are eight cycles apart, so drains never
-  // overlap. A slot's job is ready 69 cycles after its completing sample,
+  // overlap. A slot's job is ready 70 cycles after its completing sample,
   // waits at most 15 cycles for a grant and has issued its last drain read
-  // 8 cycles later, by cycle 92. A slot completes its next sub-frame 98
-  // cycles later at the earliest (a re-pointed slot gets its fresh sample
-  // 2 cycles later and three more one frame apart), so the filter's job
-  // registers and read port are free again by then.
+  // 9 cycles after the grant, by cycle 94. A slot completes its next
+  // sub-frame 98 cycles later at the earliest (a re-pointed slot gets its
+  // fresh sample 2 cycles later and three more one frame apart), so the
+  // filter's job registers and read port are free again by then.
   wire [2:0] fft_phase;
   wire       grant = fft_phase == 3'd3 && job_ready != 2'b00;
   wire       grant_slot = !job_ready[0];

@@ -14,7 +14,7 @@ module sub_filter (
   output reg  [11:0] job_gain,
   input  wire        drain_enable,
   input  wire [2:0]  drain_index,
-  output reg  [63:0] read_word,
+  output wire [63:0] read_word,
   output reg         read_enable,
   output reg  [5:0]  read_address,
   input  wire [63:0] read_data,
@@ -99,7 +99,7 @@ module sub_filter (
   wire [2:0] branch = ~cycle[5:3];
   wire [1:0] tap = cycle[2:1];
   wire       quadrature = cycle[0];
-  wire       run_end = cycle == 7'd67;
+  wire       run_end = cycle == 7'd68;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -166,28 +166,31 @@ module sub_filter (
   );
 
   // Multiply, accumulate and write back
+  // The multiplier takes three stages: four 8x9 products of the sample and
+  // coefficient halves, then g[8:0] * u and g[17:9] * u, then their sum.
   reg  [31:0] operand;
   reg  [15:0] multiplicand;
   reg  [17:0] tap_coefficient;
-  reg  [25:0] product_low;
-  reg  [24:0] product_high;
+  reg  [16:0] product_low_low;
+  reg  [16:0] product_low_high;
+  reg  [16:0] product_high_low;
+  reg  [16:0] product_high_high;
+  reg  [24:0] partial_low;
+  reg  [24:0] partial_high;
   reg  [31:0] term;
+  reg  [31:0] addend;
   reg  [31:0] sum;
   reg  [31:0] sum_previous;
   wire        run_clock;
 
-  wire signed [25:0] multiplicand_wide = {{10{multiplicand[15]}}, multiplicand};
-  wire signed [25:0] coefficient_low = {17'd0, tap_coefficient[8:0]};
-  wire signed [24:0] multiplicand_narrow = {{9{multiplicand[15]}}, multiplicand};
-  wire signed [24:0] coefficient_high = {{16{tap_coefficient[17]}}, tap_coefficient[17:9]};
+  wire signed [16:0] sample_low = {9'd0, multiplicand[7:0]};
+  wire signed [16:0] sample_high = {{9{multiplicand[15]}}, multiplicand[15:8]};
+  wire signed [16:0] coefficient_low = {8'd0, tap_coefficient[8:0]};
+  wire signed [16:0] coefficient_high = {{8{tap_coefficient[17]}}, tap_coefficient[17:9]};
   // verilator lint_off UNUSEDSIGNAL
   // The floor of g * u / 4 drops the two low product bits.
-  wire [33:0] product = {product_high, 9'd0} + {{8{product_low[25]}}, product_low};
+  wire [33:0] product = {partial_high, 9'd0} + {{9{partial_low[24]}}, partial_low};
   // verilator lint_on UNUSEDSIGNAL
-
-  wire [2:0]  sum_step = cycle[2:0] - 3'd3;
-  wire        add_previous = run_previous && sum_step[2:1] != 2'd3;
-  wire [31:0] previous = sum_step[0] ? read_word[63:32] : read_word[31:0];
 
   clock_gate u_cg_run (
     .clk(clk),
@@ -202,10 +205,14 @@ module sub_filter (
     end
     multiplicand <= quadrature ? operand[31:16] : operand[15:0];
     tap_coefficient <= coefficient;
-    product_low <= multiplicand_wide * coefficient_low;
-    product_high <= multiplicand_narrow * coefficient_high;
+    product_low_low <= sample_low * coefficient_low;
+    product_low_high <= sample_low * coefficient_high;
+    product_high_low <= sample_high * coefficient_low;
+    product_high_high <= sample_high * coefficient_high;
+    partial_low <= {product_high_low, 8'd0} + {8'd0, product_low_low};
+    partial_high <= {product_high_high, 8'd0} + {{8{product_low_high[16]}}, product_low_high};
     term <= product[33:2];
-    sum <= term + (add_previous ? previous : 32'd0);
+    sum <= term + addend;
     sum_previous <= sum;
   end
 
@@ -213,12 +220,13 @@ module sub_filter (
   assign write_data = {sum, sum_previous};
 
   // Drive the macro ports
-  // Step k reads stage t + 1 in cycle 2k + 1 and writes stage t in cycle
-  // 2k + 5, so a word is always read before the next tap overwrites it.
+  // Step k reads stage t + 1 in cycle 2k + 2 and writes stage t in cycle
+  // 2k + 6, so a word is always read before the next tap overwrites it.
   // The drain reads stage 0 only after the run has ended.
   reg        capture;
-  wire [6:0] write_cycle = cycle - 7'd4;
-  wire       engine_read = running && !cycle[6] && !quadrature && run_previous && tap != 2'd3;
+  reg        captured;
+  wire [6:0] write_cycle = cycle - 7'd5;
+  wire       engine_read = running && !cycle[6] && quadrature && run_previous && tap != 2'd3;
   wire [5:0] engine_address = {tap + 2'd1, run_parity, branch};
   wire [5:0] drain_address = {2'b00, run_parity, drain_index[2] ^ run_odd, drain_index[1:0]};
 
@@ -226,28 +234,41 @@ module sub_filter (
     if (reset) begin
       read_enable <= 1'b0;
       capture <= 1'b0;
+      captured <= 1'b0;
       write_enable <= 1'b0;
     end else begin
       read_enable <= engine_read || drain_enable;
       capture <= read_enable;
+      captured <= capture;
       write_enable <= running && !write_cycle[6] && !write_cycle[0];
     end
     read_address <= drain_enable ? drain_address : engine_address;
     write_address <= {write_cycle[2:1], run_parity, ~write_cycle[5:3]};
   end
 
-  // Register the read data
-  wire read_clock;
+  // Register the read data as the next addend
+  // The I half is added in the cycle after the read data arrives and the Q
+  // half one cycle later. A step without a read adds zero, which is also
+  // what a stage without a written word must add.
+  reg  [31:0] read_high;
+  wire        read_clock;
 
   clock_gate u_cg_read (
     .clk(clk),
-    .enable(capture || reset),
+    .enable(capture || running || reset),
     .scan_en(scan_en),
     .gated_clock(read_clock)
   );
 
   always @(posedge read_clock) begin
-    read_word <= read_data;
+    if (capture) begin
+      addend <= read_data[31:0];
+      read_high <= read_data[63:32];
+    end else begin
+      addend <= captured ? read_high : 32'd0;
+    end
   end
+
+  assign read_word = {read_high, addend};
 
 endmodule

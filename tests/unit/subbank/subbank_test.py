@@ -12,10 +12,10 @@ from reference import CHANNEL_ORDER, SUB_ORDER, ReferenceError, signed, sub_fram
 FRAME_CYCLES = 32
 RESET_CYCLES = 12
 
-# Completing sample to first beat: the run ends after 68 cycles, the FFT is
-# granted at most 15 cycles later and its first output follows 19 cycles
+# Completing sample to first beat: the job is ready after 70 cycles, the FFT
+# is granted at most 15 cycles later and its first output follows 19 cycles
 # after the grant. The specification sets no bound; this checks the design's.
-LATENCY_LIMIT = 103
+LATENCY_LIMIT = 104
 
 # Sub-frames completed this close before a reset may be cut short or lost
 OPTIONAL_WINDOW = 110
