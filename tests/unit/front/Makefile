@@ -3,6 +3,8 @@
 ROOT := ../../..
 BUILD ?= $(ROOT)/build/rtl-front
 VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
 PYTHON ?= python3
 THREADS ?= 2
 CASES ?= $(wildcard $(ROOT)/tests/cases/*.stim.hex)
@@ -18,9 +20,9 @@ CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
 FRONT := $(addprefix $(ROOT)/rtl/,reset_tree.v input_capture.v config_regs.v sample_buffer.v \
   tap_stage.v tap_coefficients.v tap_ram.v clock_gate.v)
 
-.PHONY: all macro tap front front-taps
+.PHONY: all macro tap front front-taps front-x
 
-all: macro tap front front-taps
+all: macro tap front front-taps front-x
 
 macro:
 	$(VERILATOR) $(TB_FLAGS) --top-module macro_tb -Mdir $(BUILD)/macro \
@@ -52,3 +54,13 @@ front:
 front-taps:
 	$(call front_run,4)
 	$(call front_run,8)
+
+# Four-state run, where a register that the reset should clear shows as X
+front-x:
+	mkdir -p $(BUILD)/front-x
+	$(IVERILOG) -g2005 -s front_tb -o $(BUILD)/front-x/front_tb front_tb.v $(FRONT) $(MACROS) $(CELLS)
+	set -e; for stimulus in $(CASES); do \
+	  name=$$(basename $$stimulus .stim.hex); \
+	  $(VVP) -n $(BUILD)/front-x/front_tb +stimulus=$$stimulus +log=$(BUILD)/front-x/$$name.log; \
+	  $(PYTHON) front_check.py $$stimulus $(BUILD)/front-x/$$name.log; \
+	done
