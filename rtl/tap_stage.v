@@ -79,9 +79,9 @@ module tap_stage #(
     end
   endgenerate
 
-  // Negate the coefficient with the table
-  // The table is a function of the branch alone, so the negation folds into
-  // it and no adder is built.
+  // Negate the coefficient beside the table
+  // The table depends on the branch alone, so synthesis can fold the
+  // negation into it when the table is flattened into the stage.
   wire [17:0] negated_coefficient = 18'd0 - coefficient;
 
   // Take the slot
