@@ -4,8 +4,11 @@
 module sub_coefficients (
     input [1:0] tap,
     input [2:0] branch,
-    output reg signed [17:0] coefficient
+    output reg [17:0] coefficient
 );
+
+// The port carries a two's-complement value but is declared unsigned,
+// because OpenSTA's netlist reader rejects signed ports.
 
 always @(*) begin
     case ({tap, branch})

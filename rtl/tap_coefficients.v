@@ -6,8 +6,11 @@ module tap_coefficients #(
 ) (
     input [2:0] tap,
     input [3:0] branch,
-    output reg signed [17:0] coefficient
+    output reg [17:0] coefficient
 );
+
+// The port carries a two's-complement value but is declared unsigned,
+// because OpenSTA's netlist reader rejects signed ports.
 
 generate
     if (TAPS == 4) begin : taps_4
