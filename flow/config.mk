@@ -1,0 +1,75 @@
+# Pasilla-CHZ ORFS settings
+
+export DESIGN_NAME = pasilla_chz
+export DESIGN_NICKNAME = pasilla_chz
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export FLOW_SDC = $(PROJECT_DIR)/constraints/pasilla_chz.sdc
+
+# Pin the thread count
+# Global placement and repair can differ with the thread count, so runs are
+# repeated with the same number.
+export NUM_CORES = 6
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 813.8
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Register file macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Repair at both corners
+# SS for setup and FF for hold, with the macros' typical view in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Floorplan
+# The core is a whole number of sites wide and rows high, with a 2.16 um
+# margin to the die edge on every side.
+export CORE_WIDTH ?= 170.1
+export CORE_HEIGHT ?= 85.05
+export CORE_AREA = 2.16 2.16 $(shell awk 'BEGIN { print 2.16 + $(CORE_WIDTH), 2.16 + $(CORE_HEIGHT) }')
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { print 4.32 + $(CORE_WIDTH), 4.32 + $(CORE_HEIGHT) }')
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(FLOW_DIR)/short_rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gp_post.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
+
+# Rerun a stage when its own script changes
+FLOW_VARIANT ?= base
+flow_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(flow_results)/2_1_floorplan.odb: $(FLOW_DIR)/scan_swap.tcl $(FLOW_SDC)
+$(flow_results)/2_2_floorplan_macro.odb: $(FLOW_DIR)/floorplan.tcl
+$(flow_results)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/short_rows.tcl
+$(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
+$(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl
+$(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl

@@ -1,0 +1,71 @@
+# Pasilla-CHZ flow targets
+
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/pasilla_chz/base
+
+# Keep DFFHQx4 out of synthesis
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish
+.PHONY: ci-place check-floorplan test-check-floorplan
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place:
+	$(ORFS) place
+
+flow-cts:
+	$(ORFS) cts
+
+flow-route:
+	$(ORFS) route
+
+flow-finish:
+	$(ORFS) finish
+
+# Run the CI part through global placement
+ci-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	cd $(FLOW_PROJECT) && signoff run signoff/pasilla_chz.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_BUILD)/signoff_early
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Check the legal placement
+check-floorplan:
+	$(ORFS) place
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_LEGAL=1 $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_placed
+
+# Expect the floorplan check to fail on each damaged case
+# The second line of each case names the failure it must produce.
+test-check-floorplan:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	@for case in $(FLOW_PROJECT)/tests/cases/floorplan_*.tcl; do \
+	  stem=test_$$(basename $$case .tcl); \
+	  expected=$$(sed -n '2s/^# Expected: //p' $$case); \
+	  echo "test-check-floorplan: $$(basename $$case) expects '$$expected'"; \
+	  if CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_CASE=$$case $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$$stem > /dev/null 2>&1; then \
+	    echo "test-check-floorplan: $$(basename $$case) passed the check"; exit 1; \
+	  fi; \
+	  if ! grep -q -F "FAIL: $$expected" $(FLOW_LOGS)/$$stem.log; then \
+	    echo "test-check-floorplan: $$(basename $$case) failed without '$$expected'"; exit 1; \
+	  fi; \
+	  echo "test-check-floorplan: $$(basename $$case) failed as expected"; \
+	done
