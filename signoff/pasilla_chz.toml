@@ -19,6 +19,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# Clock port, driven like the data inputs
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pasilla_chz.sdc"]
