@@ -419,3 +419,105 @@ into one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
 ``scan_out`` low. ``scan_en`` must be 0 in functional operation. Clock gating uses the ASAP7 integrated clock gate behind the
 ``clock_gate`` wrapper, with ``scan_en`` on its test enable, at unit level on
 the units' valid or enable signals.
+
+Pipeline and latency
+--------------------
+
+Every unit advances on fixed offsets from the frame boundary, so the output
+timing of a frame does not depend on the input pattern. The offsets below
+count cycles after the cycle of the sample beat that completes frame ``m``.
+
+.. list-table:: Pipeline offsets
+   :header-rows: 1
+
+   * - Step
+     - Offset (cycles)
+   * - Beat judged by the input capture, together with the reset of its cycle
+     - 4
+   * - ``frame_start`` of frame ``m`` in the sample buffer
+     - 7
+   * - Tap stage ``t`` writes branch ``p`` of frame ``m``
+     - 7 + 2p + 5 + t
+   * - FFT reads ``tap_ram[0]``, one word every two cycles
+     - from 29
+   * - FFT delivers channel 0 and channel 15
+     - 81 and 111
+   * - Farrow result of a channel, after its FFT beat
+     - + 19
+   * - Output beat, after the Farrow result
+     - + 4
+   * - First and last Farrow beat of the frame at ``m_axis``
+     - 104 and 134
+
+The FFT may not read a frame earlier than 22 cycles after ``frame_start``,
+because on odd frames its first word is branch 8, which tap stage 0 writes
+21 cycles after ``frame_start``. The configuration FIFO of ``config_regs`` has
+four entries: a frame's copy is pushed at its boundary and popped with its
+last FFT channel about 106 cycles after ``frame_start``, and at most three
+later boundaries can fall into that time.
+
+The testbench measures 134 cycles of latency for the last Farrow beat of a
+frame (workload run), against the limit of 180.
+
+Size
+----
+
+With ``TAPS`` = 6 the first synthesis (flow settings of the run ``trial-1``,
+LVT, RVT and SLVT cells) gives 68,706 cells and 11,110 um\ :sup:`2` of
+standard cells, with 13,501 flip-flops and 94 clock gates, plus the eight
+macros (1,081 um\ :sup:`2`). After the scan swap, placement and repair the
+trial has 79,553 placed cells (taps excluded) in 11,885 um\ :sup:`2`.
+
+The planning estimate of about 50,000 placed cells and 8,800 flip-flops was
+low. The largest differences are the Farrow register file (48 x 32 bits with
+three read and two write ports, about 12,300 cells against 6,000 planned), the
+four-entry configuration FIFO that carries every frame's configuration to the
+router and the Farrow stage (about 2,500 flip-flops, not in the estimate) and
+the 16-entry output FIFO with its 18-bit I and Q (about 900 flip-flops).
+``TAPS`` stays at 6, which gives the eight macros of the plan. ``TAPS`` = 4
+would save about 3,200 cells and two macros and still leave the block near
+75,000 cells, so the planned size is corrected to about 80,000 placed cells
+and 12,000 um\ :sup:`2` of standard cells.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at the starting utilization of
+54%: (11,885 + 1,081) um\ :sup:`2` / 0.54 is about 24,000 um\ :sup:`2`, which
+at 2:1 gives a core of 219.96 x 110.16 um (4,073 sites by 408 rows) inside a
+die of 224.28 x 114.48 um. The outline is fixed at RTL freeze.
+
+Data flow from west to east. The ``s_axis_*`` pins sit on the west edge and
+the input capture and sample buffer occupy a strip along that edge, because
+only about 260 ps of the period remain after the 530 ps input delay. The six
+``tap_ram`` macros stand in a row along the north edge at a pitch of about
+20 um, ``tap_ram[0]`` at the west end, each unrotated (R0, so the M4 pins on
+their west side keep the preferred direction) with its tap stage in a region
+beside and below it. The two ``sub_ram`` macros stand on the north edge east
+of the tap row with the sub-bank below them. The FFT sits in the south-west
+below the first two stages, the Farrow stage and its register file in the
+south centre, and the output merge in a strip along the east edge by the
+``m_axis_*`` pins. ``clk``, ``rst_n`` and the scan pins are on the south edge
+near its middle. Every macro has a 2 um halo. Each unit region is sized from
+the unit's synthesized area at 60% local density.
+
+Clocking
+--------
+
+``clk`` is the only clock: 0.8138 ns in the functional mode and 5.0 ns in the
+scan shift mode, on the same port. The tree is built from BUFx12-class buffers
+on M5 and above. The macro clock pins (about 25 fF each, fifty times a
+flip-flop's) are taken off the tree before clock tree synthesis and put back
+afterwards, each macro's two pins on a buffer of its own, so that the macros
+are clocked at least 30 ps before the mean register arrival at the fast
+corner, which covers their 50 ps hold requirement. Skew repair and both
+corners are rerun after the reconnection, and the constraints are read again
+with the tree built, so that port budgets count from the mean clock arrival.
+
+Power
+-----
+
+VDD and VSS run as a mesh on M8 and M9 with via stacks down to the M1 and M2
+rails and to the macro power pins on M4. Signals use M1 to M7 only. The static
+IR drop on each rail is limited to 2.5% with 3 mW per macro. SLVT cells are
+limited to 32% of the cells; the trial placement has 22.5%.
