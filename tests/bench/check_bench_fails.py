@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # Bench failure check
 
+import os
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "bench"
+BUILD = ROOT / os.environ.get("BENCH_BUILD", "build/bench")
 BENCH = BUILD / "obj" / "bench"
 CASES = ROOT / "tests" / "cases"
 PERIOD = "+period_ns=0.8138"
