@@ -62,6 +62,240 @@ def tags_in(beats):
     return set(beat.tag for beat in beats)
 
 
+# Rounding-edge search
+#
+# A frame of full-range noise is drawn many times, and the draw kept is the
+# one whose exact results sit closest to a rounding point (within a few units
+# of the half, or on an exact tie) where one unit more or less at that
+# rounding still changes an output. A multiplier or rounding fault that moves
+# a result by a few low-order units only shows on such frames.
+
+TWIDDLE_FRAMES = 300
+TWIDDLE_DRAWS = 3000
+TWIDDLE_WINDOW = 16
+TWIDDLE_WEIGHTS = (1, 3)
+FARROW_DRAWS = 3000
+FARROW_FRAMES = 6000
+FARROW_NARROW = 16
+FARROW_WIDE = 4096
+RATE_EPOCH = 100
+
+# Weigh the multiplier roundings of H2, H1 and H0 above the output rounding,
+# whose edges come far more often, and a narrow edge above a wide one.
+FARROW_WEIGHTS = (100000, 1000, 100000, 1000, 100000, 1000, 100, 1)
+
+
+def round_array(value, shift):
+    # rc on arrays: a tie carries only when the quotient is odd
+    return (value + ((1 << (shift - 1)) - 1) + ((value >> shift) & 1)) >> shift
+
+
+def butterfly_arrays(upper, lower, rotate, flip):
+    real, imaginary = lower
+    if rotate:
+        real, imaginary = -imaginary, real
+    if flip:
+        real, imaginary = -real, -imaginary
+    return round_array(upper[0] + real, 1), round_array(upper[1] + imaginary, 1)
+
+
+def fft16_arrays(values, nudge=None):
+    # Follow the specification's fft16 on arrays of draws
+    # nudge moves one rounded twiddle part, keyed (k1, k2, n3, part), by +1 or -1.
+    first = {}
+    for k1 in range(2):
+        for n2 in range(2):
+            for n3 in range(4):
+                first[k1, n2, n3] = butterfly_arrays(values[4 * n2 + n3], values[8 + 4 * n2 + n3], False, k1)
+
+    second = {}
+    products = []
+    for k1 in range(2):
+        for k2 in range(2):
+            for n3 in range(4):
+                real, imaginary = butterfly_arrays(first[k1, 0, n3], first[k1, 1, n3], k1, k2)
+                cosine, sine = chz.T16[n3 * (k1 + 2 * k2)]
+                parts = [real * cosine - imaginary * sine, real * sine + imaginary * cosine]
+                rounded = []
+                for part, product in enumerate(parts):
+                    key = (k1, k2, n3, part)
+                    products.append((key, product))
+                    rounded.append(round_array(product, 16) + (nudge or {}).get(key, 0))
+                second[k1, k2, n3] = tuple(rounded)
+
+    third = {}
+    for k1 in range(2):
+        for k2 in range(2):
+            for q1 in range(2):
+                for low in range(2):
+                    third[k1, k2, q1, low] = butterfly_arrays(second[k1, k2, low], second[k1, k2, 2 + low],
+                                                              False, q1)
+
+    real = [None] * 16
+    imaginary = [None] * 16
+    for k1 in range(2):
+        for k2 in range(2):
+            for q1 in range(2):
+                for q2 in range(2):
+                    index = k1 + 2 * k2 + 4 * q1 + 8 * q2
+                    pair = butterfly_arrays(third[k1, k2, q1, 0], third[k1, k2, q1, 1], q1, q2)
+                    real[index], imaginary[index] = pair
+    channels = np.clip(np.array([real, imaginary]), -32768, 32767)
+    return channels, products
+
+
+def branch_arrays(model, draws):
+    # Form the FFT inputs of the next frame for every draw of its eight samples
+    frame = len(model.samples) // chz.DECIMATION
+    first = chz.DECIMATION * frame
+    sums = []
+    for branch in range(chz.CHANNELS):
+        parts = [np.zeros(draws.shape[1], dtype=np.int64) for _ in range(2)]
+        for tap in range(model.taps):
+            index = first + chz.DECIMATION - 1 - branch - chz.CHANNELS * tap
+            if index < 0:
+                continue
+            coefficient = model.prototype[branch + chz.CHANNELS * tap]
+            for part in range(2):
+                if index >= first:
+                    parts[part] += (coefficient * draws[index - first, :, part]) >> 11
+                else:
+                    parts[part] += (coefficient * model.samples[index][part]) >> 11
+        sums.append(parts)
+    rotation = chz.DECIMATION * (frame % 2)
+    return [tuple(round_array(part, 5) for part in sums[(position + rotation) % chz.CHANNELS])
+            for position in range(chz.CHANNELS)]
+
+
+def twiddle_edges(model, draws):
+    # Count, for every draw, the twiddle roundings at an edge and on an exact tie
+    values = branch_arrays(model, draws)
+    channels, products = fft16_arrays(values)
+    counts = np.zeros((draws.shape[1], 2), dtype=np.int64)
+    for key, product in products:
+        offset = (product & 0xFFFF) - 0x8000
+        index = np.nonzero(np.abs(offset) <= TWIDDLE_WINDOW)[0]
+        if len(index) == 0:
+            continue
+
+        # Keep the edges whose one-unit change reaches a channel
+        subset = [(real[index], imaginary[index]) for real, imaginary in values]
+        sensitive = np.zeros(len(index), dtype=bool)
+        for step in (1, -1):
+            nudged, _ = fft16_arrays(subset, {key: step})
+            changed = np.any(nudged != channels[:, :, index], axis=(0, 1))
+            toward = offset[index] <= 0 if step == 1 else offset[index] >= 0
+            sensitive |= changed & toward
+        counts[index, 0] += sensitive
+        counts[index, 1] += sensitive & (offset[index] == 0)
+    return channels, counts
+
+
+def interpolate_arrays(a, b, c, d, mu, nudge_h2=0, nudge_h1=0, nudge_h0=0):
+    # Follow the specification's Horner steps, keeping every product before rounding
+    s1 = -2 * a - 3 * b + 6 * c - d
+    s2 = 3 * a - 6 * b + 3 * c
+    s3 = -a + 3 * b - 3 * c + d
+    product_h2 = s3 * mu
+    h2 = s2 + round_array(product_h2, 20) + nudge_h2
+    product_h1 = h2 * mu
+    h1 = s1 + round_array(product_h1, 20) + nudge_h1
+    product_h0 = h1 * mu
+    h0 = round_array(product_h0, 20) + nudge_h0
+    product_y = (6 * b + h0) * chz.ONE_SIXTH
+    return round_array(product_y, 20), (product_h2, product_h1, product_h0, product_y)
+
+
+def farrow_edges(model, draws):
+    # Count, for every draw, the Horner roundings near a tie, per rounding and window
+    channels, _ = fft16_arrays(branch_arrays(model, draws))
+    counts = np.zeros((draws.shape[1], 8), dtype=np.int64)
+    rows = [(channel, part) for channel in range(chz.CHANNELS) for part in range(2)
+            if model.farrow_previous[channel] and model.accumulators[channel] < chz.UNITY_RATE]
+    if not rows:
+        return channels, counts
+
+    # Lay out one row per channel part that gives an output in this frame
+    a, b, c = [np.array([[model.histories[channel][age][part]] for channel, part in rows])
+               for age in range(3)]
+    mu = np.array([[model.accumulators[channel]] for channel, part in rows])
+    d = np.array([channels[part, channel] for channel, part in rows])
+    y, products = interpolate_arrays(a, b, c, d, mu)
+
+    for stage, product in enumerate(products):
+        offset = (product & 0xFFFFF) - 0x80000
+        row, draw = np.nonzero(np.abs(offset) <= FARROW_WIDE)
+        if len(row) == 0:
+            continue
+        offset = offset[row, draw]
+
+        # Keep the edges whose one-unit change reaches the output
+        if stage == 3:
+            sensitive = np.ones(len(row), dtype=bool)
+        else:
+            sensitive = np.zeros(len(row), dtype=bool)
+            for step in (1, -1):
+                nudge = {"nudge_h%d" % (2 - stage): step}
+                nudged = interpolate_arrays(a[row, 0], b[row, 0], c[row, 0], d[row, draw], mu[row, 0],
+                                            **nudge)[0]
+                toward = offset <= 0 if step == 1 else offset >= 0
+                sensitive |= (nudged != y[row, draw]) & toward
+        np.add.at(counts[:, 2 * stage], draw, sensitive & (np.abs(offset) <= FARROW_NARROW))
+        np.add.at(counts[:, 2 * stage + 1], draw, sensitive)
+    return channels, counts
+
+
+class Tracker:
+    # Keep a model in step with the stimulus while it is being written
+    def __init__(self, stimulus):
+        self.stimulus = stimulus
+        self.model = chz.Model(record_channels=True)
+        self.position = 0
+
+    def catch_up(self):
+        for row in self.stimulus.rows[self.position:]:
+            self.model.step(*row)
+        self.position = len(self.stimulus.rows)
+
+
+def edge_frames(stimulus, frames, draw_count, edges, weights, seed, packets=None):
+    # Append frames at sustained rate, each the best of draw_count noise draws
+    tracker = Tracker(stimulus)
+    generator = np.random.default_rng(seed)
+    packets = packets or {}
+
+    # Fill the frame in progress with plain noise
+    stimulus.idle(chz.SAMPLE_SPACING)
+    tracker.catch_up()
+    while len(tracker.model.samples) % chz.DECIMATION:
+        stimulus.sample(tuple(int(part) for part in generator.integers(-32768, 32768, 2)))
+        stimulus.idle(chz.SAMPLE_SPACING - 1)
+        tracker.catch_up()
+
+    first_frame = len(tracker.model.samples) // chz.DECIMATION
+    totals = np.zeros(len(weights), dtype=np.int64)
+    for index in range(frames):
+        for beat in packets.get(index, []):
+            stimulus.config(*beat)
+        tracker.catch_up()
+        draws = generator.integers(-32768, 32768, (chz.DECIMATION, draw_count, 2), dtype=np.int64)
+        channels, counts = edges(tracker.model, draws)
+        best = int(np.argmax(counts @ np.array(weights)))
+        totals += counts[best]
+        for position in range(chz.DECIMATION):
+            stimulus.sample(tuple(int(part) for part in draws[position, best]))
+            stimulus.idle(chz.SAMPLE_SPACING - 1)
+
+        # Check the arrays against the model
+        tracker.catch_up()
+        expected = [(int(channels[0, channel, best]), int(channels[1, channel, best]))
+                    for channel in range(chz.CHANNELS)]
+        if tracker.model.channel_log[-1][1] != expected:
+            raise AssertionError("edge search disagrees with the model in frame %d"
+                                 % tracker.model.channel_log[-1][0])
+    return first_frame, [int(total) for total in totals]
+
+
 # Vector files
 
 def write_case(name, stimulus):
@@ -247,6 +481,15 @@ def fullscale():
     # Drive full-scale square waves, first on channel 0 and then on channel 9
     samples = square_wave(320, 5.0) + square_wave(320, channel_frequency(9, 2.0), 320)
     stimulus.stream(samples, schedule)
+
+    # Return to D = 1.0 and unity gain with the slot off, so every channel value leaves as it is
+    writes = [(channel, chz.UNITY_RATE) for channel in (0, 1, 2, 15)] + [(SLOTS, 0), (GAIN, 0x100)]
+    for beat in packet(writes):
+        stimulus.config(*beat)
+
+    # Drive full-range noise at the twiddle rounding edges
+    first_frame, totals = edge_frames(stimulus, TWIDDLE_FRAMES, TWIDDLE_DRAWS, twiddle_edges,
+                                      TWIDDLE_WEIGHTS, 304)
     stimulus.idle(TAIL_CYCLES)
     model, beats = write_case("fullscale", stimulus)
 
@@ -263,6 +506,12 @@ def fullscale():
             require(any(abs(beat.i) >= FULL_SCALE for beat in chosen if beat.first_bank),
                     "saturated output at gain 0x%03x" % gain)
     require(any(abs(beat.i) >= FULL_SCALE for beat in beats if not beat.first_bank), "saturated sub-bank")
+    print("             %d noise frames with %d twiddle roundings at an edge, %d of them on an exact tie"
+          % (TWIDDLE_FRAMES, totals[0], totals[1]))
+    require(totals[0] >= TWIDDLE_FRAMES and totals[1] >= TWIDDLE_FRAMES // 4, "twiddle rounding edges")
+    noise = [beat for beat in beats if beat.frame >= first_frame + 12]
+    require(len(tags_in(noise)) == 16 and max(abs(part) for beat in noise for part in beat.raw) < FULL_SCALE,
+            "every channel unsaturated in the noise frames")
 
 
 def rate_limits():
@@ -420,9 +669,35 @@ def random_traffic():
             stimulus.config(address, data, generator.random() < 0.35)
         else:
             stimulus.idle()
+
+    # Draw new rates every RATE_EPOCH frames, most of them below 2.0 so that most frames give an output
+    packets = {}
+    for epoch in range(0, FARROW_FRAMES, RATE_EPOCH):
+        writes = [(ENABLE, 0xFFFF), (SLOTS, 0), (GAIN, 0x100)] if epoch == 0 else []
+        for channel in range(16):
+            if generator.random() < 0.7:
+                writes.append((channel, chz.UNITY_RATE + generator.getrandbits(20)))
+            else:
+                writes.append((channel, generator.randrange(chz.UNITY_RATE, 1 << 24)))
+        packets[epoch] = packet(writes)
+
+    # Drive full-range noise at the Farrow rounding edges
+    first_frame, totals = edge_frames(stimulus, FARROW_FRAMES, FARROW_DRAWS, farrow_edges,
+                                      FARROW_WEIGHTS, 309, packets)
     stimulus.idle(TAIL_CYCLES)
     model, beats = write_case("random", stimulus)
     require(len([beat for beat in beats if not beat.first_bank]) > 0, "sub-bank beats")
+
+    rates = [active[channel] for frame, active, routes in frames_of(model)[first_frame:]
+             for channel in range(16)]
+    print("             %d noise frames with Farrow roundings within %d and %d of a tie: %s"
+          % (FARROW_FRAMES, FARROW_NARROW, FARROW_WIDE,
+             ", ".join("%s %d and %d" % (name, totals[2 * stage], totals[2 * stage + 1])
+                       for stage, name in enumerate(("H2", "H1", "H0", "y")))))
+    for stage, name in enumerate(("H2", "H1", "H0")):
+        require(totals[2 * stage] >= FARROW_FRAMES // 40 and totals[2 * stage + 1] >= FARROW_FRAMES // 4,
+                "Farrow rounding edges of %s" % name)
+    require(min(rates) < 0x110000 and max(rates) > 0xF00000, "rates over the whole range")
 
 
 def main():
