@@ -553,8 +553,27 @@ def slot_b():
     schedule[8 * 56 + 1] = packet([(SLOTS, slots_word(10, 1, 12, 1))])
     schedule[8 * 64 + 1] = packet([(SLOTS, slots_word(12, 1, 12, 1))])
     schedule[8 * 72 + 1] = packet([(SLOTS, 0x000000)])
-
     stimulus.stream(samples, schedule)
+
+    # Re-point a slot on channel 15 to channel 0 in the frame after its
+    # sub-frame completes, while the other slot, on channel 7, completes two
+    # cycles earlier and takes the FFT first. Slot B always waits for slot A
+    # there, slot A only at some FFT phases, so slot A's case runs twice, four
+    # cycles apart in phase.
+    samples = multitone(8 * 68, 26, 0.5)
+    schedule = {}
+    for start, moved in ((4, 1), (20, 0), (38, 0), (54, 1)):
+        if moved == 0:
+            assigned, repointed = slots_word(15, 1, 7, 1), slots_word(0, 1, 7, 1)
+        else:
+            assigned, repointed = slots_word(7, 1, 15, 1), slots_word(7, 1, 0, 1)
+        schedule[8 * start + 1] = packet([(SLOTS, assigned), (GAIN, 0x100)])
+        schedule[8 * (start + 8) + 1] = packet([(SLOTS, repointed), (GAIN, 0x0C0)])
+    schedule[8 * 66 + 1] = packet([(SLOTS, 0x000000)])
+    stimulus.stream(samples[:8 * 34], schedule)
+    stimulus.idle(4)
+    stimulus.stream(samples[8 * 34:], dict((index - 8 * 34, beats) for index, beats in schedule.items()
+                                           if index >= 8 * 34))
     stimulus.idle(TAIL_CYCLES)
     model, beats = write_case("slot_b", stimulus)
 
@@ -565,6 +584,11 @@ def slot_b():
     require(routes[56][10] == chz.SLOT_A and routes[56][12] == chz.SLOT_B, "both slots")
     require(routes[64][12] == chz.SLOT_A and chz.SLOT_B not in routes[64], "both slots on one channel")
     require(chz.sub_tag(0, 0) in tags_in(beats), "sub-bank beats on channel 0")
+    for start, moved in ((80, 1), (96, 0), (114, 0), (130, 1)):
+        require(routes[start + 7][15] == moved and routes[start + 8][0] == moved
+                and routes[start + 8][7] == 1 - moved, "slot re-pointed after its sub-frame")
+        completed = [beat.frame for beat in beats if beat.tag == chz.sub_tag(15, 7)]
+        require(start + 7 in completed and start + 3 in completed, "sub-frames before the re-pointing")
 
 
 def reset():
@@ -619,6 +643,9 @@ def spacing():
     samples = iter(multitone(1200, 18, 0.5))
     gaps = [4, 1, 1, 1, 1, 5, 7, 13, 4, 2, 2, 4, 3, 1, 40, 6, 4, 4, 9, 2, 3, 17, 4, 1, 3]
 
+    # Keep both slots busy, so that the slots see frames at uneven distances
+    stimulus.config(SLOTS, slots_word(5, 1, 10, 1), True)
+
     # Cycle through the gaps and fill every other cycle with a configuration beat
     step = 0
     while stimulus.cycle < 3200:
@@ -637,6 +664,10 @@ def spacing():
     stimulus.idle(TAIL_CYCLES)
     model, beats = write_case("spacing", stimulus)
     require(model.discarded > 100, "discarded samples")
+    boundaries = [cycle for cycle, frame, active, routes in model.frame_log]
+    distances = set(later - earlier for earlier, later in zip(boundaries, boundaries[1:]))
+    require(any(distance % 2 for distance in distances) and len(distances) >= 5, "uneven frame distances")
+    require(chz.sub_tag(5, 0) in tags_in(beats) and chz.sub_tag(10, 0) in tags_in(beats), "both slots")
 
 
 def random_traffic():
