@@ -79,6 +79,7 @@ FARROW_FRAMES = 6000
 FARROW_NARROW = 16
 FARROW_WIDE = 4096
 RATE_EPOCH = 100
+REPEAT_CUT_CYCLES = 204
 
 # Weigh the multiplier roundings of H2, H1 and H0 above the output rounding,
 # whose edges come far more often, and a narrow edge above a wide one.
@@ -624,16 +625,38 @@ def reset():
     stimulus.idle(1)
     stimulus.stream(samples[position:position + 8 * 20])
     stimulus.idle(TAIL_CYCLES)
+
+    # Run one segment twice, each from its own reset, for the bench to compare
+    # the outputs cycle by cycle. The segment is 4 cycles longer than a
+    # multiple of 8, so the two copies start at opposite phases of any counter
+    # that the reset misses, and its end puts the second reset into the
+    # sub-bank FFT's work on both slots.
+    first_repeat = stimulus.cycle
+    stimulus.reset()
+    writes = [(3, rate_word(1.75)), (SLOTS, slots_word(7, 1, 15, 1)), (GAIN, 0x0E0)]
+    stimulus.stream(multitone(8 * 16, 27, 0.5), spread(packet(writes), 0))
+    stimulus.idle(REPEAT_CUT_CYCLES)
+    second_repeat = stimulus.cycle
+    stimulus.repeat(first_repeat)
+    stimulus.idle(TAIL_CYCLES)
     model, beats = write_case("reset", stimulus)
 
     required = [beat for beat in beats if not beat.optional]
     require(any(beat.optional for beat in beats), "optional beats before a reset")
     log = model.frame_log
     after_first = [entry for entry in log if entry[1] == 0]
-    require(len(after_first) == 4, "frame counts restart")
+    require(len(after_first) == 6, "frame counts restart")
     require(after_first[1][2] == chz.RESET_VALUES, "configuration back to defaults")
     require(after_first[3][2][GAIN] == 0x0C0, "configuration beat right after reset")
     require(len(required) > 0 and chz.sub_tag(4, 0) in tags_in(beats), "traffic before the reset")
+    length = second_repeat - first_repeat
+    copy = stimulus.rows[second_repeat:second_repeat + length]
+    require(length % 8 == 4 and stimulus.rows[first_repeat:second_repeat] == copy,
+            "a segment repeated at the opposite phase")
+    for start in (first_repeat, second_repeat):
+        tags = tags_in([beat for beat in beats if start < beat.cycle < start + length])
+        require(chz.sub_tag(7, 0) in tags and chz.sub_tag(15, 0) in tags and 3 in tags,
+                "both slots in the segment")
 
 
 def spacing():

@@ -85,6 +85,9 @@ class Stimulus:
                     self.config(*beat)
             self.idle(SAMPLE_PERIOD - 1 - len(queued))
 
+    def repeat(self, start):
+        self.rows.extend(self.rows[start:])
+
     def lines(self):
         return [encode(row) for row in self.rows]
 

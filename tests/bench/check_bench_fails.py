@@ -75,6 +75,15 @@ def rename_tag(beats):
     return [word ^ ((victim ^ spare) << 32) if tag(word) == victim else word for word in beats]
 
 
+def break_repeat(rows):
+    # Flip a different ignored data bit in the first cycle of every reset
+    starts = [index for index, row in enumerate(rows) if not row >> 35 and (index == 0 or rows[index - 1] >> 35)]
+    if len(starts) < 2:
+        return None
+    flips = dict((start, 1 << (number % 32)) for number, start in enumerate(starts))
+    return [row ^ flips.get(index, 0) for index, row in enumerate(rows)]
+
+
 CORRUPTIONS = [
     # name, change, extra plusargs, text the failing run must show
     ("control", lambda beats: beats, [ERROR_LIMIT], "BENCH PASS"),
@@ -84,6 +93,11 @@ CORRUPTIONS = [
     ("extra_beat", remove_beat, [ERROR_LIMIT], "after the last reference beat"),
     ("latency", stretch_latency, [ERROR_LIMIT], "exceeds 180"),
     ("unknown_tag", rename_tag, [ERROR_LIMIT], "never occurs"),
+]
+
+# Stimulus corruptions, for the tests that they apply to
+STIMULUS_CORRUPTIONS = [
+    ("no_repeat", break_repeat, ["reset"], [ERROR_LIMIT], "no repeated segment"),
 ]
 
 
@@ -138,7 +152,30 @@ def main():
         print(f"check: {name:20s} {'ok  ' if good else 'FAIL'}  last line {verdict(output)!r}  ({folder.relative_to(ROOT)}/run.log)",
               flush=True)
 
-    print(f"check: test {test}, {failures} of {len(CORRUPTIONS)} checks failed")
+    stimulus = [int(line, 16) for line in (CASES / f"{test}.stim.hex").read_text().split()[1:]]
+    checks = len(CORRUPTIONS)
+    for name, change, tests, plusargs, sign in STIMULUS_CORRUPTIONS:
+        if test not in tests:
+            print(f"check: {name:20s} n/a   applies to {', '.join(tests)} only")
+            continue
+        checks += 1
+        rows = change(list(stimulus))
+        if rows is None:
+            print(f"check: {name:20s} FAIL  test {test} has no row that this corruption can alter")
+            failures += 1
+            continue
+        folder = BUILD / "corrupt" / name
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        (folder / f"{test}.stim.hex").write_text("".join(f"{row:09x}\n" for row in [len(rows), *rows]))
+        shutil.copy(CASES / f"{test}.expect.hex", folder / f"{test}.expect.hex")
+        (folder / "run.log").write_text(output := run(test, folder, plusargs))
+        good = sign in output and verdict(output) != "BENCH PASS" and "BENCH FAIL" in output
+        failures += not good
+        print(f"check: {name:20s} {'ok  ' if good else 'FAIL'}  last line {verdict(output)!r}  ({folder.relative_to(ROOT)}/run.log)",
+              flush=True)
+
+    print(f"check: test {test}, {failures} of {checks} checks failed")
     return 1 if failures else 0
 
 
