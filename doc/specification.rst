@@ -404,6 +404,11 @@ the first cycle after reset ends. While the internal reset is asserted:
   are cleared;
 * frames and results in flight are discarded.
 
+After a reset the block behaves exactly as after any other reset: the values
+and the cycles of every later output beat depend only on the input from the
+end of the reset on. ``m_axis_tdata`` is undefined in cycles in which
+``m_axis_tvalid`` is low.
+
 Every clock-gate enable includes the internal reset, so gated registers see
 the reset while their unit is idle. The minimum reset length is 64 cycles of
 ``rst_n`` low, which covers the four-cycle reset tree and the deepest pipeline
