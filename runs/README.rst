@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL, from synthesis to the stage
+reached. Slack is the flow's own estimate in ps, from placement parasitics and
+ideal clocks before the tree: setup at SS and hold at FF, both in the flow's
+SDC mode with ``scan_en`` free. Overflow is the global placer's final routing
+overflow. Area is the placed cells, taps and macros over the core. Every macro
+path rests on the register files' typical-only view, so every slack is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core (um)
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - outline-170
+     - 170.1 x 85.05
+     - macro placement, FLW-0915
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - `outline-170.rst <outline-170.rst>`_
+   * - place-221
+     - 221.076 x 110.7
+     - detailed placement
+     - -66.0
+     - -134.3
+     - -9.0
+     - 0.192
+     - not routed
+     - 13,074 um^2, 53%
+     - `place-221.rst <place-221.rst>`_
