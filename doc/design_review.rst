@@ -150,10 +150,13 @@ table names the coverage only, and the results are kept with the runs in
        after reset takes a word that was never written, and the first frames
        use samples from before the reset.
      - Minor
-     - The sample buffer is cleared during reset and samples before ``x[0]``
-       count as zero. Every tap stage adds zero in place of a partial sum
-       not written since reset, so every result from frame 0 on depends on
-       the samples after the reset alone.
+     - Samples before ``x[0]`` count as zero: the sample buffer forces the
+       slots of frame 0 that reach back before ``x[0]`` to zero instead of
+       clearing its flops. Every tap stage adds zero in place of a partial
+       sum not written since reset, and the FFT starts on a frame only after
+       tap stage 0 has written that frame's branch sums, so no FFT read takes
+       an unwritten word and no frame output is suppressed. Every result from
+       frame 0 on depends on the samples after the reset alone.
      - Testbench run reset (reset in mid-traffic, checked against the model).
    * - 13
      - The gain was taken as signed. A gain of 0x800 (8.0) in a signed 12-bit
