@@ -1,0 +1,133 @@
+# Pasilla-CHZ own checks
+
+SHELL := /bin/bash
+
+CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_MAKEFILE := $(CHECKS_PROJECT)/scripts/checks.mk
+CHECKS_RESULTS ?= $(CHECKS_PROJECT)/build/flow/results/asap7/pasilla_chz/base
+CHECKS_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_DESIGN ?= $(CHECKS_ODB)
+CHECKS_CHAINS ?= $(wildcard $(CHECKS_RESULTS)/scan_chains.txt)
+CHECKS_SPEF ?=
+CHECKS_TREE_ODB ?= $(CHECKS_ODB)
+CHECKS_BUILD ?= $(CHECKS_PROJECT)/build/checks
+CHECKS_THREADS ?= 3
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
+CHECKS_EXPECT = $(CHECKS_PROJECT)/tests/checks/expect_failure.sh
+CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
+CHECKS_TEST_BUILD = $(CHECKS_BUILD)/tests
+
+CHECKS_LIST = check-scan-shift check-reset check-history-area check-history-read-slack \
+              check-slvt-share check-outline check-clock-slew
+CHECKS_TESTS = test-scan-shift test-reset test-history-area test-history-read-slack \
+               test-slvt-share test-outline test-clock-slew
+
+.PHONY: own-checks test-own-checks clock-tree-fixture $(CHECKS_LIST) $(CHECKS_TESTS)
+
+# Run a check with its log
+# A tool that stops without a verdict still fails the target.
+define run_check
+	@mkdir -p $(CHECKS_BUILD)
+	@set -o pipefail; $(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).log || { echo "$(1): FAIL (exit status $$?, log $(CHECKS_BUILD)/$(1).log)"; exit 1; }
+endef
+
+# Run every check, then fail if one failed
+own-checks:
+	@failed=""; \
+	for target in $(CHECKS_LIST); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+check-scan-shift:
+	$(call run_check,scan_shift,$(PYTHON) $(CHECKS_PROJECT)/scripts/scan_shift.py $(CHECKS_DESIGN) \
+	  $(if $(CHECKS_CHAINS),--chains $(CHECKS_CHAINS)) --work $(CHECKS_BUILD)/scan --threads $(CHECKS_THREADS))
+
+check-reset:
+	$(call run_check,reset_check,$(PYTHON) $(CHECKS_PROJECT)/scripts/reset_check.py --work $(CHECKS_BUILD)/reset)
+
+check-history-area:
+	$(call run_check,history_area,CHECK_ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/history_area.tcl)
+
+check-history-read-slack:
+	$(call run_check,history_read_slack,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/history_read_slack.tcl)
+
+check-slvt-share:
+	$(call run_check,slvt_share,CHECK_ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/slvt_share.tcl)
+
+check-outline:
+	$(call run_check,outline,CHECK_ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/outline.tcl)
+
+check-clock-slew:
+	$(call run_check,clock_slew,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_WORK=$(CHECKS_BUILD)/clock_slew \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_slew.tcl)
+
+# Run every check on its bad input, each of which must fail
+test-own-checks:
+	@failed=""; \
+	for target in $(CHECKS_TESTS); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "test-own-checks: PASS"
+
+test-scan-shift:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_CASE=$(CHECKS_CASES)/scan_si_rewired.tcl CHECK_NETLIST=$(CHECKS_TEST_BUILD)/scan_si_rewired.v \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/tests/checks/case_netlist.tcl > $(CHECKS_TEST_BUILD)/scan_si_rewired_netlist.log 2>&1
+	@grep '^case:' $(CHECKS_TEST_BUILD)/scan_si_rewired_netlist.log
+	$(CHECKS_EXPECT) $(CHECKS_CASES)/scan_si_rewired.tcl $(CHECKS_TEST_BUILD)/scan_si_rewired.log \
+	  $(PYTHON) $(CHECKS_PROJECT)/scripts/scan_shift.py $(CHECKS_TEST_BUILD)/scan_si_rewired.v \
+	  $(if $(CHECKS_CHAINS),--chains $(CHECKS_CHAINS)) --work $(CHECKS_TEST_BUILD)/scan --threads $(CHECKS_THREADS)
+
+# Patch a copy of the RTL, never the RTL itself
+test-reset:
+	rm -rf $(CHECKS_TEST_BUILD)/reset_rtl
+	mkdir -p $(CHECKS_TEST_BUILD)/reset_rtl
+	cp -r $(CHECKS_PROJECT)/rtl $(CHECKS_TEST_BUILD)/reset_rtl/
+	patch -p1 -d $(CHECKS_TEST_BUILD)/reset_rtl < $(CHECKS_PROJECT)/tests/checks/reset_gate_without_reset.patch
+	$(CHECKS_EXPECT) $(CHECKS_PROJECT)/tests/checks/reset_gate_without_reset.patch $(CHECKS_TEST_BUILD)/reset_gate_without_reset.log \
+	  $(PYTHON) $(CHECKS_PROJECT)/scripts/reset_check.py --rtl $(CHECKS_TEST_BUILD)/reset_rtl/rtl --work $(CHECKS_TEST_BUILD)/reset
+
+test-history-area:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_CASE=$(CHECKS_CASES)/history_area_fourfold.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/history_area_fourfold.tcl $(CHECKS_TEST_BUILD)/history_area_fourfold.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/history_area.tcl
+
+test-history-read-slack:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_CASES)/history_read_uncertainty.sdc $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/history_read_uncertainty.sdc $(CHECKS_TEST_BUILD)/history_read_uncertainty.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/history_read_slack.tcl
+
+test-slvt-share:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_CASE=$(CHECKS_CASES)/slvt_all_swapped.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/slvt_all_swapped.tcl $(CHECKS_TEST_BUILD)/slvt_all_swapped.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/slvt_share.tcl
+
+test-outline:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_CASE=$(CHECKS_CASES)/outline_turned.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/outline_turned.tcl $(CHECKS_TEST_BUILD)/outline_turned.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/outline.tcl
+
+# The slew case needs a database with a clock tree
+test-clock-slew:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_TREE_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_CASES)/clock_slew_limit.sdc CHECK_WORK=$(CHECKS_TEST_BUILD)/clock_slew \
+	  $(CHECKS_EXPECT) $(CHECKS_CASES)/clock_slew_limit.sdc $(CHECKS_TEST_BUILD)/clock_slew_limit.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_slew.tcl
+
+# Build a plain clock tree on a placed database for the slew case
+clock-tree-fixture:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_FIXTURE=$(CHECKS_TEST_BUILD)/clock_tree_fixture.odb \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/tests/checks/clock_tree_fixture.tcl > $(CHECKS_TEST_BUILD)/clock_tree_fixture.log 2>&1
