@@ -6,8 +6,9 @@ SIGNOFF ?= signoff
 CONFIG := signoff/pasilla_chz.toml
 
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all ci test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
+.PHONY: all ci ci-checks checks test-checks test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
 
 all: final
 
@@ -38,6 +39,10 @@ bench:
 lint:
 	verilator --lint-only -Wall --top-module pasilla_chz rtl/*.v sim/macros/*.v sim/cells/*.v
 
+# Own checks of what signoff does not measure
+checks: own-checks
+test-checks: test-own-checks
+
 # Flow stages
 synth: flow-synth
 place: flow-place
@@ -48,6 +53,20 @@ final: flow-finish
 # What CI runs on every landing
 ci:
 	.ci/run
+
+ci-checks:
+	$(PYTHON) tests/model/test_model.py
+	$(MAKE) check-vectors
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) ci-place
+	$(MAKE) test-check-floorplan
+
+# Whole run from a clean checkout to GDS, then sign-off and the own checks
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/bench build/signoff
