@@ -63,6 +63,20 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gp_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 
+# Clock tree
+# The tree is built from BUFx12 on M5 and above. Timing is repaired in
+# POST_CTS_TCL, after the macros are back on the tree and the SDC has been
+# read again.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing and final report
+# Signals stay on M2 to M7, as set for the floorplan.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
+
 # Rerun a stage when its own script changes
 FLOW_VARIANT ?= base
 flow_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -73,3 +87,5 @@ $(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl
 $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
+$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow on the full RTL, from synthesis to the stage
-reached. Slack is the flow's own estimate in ps, from placement parasitics and
-ideal clocks before the tree: setup at SS and hold at FF, both in the flow's
-SDC mode with ``scan_en`` free. Overflow is the global placer's final routing
+reached. Slack is the flow's own estimate in ps, from placement parasitics, with
+ideal clocks before the tree and propagated clocks after it: setup at SS and
+hold at FF, both in the flow's SDC mode with ``scan_en`` free. Overflow is the global placer's final routing
 overflow. Area is the placed cells, taps and macros over the core. Every macro
 path rests on the register files' typical-only view, so every slack is an
 estimate.
@@ -42,3 +42,13 @@ estimate.
      - not routed
      - 13,074 um^2, 53%
      - `place-221.rst <place-221.rst>`_
+   * - cts-221
+     - 221.076 x 110.7
+     - clock tree and repair
+     - -67.2
+     - not reported
+     - +14.6
+     - not routed
+     - not routed
+     - 13,475 um^2, 55%
+     - `cts-221.rst <cts-221.rst>`_

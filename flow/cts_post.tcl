@@ -1,0 +1,191 @@
+# Clock tree completion
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set early 30e-12
+source /opt/signoff/sdc.tcl
+
+# Measure the tree at both corners
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
+dict for {corner seconds} $mean_arrival {
+  utl::info FLW 942 [format "mean register clock arrival at %s: %.1f ps" $corner [expr {$seconds * 1e12}]]
+}
+
+# Collect the ungated tree nets with their arrival at every corner
+# The register files take the free-running clock, so the walk from each
+# macro's own clock net passes clock buffers only and stops at clock gates.
+proc tree_nets {root clock_name} {
+  set found {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set pin [sta::find_pin [$driver getName /]]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $arrivals $clock_name]} {
+        lassign [$driver getAvgXY] ok x y
+        lappend found [list $net [dict get $arrivals $clock_name] $x $y]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Pick the tree net that arrives closest before each corner's limit
+# Every picosecond too early costs setup on paths into the macro, and every
+# micrometre of wire adds delay, so both count against a candidate.
+proc nearest_source {candidates x y limits} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net arrivals net_x net_y
+    set margin 1.0
+    dict for {corner limit} $limits {
+      if {![dict exists $arrivals $corner]} {
+        set margin -1.0
+        break
+      }
+      set margin [expr {min($margin, $limit - [dict get $arrivals $corner])}]
+    }
+    if {$margin < 0} {
+      continue
+    }
+    set cost [expr {$margin * 1e12 + (abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost]
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc pin_arrivals {pin_name clock_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock_name]} {
+    utl::error FLW 946 "$pin_name has no clock arrival"
+  }
+  return [dict get $arrivals $clock_name]
+}
+
+# Hang each register file on a buffer of its own
+# The buffer's input goes on the nearest tree net that clocks the macro at
+# least 30 ps before the mean register arrival at every corner, which keeps
+# the macro inputs' 50 ps hold off the data path's critical margin. The
+# first pick assumes 12 ps for the buffer and its load. Later rounds use the
+# delay measured from the tree net to the macro pin.
+set dbu [$block getDbUnitsPerMicron]
+set buffers {}
+foreach macro_name [dict keys $::macro_clock_nets] {
+  set macro [$block findInst $macro_name]
+  lassign [[$macro findITerm rclk] getAvgXY] found pin_x pin_y
+  set candidates [tree_nets [$block findNet [dict get $::macro_clock_nets $macro_name]] $clock_name]
+  set limits [dict map {corner seconds} $mean_arrival {expr {$seconds - $early - 12e-12}}]
+  set source_net [nearest_source $candidates $pin_x $pin_y $limits]
+  if {$source_net eq ""} {
+    utl::error FLW 943 "no tree net clocks $macro_name early enough"
+  }
+  set name [string map {/ _ \\ "" \[ _ \] _} $macro_name]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  $buffer setLocation [expr {[[$macro getBBox] xMin] - round(2.5 * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source_net
+  set macro_net [odb::dbNet_create $block clknet_$name]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach pin {rclk wclk} {
+    [$macro findITerm $pin] connect $macro_net
+  }
+  dict set buffers $macro_name [list $buffer $candidates $pin_x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set round 1} {$round <= 3} {incr round} {
+  set moved 0
+  dict for {macro_name entry} $buffers {
+    lassign $entry buffer candidates pin_x pin_y
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      set source_pin [[lindex [[$input getNet] getBTerms] 0] getName]
+    } else {
+      set source_pin [$driver getName /]
+    }
+    set source_arrivals [pin_arrivals $source_pin $clock_name]
+    set macro_arrivals [pin_arrivals "$macro_name/rclk" $clock_name]
+    set short 0
+    set limits {}
+    dict for {corner seconds} $macro_arrivals {
+      set lead [expr {[dict get $mean_arrival $corner] - $seconds}]
+      if {$lead < $early} {
+        set short 1
+      }
+      set delay [expr {$seconds - [dict get $source_arrivals $corner]}]
+      dict set limits $corner [expr {[dict get $mean_arrival $corner] - $early - $delay - 2e-12}]
+    }
+    if {!$short} {
+      continue
+    }
+    set source_net [nearest_source $candidates $pin_x $pin_y $limits]
+    if {$source_net eq ""} {
+      utl::warn FLW 948 "no tree net clocks $macro_name early enough"
+      continue
+    }
+    $input disconnect
+    $input connect $source_net
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Report macro clock arrival against the registers
+dict for {macro_name entry} $buffers {
+  set source_name [[[[lindex $entry 0] findITerm A] getNet] getName]
+  dict for {corner seconds} [pin_arrivals "$macro_name/rclk" $clock_name] {
+    set lead [expr {([dict get $mean_arrival $corner] - $seconds) * 1e12}]
+    utl::info FLW 945 [format "%s clocked %.1f ps before the registers at %s, from %s" $macro_name $lead $corner $source_name]
+    if {$lead < $early * 1e12} {
+      utl::warn FLW 947 [format "%s is clocked only %.1f ps early at %s" $macro_name $lead $corner]
+    }
+  }
+}
+
+# Repair the clock nets
+repair_clock_nets
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# Port budgets then count from the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
