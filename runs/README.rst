@@ -52,3 +52,13 @@ estimate.
      - not routed
      - 13,475 um^2, 55%
      - `cts-221.rst <cts-221.rst>`_
+   * - grid-drc-221
+     - 221.076 x 110.7
+     - power grid, upper via rules
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - 179 AUX.2, no spacing
+     - grid only
+     - `grid-drc-221.rst <grid-drc-221.rst>`_
