@@ -16,6 +16,7 @@
   "rtl/fraction_multiplier.v",
   "rtl/input_capture.v",
   "rtl/output_merge.v",
+  "rtl/reset_leaf.v",
   "rtl/reset_tree.v",
   "rtl/sample_buffer.v",
   "rtl/sub_bank.v",

@@ -1,9 +1,9 @@
 // Reset tree
 
 module reset_tree (
-  input            clk,
-  input            rst_n,
-  output reg [7:0] reset_out
+  input        clk,
+  input        rst_n,
+  output [7:0] reset_out
 );
 
   // The tree registers carry no reset of their own. Holding rst_n low for
@@ -27,9 +27,19 @@ module reset_tree (
     branch_reset[1] <= trunk_reset;
   end
 
-  always @(posedge clk) begin
-    reset_out[3:0] <= {4{branch_reset[0]}};
-    reset_out[7:4] <= {4{branch_reset[1]}};
-  end
+  // Give each unit a leaf of its own. The leaves are separate instances,
+  // because synthesis merges equal flip-flops inside one module, which left
+  // one flip-flop driving every reset and clock-gate enable of the block.
+  genvar leaf;
+
+  generate
+    for (leaf = 0; leaf < 8; leaf = leaf + 1) begin : leaves
+      reset_leaf u_leaf (
+        .clk(clk),
+        .reset_in(branch_reset[leaf / 4]),
+        .reset_out(reset_out[leaf])
+      );
+    end
+  endgenerate
 
 endmodule
