@@ -11,3 +11,4 @@ antenna path, hardened in the ASAP7 PDK and run on one 1228.8 MHz clock.
    interface
    integration
    design_review
+   verification

@@ -1,0 +1,100 @@
+Verification
+============
+
+Pasilla-CHZ is verified against a bit-exact NumPy model of the specification
+(``model/pasilla_chz_model.py``). The model writes stimulus and expected output
+beats for every testbench run into ``tests/cases`` (``model/gen_vectors.py``,
+fixed seeds, regenerated and compared in CI). The self-checking top-level
+testbench ``tb/pasilla_chz_tb.sv`` drives the stimulus cycle by cycle, compares
+every output beat per channel tag with the expected beats, and measures the
+figures that the specification's limits name. It was written from the
+specification and the interface description, without the RTL's internals.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained input, all channels on, both sub-bank slots on, Farrow rates
+       of 1.0 on some channels and fractional on others; prints the figures
+   * - ``config``
+     - Every register, packets straddling a boundary, two packets before one
+       boundary, ``tlast`` just before and just after the completing sample,
+       unused addresses, packets spread between samples
+   * - ``fresh``
+     - Enables toggled on consecutive boundaries, slots assigned, released and
+       re-pointed, a slot whose channel is disabled
+   * - ``fullscale``
+     - The full-scale Farrow case with gains 0.5, 1.0 and 8.0, gain 0xFFF,
+       saturation, and full-range noise chosen to hit the twiddle rounding
+       near its ties
+   * - ``rate_limits``
+     - Rates just below 16, 15.5, exactly 1.0, and below 1.0
+   * - ``slot_b``
+     - Slot B alone, slot B naming the channel of an enabled slot A, slot A
+       released, and a slot re-pointed with a new gain just after a sub-frame
+   * - ``reset``
+     - Reset with no traffic, in mid-traffic for exactly 64 cycles, beats in
+       the first cycle after reset, defaults after reset, a reset while the
+       sub-bank FFT delivers, and the same input repeated after two resets
+       with identical output timing
+   * - ``spacing``
+     - Sample beats closer than four cycles, irregular gaps, configuration
+       beats in every free cycle
+   * - ``random``
+     - Random packets and traffic over the whole rate range, with Farrow
+       roundings near their ties
+
+In the workload run the testbench measures 32 cycles between the first output
+beats of consecutive frames, a latency of 134 cycles, no dropped beats and at
+most 479 output beats in any 1,000 cycles (``signoff run --only bench``, the
+figures ``bench_*``).
+
+Coverage and mutants
+--------------------
+
+The nine runs cover every line and branch of the RTL (854 lines, 381 branches,
+``signoff run --only coverage``). Sign-off's mutant check catches 29 of the 30
+drawn mutants and 19 of the 20 control mutants with the default draw. The two
+that survive cannot change any output under legal input:
+
+* ``farrow_history.v``: ``write_enable0`` stuck at 1 in the word decode. The
+  write address and data of port 0 change only in the second cycle of a
+  channel slot, so the extra writes rewrite the last written word with its own
+  value. A reset that cuts a slot short is followed by a fresh first beat on
+  every channel, which rewrites all three words and does not read them.
+* ``tap_stage.v``: ``valid_products`` inverted in the clock-gate enable. The
+  gate would only close on a one-cycle ``slot_valid`` pulse, and the sample
+  buffer's slots run for 32 cycles and end only at slot 31 or at reset. The
+  extra clock edges load registers that are reloaded before use.
+
+With the second draw (``--seed 2``) the check catches 27 of 30 and 16 of 20.
+Of its survivors, two are proved equivalent by the tool and six are argued
+equivalent in the same way: a sum that the Lagrange bound keeps within
+245,760 never reaches the mutated bit, a write clock matters only for a read
+and a write of one address in one cycle, which the sub-bank schedule never
+makes, extra reads have no consumer, and reset-only state is overwritten by
+fresh frames. One changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is low,
+where the specification leaves it undefined.
+
+Unit tests
+----------
+
+Each RTL unit has its own test under ``tests/unit`` (``make unit``), written
+by the unit's designer and checked against the specification's formulas, with
+deliberately broken copies of the RTL used once to show that each test fails.
+These tests are not part of CI.
+
+Own checks
+----------
+
+What the sign-off command does not measure is checked by the scripts in
+``scripts/`` (``make checks``, described in ``scripts/README.rst``): the scan
+shift through all eight chains, the four-state reset simulation, the register
+file's area share and one-cycle read slack, the SLVT share, utilization and
+outline, and clock-pin slew. Each was seen to fail once on a bad input
+(``make test-checks``).
