@@ -8,7 +8,7 @@ CONFIG := signoff/pasilla_chz.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-checks checks test-checks test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
+.PHONY: all ci ci-checks checks test-checks views test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
 
 all: final
 
@@ -60,6 +60,19 @@ ci-checks:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) ci-place
 	$(MAKE) test-check-floorplan
+
+# Hand-off views of the final layout
+VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base
+VIEWS_OUT := $(CURDIR)/build/views
+
+views: final
+	for corner in SS TT FF; do \
+	  PROJECT_DIR=$(CURDIR) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner \
+	    openroad -no_init -no_splash -exit -threads 4 flow/views.tcl || exit 1; \
+	done
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/pasilla_chz.gds
+	cp constraints/pasilla_chz.sdc $(VIEWS_OUT)/pasilla_chz.sdc
+	@echo "views: $(VIEWS_OUT) holds GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC"
 
 # Whole run from a clean checkout to GDS, then sign-off and the own checks
 signoff: final

@@ -1,0 +1,83 @@
+# Pasilla-CHZ
+
+Pasilla-CHZ is a 16-channel oversampled polyphase channelizer for one receive
+antenna path. It takes 307.2 MSps complex samples on an AXI4-Stream input and
+delivers 16 channels of 19.2 MHz spacing, each through its own Farrow
+fractional decimator, with up to two channels split again into eight 4.8 MHz
+sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
+PDK with OpenROAD-flow-scripts as one flat block with eight register-file
+macros.
+
+**Status: not signed off.** See [Results](#results) and `signoff/pending`.
+
+![Placement of run trial-1 by unit](runs/trial-1-placement.png)
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | the specification: units, arithmetic, configuration, reset, latency, floorplan and clocking |
+| `doc/interface.rst` | what is seen at the ports and registers |
+| `doc/design_review.rst` | the review table of the architecture plan |
+| `doc/integration.rst` | notes for the top-level owner |
+| `runs/README.rst` | every implementation run and what it decided |
+
+## Required tools
+
+| tool | used for |
+|---|---|
+| `signoff` (installed sign-off command, 1.6 or later) | the project's sign-off; every verdict in this repository comes from it |
+| OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform | synthesis, floorplan, placement, clock tree, routing, GDS |
+| Yosys, OpenROAD, OpenSTA, KLayout | used by the flow |
+| Verilator 5, Icarus Verilog | testbench, unit tests, reset simulation |
+| Python 3 with NumPy | model, coefficient design, vectors |
+
+## Test command
+
+```
+make ci
+```
+
+`make ci` runs `.ci/run`, which installs what is missing and then runs the
+model self-tests, regenerates the coefficient tables and vectors and fails if
+they differ from the committed ones, runs `signoff run signoff/pasilla_chz.toml
+--only lock,design,bench,mutants`, takes the flow through global placement
+with its own checks (unconstrained endpoints, constraints that match nothing,
+illegal macros, unconnected supplies), runs `signoff run --early` on the placed
+database, and runs the floorplan and scan check with its failure cases.
+
+## Other targets
+
+| target | what it does |
+|---|---|
+| `make bench` | the top-level testbench on the RTL (nine runs) |
+| `make unit` | the unit tests of the RTL units |
+| `make model` | coefficient design and model self-tests |
+| `make vectors` | regenerates `tests/cases` from the model |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow` |
+| `make views` | hand-off views of the final layout into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
+
+## Results
+
+Each figure names the run that produced it. The routed run and the full
+sign-off run are recorded in `runs/` when they exist.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| clock | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | worst setup -12 ps after placement, ideal clocks | trial-1 |
+| frame interval, sustained input | 32 cycles | 32 cycles | bench, workload |
+| latency, input to first-bank output | at most 180 cycles | 134 cycles | bench, workload |
+| dropped beats | 0 | 0 | bench, workload |
+| output beats in any 1,000 cycles | at most 570 | 479 | bench, workload |
+| bit-exact against the model | every beat | 9 of 9 runs pass | bench |
+| coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
+| register file area share | under 35% | 14.9% (placed) | trial-1, own check |
+| register file one-cycle read slack at SS | at least 0 | +124.6 ps (placed, ideal clocks) | trial-1, own check |
+| SLVT share | at most 32% | 22.5% | trial-1 |
+| utilization at the starting floorplan | 54% | 53.5% | trial-1 |
+| outline | 2:1, long side east-west | die 224.64 x 112.32 um | flow default |
+| scan | 8 chains | 8 chains of 1,687 or 1,688 flops, shift simulation passes | trial-1, own check |
+| static IR drop | at most 2.5% per rail | not yet measured | |
+| sign-off | SIGNOFF PASS at SS and FF | not yet run whole | |
