@@ -43,6 +43,12 @@ if {$pasilla_mode eq "func"} {
 } elseif {$pasilla_mode eq "shift"} {
   # Shift mode: scan_en is high, so every flop loads SI and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Flow mode: scan_en changes only while shifting, which is timed at 5.0 ns.
+  # Its paths to every SE pin get six functional cycles for setup, so repair
+  # leaves the scan enable tree alone, and hold stays at the same edge.
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold 5 -from [get_ports scan_en]
 }
 
 # Drive inputs and load outputs
