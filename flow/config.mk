@@ -11,7 +11,7 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/pasilla_chz.sdc
 # Pin the thread count
 # Global placement and repair can differ with the thread count, so runs are
 # repeated with the same number.
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
@@ -42,8 +42,8 @@ export HOLD_SLACK_MARGIN = 15
 # Floorplan
 # The core is a whole number of sites wide and rows high, with a 2.16 um
 # margin to the die edge on every side.
-export CORE_WIDTH ?= 170.1
-export CORE_HEIGHT ?= 85.05
+export CORE_WIDTH ?= 220.32
+export CORE_HEIGHT ?= 108.0
 export CORE_AREA = 2.16 2.16 $(shell awk 'BEGIN { print 2.16 + $(CORE_WIDTH), 2.16 + $(CORE_HEIGHT) }')
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print 4.32 + $(CORE_WIDTH), 4.32 + $(CORE_HEIGHT) }')
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/pasilla_chz/base
+FLOW_CORES ?= 8
 
 # Keep DFFHQx4 out of synthesis
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
@@ -15,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) --file=$(FLOW_HOME)/Makef
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=6 \
+	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	OPENROAD_EXE=$(shell command -v openroad) \
 	YOSYS_EXE=$(shell command -v yosys)
