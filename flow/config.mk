@@ -74,7 +74,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing and final report
-# Signals stay on M2 to M7, as set for the floorplan.
+# Signals stay on M2 to M7, as set for the floorplan. The register tree's
+# entry is moved before global routing, in PRE_GLOBAL_ROUTE_TCL.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 
 # Rerun a stage when its own script changes
@@ -88,4 +90,5 @@ $(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl
 $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
+$(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/register_tree.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl
