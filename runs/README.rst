@@ -62,3 +62,13 @@ estimate.
      - 179 AUX.2, no spacing
      - grid only
      - `grid-drc-221.rst <grid-drc-221.rst>`_
+   * - place-220
+     - 220.32 x 108.0
+     - placement repair, stopped in detailed placement
+     - -49.8
+     - -26,502
+     - not repaired
+     - 0.0996
+     - not routed
+     - 13,087 um^2, 55.0%
+     - `place-220.rst <place-220.rst>`_
