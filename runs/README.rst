@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full RTL, from synthesis to the stage
-reached. Slack is the flow's own estimate in ps, from placement parasitics, with
+reached. Slack is the flow's own estimate in ps, from placement parasitics
+(global-route parasitics once a run has routed globally), with
 ideal clocks before the tree and propagated clocks after it: setup at SS and
 hold at FF, both in the flow's SDC mode with ``scan_en`` free. Overflow is the global placer's final routing
 overflow. Area is the placed cells, taps and macros over the core. Every macro
@@ -72,3 +73,13 @@ estimate.
      - not routed
      - 13,087 um^2, 55.0%
      - `place-220.rst <place-220.rst>`_
+   * - route-220
+     - 220.32 x 108.0
+     - global routing; detailed routing unfinished
+     - -17.2
+     - -28.0
+     - +6.3
+     - 0.0990, none at global route
+     - 14,294 markers in the first optimization pass
+     - 14,147 um^2, 59.5%
+     - `route-220.rst <route-220.rst>`_

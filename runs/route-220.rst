@@ -1,0 +1,129 @@
+route-220: the full RTL routed on the 220.32 x 108 um core
+===========================================================
+
+This run takes the RTL with the separate reset leaves from synthesis to GDS on
+the default outline, with eight threads and the fixes of run place-220. You
+repeat it from a clean build folder with:
+
+.. code-block:: sh
+
+   make final
+
+Placement
+---------
+
+Global placement ended at an overflow of 0.0990, and placement repair on
+legal positions left no negative slack:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 23 endpoints with setup violations.
+   worst slack max 0.97
+   tns max 0.00
+
+Detailed placement ended at +7.2 ps, with hold at -9.9 ps before the tree.
+
+Clock tree
+----------
+
+The tree builder again put the 94 clock gates on a tree of their own and
+balanced the 533 ungated registers against the gated trees with a chain of
+delay buffers. The mean register arrival is 411.4 ps at SS and 232.6 ps at FF.
+The register files were hung on their own buffers between 40.6 and 76.7 ps
+before the registers at SS. One of them is short of the flow's own 30 ps at
+FF, which hold repair covers:
+
+.. code-block:: text
+
+   [WARNING FLW-0947] tap_ram\[0\].u_ram/u_macro is clocked only 28.0 ps early at fast
+
+Repair after the tree:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 187 endpoints with setup violations.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 8706 hold buffers.
+   worst slack max -14.29
+   worst slack min 3.15
+
+With the separate reset leaves every clock-gating check is met. The closest
+is the output merge's gate (``u_output/u_cg/u_icg``) at +11.7 ps, measured on
+``4_1_cts.odb`` with placement parasitics. The setup skew that the report
+names is that of a gating check, from a register at 466.5 ps to the Farrow
+gate at 177.1 ps, and its path is met.
+
+The port registers were outside the sign-off window. All 91 registers on
+port paths sit on the ungated tree, and the worst was 41.5 ps after the mean
+at SS, against 5% of the period (40.7 ps). ``flow/register_tree.tcl`` now
+feeds that tree's entry buffer from above the last delay buffer, in
+``PRE_GLOBAL_ROUTE_TCL``:
+
+.. code-block:: text
+
+   [INFO FLW-0961] 91 port registers, worst 41.5 ps from the mean arrival
+   [INFO FLW-0962] fed clkbuf_regs_0_clk from above delaybuf_47_clk
+   [INFO FLW-0963] port registers worst -25.2 ps from the mean arrival
+
+The first try stopped global routing's repair with
+``[ERROR EST-0104] inconsistent parasitics state``, because the removed delay
+buffer left invalid parasitics behind. The hook now estimates them again
+after the edit.
+
+The hold repair of 8,706 buffers added 4.7% to the area for 6,178 endpoints
+that missed hold by more than the 15 ps margin. Which paths they are was not
+broken down.
+
+Global routing
+--------------
+
+Signals are routed on M2 to M7, and the clock on M5 to M7. Global routing
+found no overflow:
+
+.. code-block:: text
+
+   M2              588783        262872           44.65%             0 /  0 /  0
+   M3              834749        320858           38.44%             0 /  0 /  0
+   M4              643213        142436           22.14%             0 /  0 /  0
+   M5              629535         69346           11.02%             0 /  0 /  0
+   M6              412060         51162           12.42%             0 /  0 /  0
+   M7              415938          3422            0.82%             0 /  0 /  0
+   Total          3524278        850096           24.12%             0 /  0 /  0
+
+Repair on global-route parasitics added 431 hold buffers and left setup at
+-17.15 ps (TNS -28.0 ps) and hold at +6.3 ps. The worst path is the sub-bank
+filter's multiplier, from ``u_subbank/slot[0].u_filter/multiplicand[11]`` to
+``product_high_high[15]``. The block then has 94,576 instances and
+14,147 um^2, 59.5% of the core.
+
+.. image:: route-220-placement.png
+   :width: 100%
+
+The picture is drawn from ``5_1_grt.odb`` by ``scripts/placement_picture.py``:
+the tap stages under their register files along the north edge, the
+sub-bank under its two register files in the north-east, the input capture
+and sample buffer along the west edge, the output merge along the east edge,
+the configuration registers in the middle of the west half, and the FFT, the
+Farrow register file and the Farrow stage along the south edge.
+
+Detailed routing
+----------------
+
+Detailed routing is the slowest stage. Its first pass took 19 min 22 s with
+eight threads and peaked at 26.9 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37273.
+
+The first optimization pass was at 14,294 markers at 90% after 20 min, so
+routing, fill, the final report and the GDS had not finished when this record
+was written. The sign-off configuration already points at
+``1_2_yosys.v``, ``6_final.odb`` and ``6_final.gds`` of this build folder. The
+grid's M9 straps are its block pins, so sign-off feeds the drop analysis over
+them, the way the SoC grid would feed the block, and ``[power]`` needs no
+sources.
+
+Not checked: the routed DRC count, sign-off timing on extracted parasitics,
+the port register window after routing, and the AUX.2 via rules on the routed
+GDS.
