@@ -80,6 +80,6 @@ estimate.
      - -28.0
      - +6.3
      - 0.0990, none at global route
-     - 14,294 markers in the first optimization pass
+     - 7,729 markers after the first optimization pass
      - 14,147 um^2, 59.5%
      - `route-220.rst <route-220.rst>`_

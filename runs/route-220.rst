@@ -116,8 +116,13 @@ eight threads and peaked at 26.9 GB:
 
    [INFO DRT-0199]   Number of violations = 37273.
 
-The first optimization pass was at 14,294 markers at 90% after 20 min, so
-routing, fill, the final report and the GDS had not finished when this record
+The first optimization pass took about as long and left 7,729 markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7729.
+
+Routing, fill, the final report and the GDS had not finished when this record
 was written. The sign-off configuration already points at
 ``1_2_yosys.v``, ``6_final.odb`` and ``6_final.gds`` of this build folder. The
 grid's M9 straps are its block pins, so sign-off feeds the drop analysis over
