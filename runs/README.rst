@@ -33,6 +33,16 @@ estimate.
      - not routed
      - not reached
      - `outline-170.rst <outline-170.rst>`_
+   * - trial-1
+     - 219.96 x 110.16
+     - detailed placement
+     - -12.2
+     - -13.4
+     - not timed
+     - not recorded
+     - not routed
+     - 12,966 um^2, 53.5%
+     - `trial-1.rst <trial-1.rst>`_
    * - place-221
      - 221.076 x 110.7
      - detailed placement
