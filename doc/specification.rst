@@ -467,11 +467,14 @@ frame (workload run), against the limit of 180.
 Size
 ----
 
-With ``TAPS`` = 6 the first synthesis (flow settings of the run ``trial-1``,
-LVT, RVT and SLVT cells) gives 68,706 cells and 11,110 um\ :sup:`2` of
-standard cells, with 13,501 flip-flops and 94 clock gates, plus the eight
-macros (1,081 um\ :sup:`2`). After the scan swap, placement and repair the
-trial has 79,553 placed cells (taps excluded) in 11,885 um\ :sup:`2`.
+With ``TAPS`` = 6 the synthesized netlist (LVT, RVT and SLVT cells) holds
+82,462 cells (the sign-off command's ``synth_cells``) and 12,066 um\ :sup:`2`
+including the eight macros (1,081 um\ :sup:`2` by their LEF outlines), with
+13,501 flip-flops and 94 clock gates. Synthesis inserts buffers that the
+floorplan step removes, so the trial placement (run ``trial-1``) held 79,553
+cells (taps excluded) in 11,885 um\ :sup:`2`. With the clock tree, 9,137 hold
+buffers and timing repair, run ``route-220`` holds 94,576 instances at global
+routing.
 
 The planning estimate of about 50,000 placed cells and 8,800 flip-flops was
 low. The largest differences are the Farrow register file (48 x 32 bits with
@@ -481,16 +484,19 @@ router and the Farrow stage (about 2,500 flip-flops, not in the estimate) and
 the 16-entry output FIFO with its 18-bit I and Q (about 900 flip-flops).
 ``TAPS`` stays at 6, which gives the eight macros of the plan. ``TAPS`` = 4
 would save about 3,200 cells and two macros and still leave the block near
-75,000 cells, so the planned size is corrected to about 80,000 placed cells
-and 12,000 um\ :sup:`2` of standard cells.
+80,000 cells, so the planned size is corrected to about 95,000 placed cells
+with the clock tree and hold buffers, and 12,000 um\ :sup:`2` of standard
+cells before them.
 
 Floorplan
 ---------
 
-The outline follows from the synthesized area at the starting utilization of
-54%: (11,885 + 1,081) um\ :sup:`2` / 0.54 is about 24,000 um\ :sup:`2`, which
-at 2:1 gives a core of 219.96 x 110.16 um (4,073 sites by 408 rows) inside a
-die of 224.28 x 114.48 um. The outline is fixed at RTL freeze.
+The outline follows from the placed area at the starting utilization of
+54%: (11,885 + 1,081) um\ :sup:`2` / 0.54 is about 24,000 um\ :sup:`2`. The
+die is a 2:1 rectangle of 224.64 x 112.32 um, long side east-west, with a
+core of 220.32 x 108.0 um (4,080 sites by 400 rows) 2.16 um inside every
+edge, which puts the trial placement at 54.5%. This outline is fixed by the
+RTL freeze below.
 
 Data flow from west to east. The ``s_axis_*`` pins sit on the west edge and
 the input capture and sample buffer occupy a strip along that edge, because
@@ -526,3 +532,13 @@ VDD and VSS run as a mesh on M8 and M9 with via stacks down to the M1 and M2
 rails and to the macro power pins on M4. Signals use M1 to M7 only. The static
 IR drop on each rail is limited to 2.5% with 3 mW per macro. SLVT cells are
 limited to 32% of the cells; the trial placement has 22.5%.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The runs up to global
+routing (``route-220``) needed one RTL change, the separate reset leaves, and
+asked for no other. The frozen RTL synthesizes to 82,462 cells and
+12,066 um\ :sup:`2` with the macros, and the outline is the 224.64 x 112.32 um
+die given under Floorplan. From now on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

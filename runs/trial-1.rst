@@ -20,7 +20,7 @@ Synthesis and placement
      - synthesis
      - placed
    * - cells (taps excluded)
-     - 68,706
+     - 82,455
      - 79,553
    * - flip-flops
      - 13,501 after the scan swap
@@ -81,6 +81,10 @@ north edge, the configuration registers in the middle of the west half, the
 FFT in the south-west, the Farrow register file and stage in the south
 centre, the sub-bank under its two macros in the north-east and the output
 merge along the east edge.
+
+The synthesis cell count in this record was first written as 68,706, from a
+line count of the netlist that missed part of the instances. The figure above
+is the flow's own count of the same netlist.
 
 Not checked here: the clock tree, hold, routing, and the project's own
 checks. The die of this run is 1.959:1, not 2:1, because the 2.16 um margin

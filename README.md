@@ -8,9 +8,12 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: not signed off.** See [Results](#results) and `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (82,462 synthesized cells,
+12,066 um² with the macros, die 224.64 x 112.32 um at 54% starting
+utilization); an RTL change now needs a reason from a report, a review or a
+failing test. See [Results](#results).
 
-![Placement of run trial-1 by unit](runs/trial-1-placement.png)
+![Placement of run route-220 by unit](runs/route-220-placement.png)
 
 ## Documents
 
@@ -26,7 +29,7 @@ macros.
 
 | tool | used for |
 |---|---|
-| `signoff` (installed sign-off command, 1.6 or later) | the project's sign-off; every verdict in this repository comes from it |
+| `signoff` (the installed sign-off command, 1.6d) | the project's sign-off; every verdict in this repository comes from it |
 | OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform | synthesis, floorplan, placement, clock tree, routing, GDS |
 | Yosys, OpenROAD, OpenSTA, KLayout | used by the flow |
 | Verilator 5, Icarus Verilog | testbench, unit tests, reset simulation |
@@ -60,12 +63,16 @@ database, and runs the floorplan and scan check with its failure cases.
 
 ## Results
 
-Each figure names the run that produced it. The routed run and the full
-sign-off run are recorded in `runs/` when they exist.
+Each figure names the run that produced it (`runs/` for flow runs, the
+sign-off command's checks for the others). No run has reached a routed
+database yet: detailed routing of run route-220 was still converging when
+this table was written, so the full sign-off run has not been made and
+nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | worst setup -12 ps after placement, ideal clocks | trial-1 |
+| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | worst setup -17.2 ps, TNS -28 ps at global route, propagated clocks, estimated parasitics | route-220 |
+| clock, hold | met at FF with 8 ps uncertainty | +6.3 ps at global route, after 9,137 hold buffers | route-220 |
 | frame interval, sustained input | 32 cycles | 32 cycles | bench, workload |
 | latency, input to first-bank output | at most 180 cycles | 134 cycles | bench, workload |
 | dropped beats | 0 | 0 | bench, workload |
@@ -76,7 +83,7 @@ sign-off run are recorded in `runs/` when they exist.
 | register file area share | under 35% | 14.9% (placed) | trial-1, own check |
 | register file one-cycle read slack at SS | at least 0 | +124.6 ps (placed, ideal clocks) | trial-1, own check |
 | SLVT share | at most 32% | 22.5% | trial-1 |
-| utilization at the starting floorplan | 54% | 53.5% | trial-1 |
+| utilization at the starting floorplan | 54% | 54.9% after placement, 59.5% after the tree and repair | route-220 |
 | outline | 2:1, long side east-west | die 224.64 x 112.32 um | flow default |
 | scan | 8 chains | 8 chains of 1,687 or 1,688 flops, shift simulation passes | trial-1, own check |
 | static IR drop | at most 2.5% per rail | not yet measured | |
