@@ -166,6 +166,13 @@ of 2\ :sup:`-20`, designed by ``model/design_coefficients.py``, with a
 sum of 1.0 (within rounding) and a largest branch sum of magnitudes
 ``max over p of sum over t of |h[p + 16t]|`` below 0.125. ``TAPS`` is 6.
 
+With 96 taps under the branch bound, the prototype designed for ``TAPS`` = 6
+has 1.48 dB of droop at 8 MHz, 23.5 dB of attenuation from 11.2 MHz and
+42.7 dB in the band that aliases onto the channel at 38.4 MSps, as
+``model/design_coefficients.py`` prints. The sub-bank prototype has 2.90 dB,
+13.4 dB and 40.2 dB at the corresponding sub-bank frequencies. A sharper
+channel edge needs more taps than the plan's range allows.
+
 For frame ``m``, branch ``p`` (0 to 15) takes ``u_p[m] = x[8m + 7 - p]``, and
 tap ``t`` (0 to ``TAPS``-1) computes the partial sum
 
