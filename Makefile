@@ -8,7 +8,7 @@ CONFIG := signoff/pasilla_chz.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-checks checks test-checks views test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
+.PHONY: all ci ci-checks model-tests signoff-ci checks test-checks views test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
 
 all: final
 
@@ -54,12 +54,13 @@ final: flow-finish
 ci:
 	.ci/run
 
-ci-checks:
+ci-checks: model-tests check-vectors signoff-ci ci-place test-check-floorplan
+
+model-tests:
 	$(PYTHON) tests/model/test_model.py
-	$(MAKE) check-vectors
+
+signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
-	$(MAKE) ci-place
-	$(MAKE) test-check-floorplan
 
 # Hand-off views of the final layout
 VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base
