@@ -132,3 +132,23 @@ sources.
 Not checked: the routed DRC count, sign-off timing on extracted parasitics,
 the port register window after routing, and the AUX.2 via rules on the routed
 GDS.
+
+The second optimization pass took 17 minutes and left 6,686 markers, most of
+them end-of-line keep-out and spacing on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    159      0     69      0     16      0
+   EOL                  0    520      0    155      0    125      0     10      0      0
+   Metal Spacing       66    135      0    742      0     82      0     17      0      9
+   Recheck             12    189      0    166      0     23      0      0      0      0
+   Short                0    375      6    219      4    113      1      8      0      0
+   eolKeepOut           0   2349      0    510      0    558      0     48      0      0
+
+At about 1,000 markers removed per pass of 17 minutes, detailed routing does
+not converge within this session, and the run was stopped there. Global
+routing put M2 at 44.6% and M3 at 38.4% of their capacity while M5 to M7 stay
+under 13%, so the next run reserves more of M2 and M3 in global routing (layer
+adjustments in the pre-global-route hook) to move wiring up before detailed
+routing starts from the same clock tree database.
