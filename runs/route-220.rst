@@ -147,7 +147,7 @@ them end-of-line keep-out and spacing on M2 and M3:
    eolKeepOut           0   2349      0    510      0    558      0     48      0      0
 
 At about 1,000 markers removed per pass of 17 minutes, detailed routing does
-not converge within this session, and the run was stopped there. Global
+not converge within this session, which ended during the later passes. Global
 routing put M2 at 44.6% and M3 at 38.4% of their capacity while M5 to M7 stay
 under 13%, so the next run reserves more of M2 and M3 in global routing (layer
 adjustments in the pre-global-route hook) to move wiring up before detailed
