@@ -90,6 +90,6 @@ estimate.
      - -28.0
      - +6.3
      - 0.0990, none at global route
-     - 7,729 markers after the first optimization pass
+     - 6,686 markers after the second optimization pass, unfinished
      - 14,147 um^2, 59.5%
      - `route-220.rst <route-220.rst>`_
