@@ -80,11 +80,13 @@ nothing here is signed off.
 | bit-exact against the model | every beat | 9 of 9 runs pass | bench |
 | coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| register file area share | under 35% | 14.9% (placed) | trial-1, own check |
-| register file one-cycle read slack at SS | at least 0 | +124.6 ps (placed, ideal clocks) | trial-1, own check |
-| SLVT share | at most 32% | 22.5% | trial-1 |
+| register file area share | under 35% | 13.7% of standard-cell area at global route | route-220, own check |
+| register file one-cycle read slack at SS | at least 0 | +22.1 ps at global route, propagated clocks | route-220, own check |
+| SLVT share | at most 32% | 20.7% (18,825 of 91,136 cells) | route-220, own check |
 | utilization at the starting floorplan | 54% | 54.9% after placement, 59.5% after the tree and repair | route-220 |
-| outline | 2:1, long side east-west | die 224.64 x 112.32 um | flow default |
-| scan | 8 chains | 8 chains of 1,687 or 1,688 flops, shift simulation passes | trial-1, own check |
+| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | route-220, own check |
+| scan | 8 chains through every flop | 8 chains, 13,501 flops, shift simulation passes on all 8 | route-220, own check |
+| reset | no control output unknown after 64 cycles of reset, units idle | 0 of 50,912 checks failed, 94 of 94 gates open in reset | own check (Icarus, RTL) |
+| detailed routing | no marker | 6,686 markers after the second pass, unfinished | route-220 |
 | static IR drop | at most 2.5% per rail | not yet measured | |
 | sign-off | SIGNOFF PASS at SS and FF | not yet run whole | |
