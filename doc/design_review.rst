@@ -10,9 +10,9 @@ test or run that covers it. Findings 1 to 7 are serious and 8 to 13 are minor.
 The testbench runs named below (workload, config, fresh, fullscale,
 rate_limits, slot_b, reset, spacing and random) are runs of the top-level
 testbench ``tb/pasilla_chz_tb.sv`` with vectors from ``model/gen_vectors.py``.
-Coverage marked as planned for the first full pass has not been run yet. The
-table names the coverage only, and the results are kept with the runs in
-``runs/``.
+The table names the coverage only, and the results are kept with the runs in
+``runs/``. Sign-off timing on a routed layout has not been run yet, so the
+hold check of finding 9 rests on the flow's own estimate so far.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,10 @@ table names the coverage only, and the results are kept with the runs in
      - Every clock-gate enable includes the internal reset. The minimum reset
        length of 64 cycles covers the four-cycle reset tree and the deepest
        pipeline that the reset clears.
-     - Four-state reset simulation with every unit idle (Icarus, part of
-       ``make signoff``, planned for the first full pass). Testbench run
+     - Four-state reset simulation with every unit idle
+       (``scripts/reset_check.py``, Icarus, part of ``make signoff``; passes,
+       and fails on a copy whose Farrow gate enable leaves the reset out).
+       Testbench run
        reset, which is two-state and shows only a missed reset that leaves a
        wrong value.
    * - 2
@@ -128,8 +130,9 @@ table names the coverage only, and the results are kept with the runs in
      - The macro clocks arrive at least 30 ps early at FF (about 60 ps at
        SS). Each macro's two clock pins get a buffer of their own, and skew
        repair and both corners are rerun after the reconnection.
-     - Hold at the fast corner in the sign-off timing and the clock-tree
-       record (planned for the first full pass).
+     - Clock-tree record of run route-220 (macros 28 to 58 ps early, hold
+       +6.3 ps at FF at global route, flow estimate). Hold at the fast corner
+       in the sign-off timing is not run yet.
    * - 10
      - The phase accumulator overflows. With ``D`` = 15.5 and a fraction of
        0.75, adding ``D`` gives 16.25, which wraps in Q4.20.
