@@ -16,6 +16,7 @@ all: final
 model:
 	$(PYTHON) model/design_coefficients.py
 	$(PYTHON) tests/model/test_model.py
+	$(PYTHON) tests/review/check_review.py --self-test
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
@@ -58,6 +59,7 @@ ci-checks: model-tests check-vectors signoff-ci ci-place test-check-floorplan
 
 model-tests:
 	$(PYTHON) tests/model/test_model.py
+	$(PYTHON) tests/review/check_review.py --self-test
 
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci

@@ -60,7 +60,8 @@
    "+test=slot_b",
    "+test=reset",
    "+test=spacing",
-   "+test=random"
+   "+test=random",
+   "+test=review"
   ]
  },
  "spec": "doc/specification.rst",

@@ -167,3 +167,71 @@ hold check of finding 9 rests on the flow's own estimate so far.
      - Minor
      - The gain is zero-extended to 13 bits.
      - Testbench run fullscale (gains 8.0 and 15.996).
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements gave five more cases. Each
+held for the plan as written; the specification already settles each one, and
+the review run (``review``) shows each on the RTL. The testbench compares that
+run with the model bit for bit, and ``tests/review/check_review.py`` judges the
+same beats against a floating-point direct-form reference written from the
+specification's definitions, without the model. The checker rejects a copy of
+the beats with each fault put in (``--self-test``, part of ``make
+model-tests``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 32 30
+
+   * - No.
+     - Case in the plan
+     - What the specification does
+     - Shown by (review run)
+   * - 14
+     - The plan gives neither the sign of the transforms nor the centre
+       frequency of a tag. With newest-first branches a forward transform
+       sends the tone at +19.2 MHz to tag 15, and sub-channel q to 8 - q.
+     - Both FFTs use the exp(+j) kernel. Channel ``k`` is centred at
+       ``k`` x 19.2 MHz and sub-channel ``q`` at ``q`` x 4.8 MHz from its
+       channel's centre, both taken modulo their band.
+     - Tones at +19.2, +57.6 and -19.2 MHz leave with tags 1, 3 and 15, at
+       least 43 dB above their mirror tags; sub-channel tones at +4.8 and
+       -4.8 MHz leave with sub-channels 1 and 7.
+   * - 15
+     - A channel above full scale wraps at the 16-bit FFT output. A clipped
+       square wave with a 16-sample period puts about 1.3 x full scale into
+       channel 1, and -41,200 wraps to about +24,300.
+     - The FFT keeps 18 bits in every stage and the channel value is
+       saturated to 16 bits (``z = sat16(Y)``). A channel above full scale
+       therefore leaves at the rail with its sign. The gain cannot restore it:
+       at a gain of 0.5 that part leaves at -16,384, not -20,600.
+     - The case's square wave: the part at -43,444 before saturation leaves
+       at -32,768 at unity gain and at -16,384 at gain 0.5.
+   * - 16
+     - The sub-bank lacks the odd-frame rotation. Without it every odd
+       sub-channel changes sign on each sub-frame and sits at the edge of the
+       9.6 MSps band.
+     - The 8-point FFT reads the branch sums rotated by four on odd
+       sub-frames, with the parity counted per slot from its fresh frame.
+     - A tone at the centre of sub-channel 1 leaves as a constant (largest
+       step 1.1% of the level), and so does sub-channel 7.
+   * - 17
+     - A slot restart leaves the old channel's samples in the new channel's
+       first sub-frames, and a channel disabled for a frame under its slot
+       does not restart the slot.
+     - A slot is fresh when the previous frame sent it nothing or another
+       channel. Its first sub-frame takes zero for the samples before the
+       restart, its fill flags restart, and its parity restarts at even.
+     - Slot A moved from channel 2 (with a tone) to channel 5 (without):
+       no beat of channel 5 above 0.0. Channel 5 disabled for one frame under
+       its slot: the first sub-frame after the gap is at 5.5% of the level
+       before it, the transient of a restarted filter.
+   * - 18
+     - Beats sent just after ``rst_n`` rises are lost in the reset tree, and
+       a configuration packet is cut.
+     - The input stream is delayed by as many register stages as the
+       internal reset, so the first beat after ``rst_n`` rises is accepted.
+     - A five-beat packet from the first cycle after reset with an impulse
+       as its fourth beat: every write applies from frame 0, and the impulse
+       leaves in every unity-rate channel at the expected level.

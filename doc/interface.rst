@@ -300,7 +300,10 @@ in which ``m_axis_tvalid`` is 1.
      - ``{1'b1, c[3:0], q[2:0]}``
 
 Tags 0x10 to 0x7F never appear. A sub-channel tag names the channel but not
-the slot.
+the slot. Channel ``k`` is centred at ``k`` x 19.2 MHz of the input band
+(channels 8 to 15 at negative frequencies, so a tone at -19.2 MHz leaves with
+tag 15), and sub-channel ``q`` at ``q`` x 4.8 MHz from the centre of its
+channel (sub-channels 4 to 7 at negative offsets).
 
 Results
 ~~~~~~~

@@ -224,7 +224,10 @@ The complex product rounds each part once:
    cmul(a + jb, c + js) = rc(a c - b s, 16) + j rc(a s + b c, 16)
 
 Every stage result fits in 18 bits. The channel value is ``z_k[m] =
-sat16(Y[k])`` in sample LSB. Channel ``k`` is centred at ``k`` x 19.2 MHz
+sat16(Y[k])`` in sample LSB. This is the only saturation ahead of the output:
+a channel whose content exceeds a full-scale sinusoid, as a clipped square
+wave's can (about 1.3 times full scale), leaves at the rail with its sign, and
+a gain below 1.0 does not restore it. Channel ``k`` is centred at ``k`` x 19.2 MHz
 (channels 8 to 15 at negative frequencies), and carries a fixed phase of
 ``2 pi 7 k / 16`` with respect to the band translated to zero frequency. The
 FFT delivers the channels of a frame in bit-reversed order (0, 8, 4, 12, 2,
@@ -339,7 +342,9 @@ With ``n = 4 n1 + 2 n2 + n3`` and ``k = k1 + 2 k2 + 4 k3``, all digits in
    C[k1][k2][n3] = cmul(B[k1][k2][n3], T8[n3 * (k1 + 2 k2)])
    Y[k1 + 2 k2 + 4 k3] = rc(C[k1][k2][0] + (-1)^k3 * C[k1][k2][1], 1)
 
-``Y[q]`` is sub-channel ``q``, an 18-bit value in sample LSB. The sub-channels
+``Y[q]`` is sub-channel ``q``, an 18-bit value in sample LSB, centred at
+``q`` x 4.8 MHz from the centre of its channel (sub-channels 4 to 7 at
+negative offsets). The sub-channels
 of one sub-frame leave in the order 0, 4, 2, 6, 1, 5, 3, 7.
 
 Output

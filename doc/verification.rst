@@ -48,6 +48,14 @@ Testbench runs
    * - ``random``
      - Random packets and traffic over the whole rate range, with Farrow
        roundings near their ties
+   * - ``review``
+     - The five cases of the second plan review (doc/design_review.rst,
+       findings 14 to 18): single tones per tag, sub-channel tones, a slot
+       re-pointed and a channel disabled under its slot, a clipped square
+       wave at gains 1.0 and 0.5, and a packet and an impulse in the first
+       cycles after reset. ``tests/review/check_review.py`` also judges its
+       beats against a floating-point reference written from the
+       specification, without the model
 
 In the workload run the testbench measures 32 cycles between the first output
 beats of consecutive frames, a latency of 134 cycles, no dropped beats and at

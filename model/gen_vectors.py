@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test vector generator
 
+import json
 import os
 import random
 
@@ -754,6 +755,111 @@ def random_traffic():
     require(min(rates) < 0x110000 and max(rates) > 0xF00000, "rates over the whole range")
 
 
+# Directed cases of the second plan review
+#
+# One run from one reset, with every sample beat four cycles apart, in
+# segments that a checker written from the specification judges against a
+# floating-point direct-form reference (tests/review/check_review.py). The
+# plan file lists the segments and every configuration write with the frame
+# that it applies from, so that the checker needs nothing from the model.
+
+REVIEW_LEVEL = 16000.0
+
+
+def review_square(count, start):
+    # I is +32767 for eight samples and -32767 for eight, Q the same wave four samples later
+    wave = [32767 if (index // 8) % 2 == 0 else -32767 for index in range(start, start + count + 4)]
+    return [(wave[index + 4], wave[index]) for index in range(count)]
+
+
+def review():
+    stimulus = Stimulus(110)
+    stimulus.reset()
+    segments = []
+    writes = []
+    samples = []
+    schedule = {}
+
+    def send(frame, beats):
+        # A packet sent after the first sample of a frame applies from that frame
+        schedule[8 * frame] = packet(beats)
+        writes.append({"frame": frame, "writes": [[address, data] for address, data in beats]})
+
+    def segment(name, first, last, **fields):
+        entry = {"name": name, "first_frame": first, "last_frame": last}
+        entry.update(fields)
+        segments.append(entry)
+
+    # Case 5: a five-beat packet from the first cycle after reset, its first
+    # three beats before the first sample, which is an impulse, and its last
+    # two after it
+    first_packet = packet([(5, rate_word(2.0)), (ENABLE, 0xFDFF), (SLOTS, slots_word(2, 1)),
+                           (6, rate_word(1.5)), (GAIN, 0x180)])
+    writes.append({"frame": 0, "writes": [[address, data] for address, data, last in first_packet]})
+    for beat in first_packet[:3]:
+        stimulus.config(*beat)
+    schedule[0] = first_packet[3:]
+    samples += [(16384, 0)] + [(0, 0)] * (8 * 8 - 1)
+    segment("first_beat", 0, 7, impulse=[16384, 0])
+
+    # Case 1: single tones at the centres of channels 1, 3 and 15
+    frame = 8
+    for channel in (1, 3, 15):
+        samples += tones(8 * 24, [(channel_frequency(channel), REVIEW_LEVEL, 0.4)], start=len(samples))
+        segment("tone", frame, frame + 23, channel=channel)
+        frame += 24
+
+    # Case 3: tones at the centres of sub-channels 1 and 7 of channel 2 on slot A
+    for offset, subchannel in ((4.8, 1), (-4.8, 7)):
+        samples += tones(8 * 64, [(channel_frequency(2, offset), REVIEW_LEVEL, 1.1)], start=len(samples))
+        segment("subchannel", frame, frame + 63, channel=2, subchannel=subchannel)
+        frame += 64
+
+    # Case 4: slot A re-pointed from channel 2 to channel 5 while the tone
+    # stays on channel 2, then a tone on channel 5 whose channel is disabled
+    # for one frame under the slot
+    send(frame, [(SLOTS, slots_word(5, 1))])
+    samples += tones(8 * 24, [(channel_frequency(2, -4.8), REVIEW_LEVEL, 1.1)], start=len(samples))
+    segment("repoint", frame, frame + 23, channel=5, old_channel=2)
+    frame += 24
+    # (the first bank and the slot settle in 12 frames and 8 sub-frames)
+    samples += tones(8 * 80, [(channel_frequency(5), REVIEW_LEVEL, 0.2)], start=len(samples))
+    send(frame + 48, [(ENABLE, 0xFDDF)])
+    send(frame + 49, [(ENABLE, 0xFDFF)])
+    segment("gap", frame, frame + 79, channel=5, disabled_frame=frame + 48)
+    frame += 80
+
+    # Case 2: the clipped square wave at unity gain, then at gain 0.5
+    send(frame, [(GAIN, 0x100)])
+    samples += review_square(8 * 32, len(samples))
+    segment("clipped", frame, frame + 31, channel=1, gain=0x100)
+    frame += 32
+    send(frame, [(GAIN, 0x080)])
+    samples += review_square(8 * 24, len(samples))
+    segment("clipped", frame, frame + 23, channel=1, gain=0x080)
+    frame += 24
+
+    stimulus.stream(samples, schedule)
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("review", stimulus)
+
+    plan = {"generator": "model/gen_vectors.py", "frames": frame, "writes": writes, "segments": segments}
+    with open(os.path.join(CASES, "review.plan.json"), "w") as handle:
+        json.dump(plan, handle, indent=1, sort_keys=True)
+        handle.write("\n")
+
+    # The model must apply each write from the frame that the plan names
+    log = frames_of(model)
+    require(len(log) == frame, "every frame of the plan completed")
+    for entry in writes:
+        for address, data in entry["writes"]:
+            require(log[entry["frame"]][1][address] == data, "write to 0x%02x from frame %d"
+                    % (address, entry["frame"]))
+            if entry["frame"] > 0:
+                require(log[entry["frame"] - 1][1][address] != data or address == ENABLE,
+                        "write to 0x%02x not before frame %d" % (address, entry["frame"]))
+
+
 def main():
     if not os.path.isdir(CASES):
         os.makedirs(CASES)
@@ -766,6 +872,7 @@ def main():
     reset()
     spacing()
     random_traffic()
+    review()
     total = sum(os.path.getsize(os.path.join(CASES, name)) for name in os.listdir(CASES))
     print("tests/cases holds %d bytes" % total)
 
