@@ -62,7 +62,7 @@ model-tests:
 	$(PYTHON) tests/review/check_review.py --self-test
 
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Hand-off views of the final layout
 VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base

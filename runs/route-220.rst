@@ -152,3 +152,68 @@ routing put M2 at 44.6% and M3 at 38.4% of their capacity while M5 to M7 stay
 under 13%, so the next run reserves more of M2 and M3 in global routing (layer
 adjustments in the pre-global-route hook) to move wiring up before detailed
 routing starts from the same clock tree database.
+
+The later passes converged: the third optimization pass left 323 markers,
+the fourth 7, and the guide-tile pass none. Detailed routing took 1 h 16 min
+with eight threads and peaked at 29.6 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 323.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:16:01[h:]min:sec. CPU time: user 31846.56 sys 760.06 (714%). Peak memory: 30337196KB.
+
+Fill, the final report and the merged GDS followed (``6_final.gds``, with the
+register files as empty cells). The final report, on its own extraction with
+propagated clocks:
+
+.. code-block:: text
+
+   tns max -2225.49
+   wns max -83.47
+   u_farrow/u_history/_15905_/B1         320.00  429.08 -109.08 (VIOLATED)
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pasilla_chz.toml`` ran whole on this layout (14 min,
+eight cores). Its verdict:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 179 s
+           fail slew/func/SS: 209 pins over; worst u_farrow/u_history/_15905_/B1 0.4291 ns (at most 0.32), ...
+           fail slew/func/FF: 150 pins over; ...
+   FAIL  slack        35 of 36 items passed, 184 s
+           fail setup/func/SS: -0.083467 ns (at least 0), u_farrow/u_history/read_address0_q[1]$_DFF_P_/QN
+                to u_farrow/u_history/read_data0[11]$_DFF_P_/D; 73 of 27562 endpoints miss, by 2.225 ns in all
+   FAIL  ir           0 of 2 items passed, 715 s
+           fail drop/VDD: 6.6427 % (at most 2.5), 46.5 mV at tap_ram[1].u_ram/u_macro (42.892, 101.424)
+           fail drop/VSS: 7.6549 % (at most 2.5), 53.6 mV at tap_ram[2].u_ram/u_macro (62.872, 100.656)
+   PASS  drc          3 of 3 items passed, 830 s
+           note: the deck ran on 56 of the die's 276 windows; --seed draws others
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... power_mw=114.65 period_ns=0.8138 setup_slack_ns=-0.083467 hold_slack_ns=0.006725 ...
+   SIGNOFF FAIL pasilla_chz (not signed off): 25 passed; failed: ir, slack, electrical, record
+
+Every other group passed: lock, placement, size, grid, design, structure,
+equivalence, bench (10 runs), macros, crossings, parasitics, corners,
+coverage, LVS (traced connectivity; ASAP7 has no LVS deck), exceptions,
+clocks, constrained, sdc, power, rtl, routing (no router marker, no open or
+short), gate-level simulation, DRC on the sampled windows and mutants. Hold
+is met in both modes at both corners (+6.7 ps worst).
+
+Causes, read from the reports:
+
+* Slew and setup. Every slew miss and every setup miss sits in the Farrow
+  register file's read path. Its read-address buffer tree spans the register
+  file: ``place6950`` at x = 51 um drives ``place6949`` at x = 122 um, whose
+  BUFx3 then takes 220 ps and leaves 0.41 ns at its far loads. Global-route
+  parasitics had not shown it (-17.2 ps at global route). The ECO stage
+  (``flow/eco.tcl``) repairs it on the extracted wires.
+* IR drop. The drop is worst along the north edge, where the tap-stage
+  register files sit. The grid's topmost M6 and M7 straps end 4.7 um below the
+  core's north edge and its M8 straps are 21.6 um apart, so the north rows and
+  the register files draw their current through single M5 stripes and 5 um of
+  M1 and M2 rail. The power grid is rebuilt for the next run.
