@@ -49,7 +49,9 @@ synth: flow-synth
 place: flow-place
 cts: flow-cts
 route: flow-route
-final: flow-finish
+final:
+	$(MAKE) flow-finish
+	$(MAKE) flow-eco
 
 # What CI runs on every landing
 ci:
@@ -65,7 +67,7 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Hand-off views of the final layout
-VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base
+VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/eco
 VIEWS_OUT := $(CURDIR)/build/views
 
 views: final

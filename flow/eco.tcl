@@ -1,12 +1,12 @@
 # Timing and slew ECO on the routed database
 #
-# Reads the routed and filled database of the base run, extracts it with the
-# platform's extraction rules, repairs slew, capacitance, setup and hold
-# against those parasitics at both corners, legalizes the new and resized
-# cells, reroutes only the nets whose pins changed or moved, and writes the
-# result as 6_1_fill.odb of the ECO variant, from which the flow's own final
-# report and GDS steps run. Environment: ECO_SOURCE (the routed .odb),
-# ECO_SDC (the flow's constraints), RESULTS_DIR, OBJECTS_DIR, REPORTS_DIR.
+# Reads the routed database of the base run with the base run's own
+# extraction at each corner, repairs slew, capacitance, setup and hold against
+# those parasitics, legalizes the new and resized cells, reroutes only the
+# nets whose pins changed or moved, and writes the result as 5_route.odb of
+# the ECO variant, from which the flow's own fill, final report and GDS steps
+# run. Environment: ECO_SOURCE (the routed .odb), ECO_SPEF (its extraction),
+# ECO_SDC (the flow's constraints), RESULTS_DIR and REPORTS_DIR.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
@@ -21,17 +21,17 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/final_report_pre.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires and read them at each corner
-proc load_extraction {name} {
-  set spef $::env(OBJECTS_DIR)/eco_$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# Read the routed wires' extraction at each corner
+# The extraction is the base run's final report's, from the same rules. An
+# extraction in this session would drop the router's patches from the
+# database before it is routed again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc report_state {label} {
@@ -43,7 +43,6 @@ proc report_state {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-load_extraction before
 report_state "routed database"
 
 # Record every net's pins with their cells and places
@@ -69,7 +68,7 @@ set before [net_records]
 
 # Repair against the extracted parasitics
 # The margins leave room for the wires of new buffers, which are estimated
-# until they are routed.
+# from global routing until they are routed.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15 -verbose
@@ -94,11 +93,17 @@ dict for {name record} $after {
 }
 utl::info FLW 951 "$changed nets changed and are routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-load_extraction after
-report_state "after the ECO"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -72,19 +72,21 @@ test-check-floorplan:
 	done
 
 # Timing and slew ECO on the routed database
-# The ECO variant starts from the base run's routed and filled database and
-# ends with the flow's own final report and GDS steps.
+# The ECO variant starts from the base run's routed database and its final
+# report's extraction, and ends with the flow's own fill, final report and
+# GDS steps.
 FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/eco
 .PHONY: flow-eco
 flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
 
-$(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_PROJECT)/flow/eco.tcl
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/1_2_yosys.v
-	ECO_SOURCE=$(FLOW_RESULTS)/6_1_fill.odb ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO_RESULTS)/scan_chains.txt
+	ECO_SOURCE=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -85,11 +85,11 @@ estimate.
      - `place-220.rst <place-220.rst>`_
    * - route-220
      - 220.32 x 108.0
-     - global routing; detailed routing unfinished
-     - -17.2
-     - -28.0
-     - +6.3
+     - GDS and a whole sign-off run (SIGNOFF FAIL: setup, slew, IR drop)
+     - -17.2 at global route; -83.5 routed and extracted
+     - -28.0 at global route; -2,225 routed
+     - +6.3 at global route; +6.7 at sign-off
      - 0.0990, none at global route
-     - 6,686 markers after the second optimization pass, unfinished
+     - none after five passes (1 h 16 min)
      - 14,147 um^2, 59.5%
      - `route-220.rst <route-220.rst>`_
