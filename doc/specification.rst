@@ -542,8 +542,51 @@ Power
 
 VDD and VSS run as a mesh on M8 and M9 with via stacks down to the M1 and M2
 rails and to the macro power pins on M4. Signals use M1 to M7 only. The static
-IR drop on each rail is limited to 2.5% with 3 mW per macro. SLVT cells are
-limited to 32% of the cells; the trial placement has 22.5%.
+IR drop on each rail is limited to 2.5% with 3 mW per macro, fed over the M9
+straps, which are the block's supply pins. SLVT cells are limited to 32% of
+the cells; the trial placement has 22.5%.
+
+.. list-table:: Power grid (``flow/pdn.tcl``)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, VDD to VSS spacing, pitch (um)
+     - Role
+   * - M1, M2
+     - east-west
+     - 0.018 on every row edge
+     - cell rails
+   * - M5
+     - north-south
+     - 0.12, 0.072, 2.7
+     - feeds each rail from both sides of every gap between register files
+   * - M6
+     - east-west
+     - 0.288, 0.096, 2.7
+     - reaches within 1.5 um of the north and south core edges
+   * - M7
+     - north-south
+     - 0.544, 0.544, 5.4
+     - joins M6 to M8
+   * - M8
+     - east-west
+     - 1.6, 1.6, 10.8
+     - mesh
+   * - M9
+     - north-south
+     - 1.6, 1.6, 21.6
+     - mesh and block pins
+   * - M5 over each register file
+     - north-south
+     - 0.312, 0.312, 2.7
+     - crosses the register file's M4 supply straps inside its halo
+
+The first routed layout had M5 and M6 at 5.4 um, M7 at 10.8 um, M8 at 21.6 um
+and 0.12 um register-file stripes. Sign-off measured 6.6% on VDD and 7.7% on
+VSS there, worst along the north edge, where the rows between the tap-stage
+register files hung on one M5 pair each and the topmost M6 and M7 straps
+ended 4.7 um below the core edge (run route-220 in ``runs/``).
 
 RTL freeze
 ----------

@@ -16,13 +16,15 @@ read_db $results/6_final.odb
 puts "views: read $results/6_final.odb at corner $corner"
 
 # Write the corner-independent views once
+# The netlist and the abstract come first, because the extraction drops the
+# router's patches from the database in memory.
 if {$corner eq "SS"} {
+  write_verilog $out/pasilla_chz.v
+  write_abstract_lef -bloat_occupied_layers $out/pasilla_chz.lef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $out/pasilla_chz.spef
-  write_verilog $out/pasilla_chz.v
-  write_abstract_lef -bloat_occupied_layers $out/pasilla_chz.lef
-  puts "views: wrote pasilla_chz.spef, pasilla_chz.v and pasilla_chz.lef"
+  puts "views: wrote pasilla_chz.v, pasilla_chz.lef and pasilla_chz.spef"
 }
 
 # Time the block with the tree built

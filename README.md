@@ -42,9 +42,11 @@ make ci
 ```
 
 `make ci` runs `.ci/run`, which installs what is missing and then runs the
-model self-tests, regenerates the coefficient tables and vectors and fails if
-they differ from the committed ones, runs `signoff run signoff/pasilla_chz.toml
---only lock,design,bench,mutants`, takes the flow through global placement
+model self-tests and the review-case checker (`tests/review/check_review.py`,
+with its own failing copies), regenerates the coefficient tables and vectors
+and fails if they differ from the committed ones, runs `signoff run
+signoff/pasilla_chz.toml --only lock,design,bench,coverage,mutants`, takes the
+flow through global placement
 with its own checks (unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies), runs `signoff run --early` on the placed
 database, and runs the floorplan and scan check with its failure cases.
@@ -53,11 +55,11 @@ database, and runs the floorplan and scan check with its failure cases.
 
 | target | what it does |
 |---|---|
-| `make bench` | the top-level testbench on the RTL (nine runs) |
+| `make bench` | the top-level testbench on the RTL (ten runs) |
 | `make unit` | the unit tests of the RTL units |
 | `make model` | coefficient design and model self-tests |
 | `make vectors` | regenerates `tests/cases` from the model |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow` |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`; `make final` ends with the timing and slew ECO on the routed database (`flow/eco.tcl`, variant `eco`) |
 | `make views` | hand-off views of the final layout into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
