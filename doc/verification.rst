@@ -65,9 +65,10 @@ figures ``bench_*``).
 Coverage and mutants
 --------------------
 
-The ten runs cover every line and branch of the RTL (854 lines, 381 branches,
-the whole sign-off run on route-220; coverage is also part of CI). Sign-off's mutant check catches 29 of the 30
-drawn mutants and 19 of the 20 control mutants with the default draw. The two
+The ten runs cover every line and branch of the RTL (854 lines, 381
+branches, the whole sign-off run on route-220; coverage is also part of CI).
+Sign-off's mutant check catches 29 of the 30 drawn mutants and 19 of the 20
+control mutants with the default draw. The two
 that survive cannot change any output under legal input:
 
 * ``farrow_history.v``: ``write_enable0`` stuck at 1 in the word decode. The
