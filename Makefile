@@ -49,9 +49,10 @@ synth: flow-synth
 place: flow-place
 cts: flow-cts
 route: flow-route
-final:
-	$(MAKE) flow-finish
-	$(MAKE) flow-eco
+final: flow-finish
+
+# Timing and slew ECO on the routed database (variant eco; not finished yet)
+eco: flow-eco
 
 # What CI runs on every landing
 ci:
@@ -67,7 +68,7 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Hand-off views of the final layout
-VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/eco
+VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base
 VIEWS_OUT := $(CURDIR)/build/views
 
 views: final

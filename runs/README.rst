@@ -93,3 +93,13 @@ estimate.
      - none after five passes (1 h 16 min)
      - 14,147 um^2, 59.5%
      - `route-220.rst <route-220.rst>`_
+   * - grid-220
+     - 220.32 x 108.0
+     - GDS and a whole sign-off run (setup, slew and capacitance pending); ECO stage unfinished
+     - -11.7 at global route; -71.9 routed and extracted
+     - -27.9 at global route; -1,731 routed
+     - +1.1 in the flow after routing
+     - none at global route
+     - none after eight passes (1 h 50 min)
+     - 14,210 um^2, 60%
+     - `grid-220.rst <grid-220.rst>`_

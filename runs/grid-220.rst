@@ -100,3 +100,59 @@ both corners:
    worst slack max 10.08
    worst slack min 9.08
    [INFO FLW-0951] 1234 nets changed and are routed again
+
+The first ECO routing stopped after 7 minutes with a pin that had lost its
+access point, on a net that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_farrow/u_history/word\[30\]\[17\]$_DFFE_PP_/SE does not have access point
+
+The ECO stage was changed to unroute, with the changed nets, every net of the
+cells beside a moved or new cell, and to retry after such a stop. Its second
+run unrouted 6,146 nets (571 cells moved or new, 3,681 beside them), stopped
+once more at a pin without access point, unrouted that net and routed again:
+
+.. code-block:: text
+
+   [INFO FLW-0951] 571 cells moved or new, 3681 beside them, 6146 nets routed again
+   [WARNING FLW-0952] detailed routing stopped at a pin without access point (attempt 1): DRT-1231
+   [INFO DRT-0199]   Number of violations = 48777.
+   [INFO DRT-0199]   Number of violations = 16488.
+
+It was stopped in its third pass (about 15,400 markers) so that the session
+could land: the ECO variant has no routed database, and sign-off reads the
+base variant. Unrouting the neighbours' nets made the reroute about as large
+as a fresh detailed route of a fifth of the block; the next attempt should
+unroute only the nets of pins that the router reports, one retry at a time,
+or fix the read-address tree before detailed routing.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pasilla_chz.toml`` on the base variant, with
+``signoff/pending`` listing the setup, slew and capacitance misses:
+
+.. code-block:: text
+
+   OPEN  electrical  slew/func/SS: 206 pins over; worst u_farrow/u_history/place6817/A 0.4159 ns (at most 0.32)
+                     capacitance/func/SS: 1 pins over; worst u_farrow/u_history/_13786_/Y 23.77 fF (at most 23.04)
+   OPEN  slack       setup/func/SS: -0.071934 ns (at least 0), u_farrow/u_history/read_address0_q[0]$_DFF_P_/QN
+                     to u_farrow/u_history/read_data0[21]$_DFF_P_/D; 72 of 27562 endpoints miss, by 1.731 ns in all
+   PASS  ir          (1.98% VDD, 1.87% VSS)
+   PASS  drc, lvs, routing, gatesim, power, bench, coverage, mutants and the rest
+   SIGNOFF OPEN pasilla_chz (not signed off): 26 passed; open: slack, electrical
+
+Hold passes in both modes at both corners. The figures are in
+``runs/signoff.csv`` (``--record``).
+
+The project's own checks (``make own-checks``) on the base variant's final
+database all pass: scan shift through 8 of 8 chains on the final netlist
+(longest 1,689 flops), four-state reset 0 of 50,912 checks failed, register
+file area 13.7%, SLVT 20.6%, outline 2.000:1, clock-pin slew. The register
+file read-slack check read +42.3 ps on the 96 read-data registers with
+estimated parasitics, while sign-off reads -71.9 ps on the extracted wires of
+the same registers; the estimate is the weaker figure.
+
+.. image:: grid-220-placement.png
+   :width: 100%

@@ -8,12 +8,12 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: not signed off.** The RTL is frozen (82,462 synthesized cells,
+**Status: not signed off** (setup, slew and capacitance in one register file pending). The RTL is frozen (82,462 synthesized cells,
 12,066 um² with the macros, die 224.64 x 112.32 um at 54% starting
 utilization); an RTL change now needs a reason from a report, a review or a
 failing test. See [Results](#results).
 
-![Placement of run route-220 by unit](runs/route-220-placement.png)
+![Placement of run grid-220 by unit](runs/grid-220-placement.png)
 
 ## Documents
 
@@ -66,29 +66,35 @@ database, and runs the floorplan and scan check with its failure cases.
 ## Results
 
 Each figure names the run that produced it (`runs/` for flow runs, the
-sign-off command's checks for the others). No run has reached a routed
-database yet: detailed routing of run route-220 was still converging when
-this table was written, so the full sign-off run has not been made and
-nothing here is signed off.
+sign-off command's checks for the others). The layout of run grid-220 has
+been through a whole `signoff run`: every group passes except setup at SS,
+slew and one capacitance, all in the Farrow register file's read-address tree,
+which stand in `signoff/pending` (verdict below). The ECO stage that repairs
+them on the routed database (`make eco`, `flow/eco.tcl`) has not finished
+routing yet, so nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | worst setup -17.2 ps, TNS -28 ps at global route, propagated clocks, estimated parasitics | route-220 |
-| clock, hold | met at FF with 8 ps uncertainty | +6.3 ps at global route, after 9,137 hold buffers | route-220 |
+| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | -71.9 ps at sign-off, 72 of 27,562 endpoints (-11.7 ps at global route) | grid-220, signoff slack |
+| clock, hold | met at SS and FF | met in both modes at both corners | grid-220, signoff slack |
+| slew and capacitance | Liberty and 0.32 ns | 206 pins over 0.32 ns at SS (worst 0.416 ns), 1 pin over capacitance | grid-220, signoff electrical |
+| static IR drop | at most 2.5% per rail, 3 mW per macro, fed at the M9 pins | 1.98% VDD, 1.87% VSS (route-220: 6.6% and 7.7%) | grid-220, signoff ir |
+| DRC, LVS, routing | no marker beyond a stock block's classes | pass (DRC on sampled windows; LVS by traced connectivity) | grid-220, signoff |
 | frame interval, sustained input | 32 cycles | 32 cycles | bench, workload |
 | latency, input to first-bank output | at most 180 cycles | 134 cycles | bench, workload |
 | dropped beats | 0 | 0 | bench, workload |
 | output beats in any 1,000 cycles | at most 570 | 479 | bench, workload |
-| bit-exact against the model | every beat | 9 of 9 runs pass | bench |
-| coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
-| register file area share | under 35% | 13.7% of standard-cell area at global route | route-220, own check |
-| register file one-cycle read slack at SS | at least 0 | +22.1 ps at global route, propagated clocks | route-220, own check |
-| SLVT share | at most 32% | 20.7% (18,825 of 91,136 cells) | route-220, own check |
-| utilization at the starting floorplan | 54% | 54.9% after placement, 59.5% after the tree and repair | route-220 |
-| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | route-220, own check |
-| scan | 8 chains through every flop | 8 chains, 13,501 flops, shift simulation passes on all 8 | route-220, own check |
+| bit-exact against the model | every beat | 10 of 10 runs pass, on RTL and both netlists | signoff bench, gatesim |
+| coverage, lines and branches | 90% | 100% and 100% (also in CI) | signoff coverage |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants |
+| register file area share | under 35% | 13.7% of standard-cell area (1,789 of 13,029 um^2) | grid-220, own check |
+| register file one-cycle read slack at SS | at least 0 | +42.3 ps with estimated parasitics (own check); -71.9 ps on the extracted wires at sign-off, on these same read-data registers | grid-220, own check |
+| SLVT share | at most 32% | 20.6% (18,897 of 91,915 cells) | grid-220, own check |
+| utilization | 54% at the starting floorplan | 54.9% after placement, 60% routed | grid-220 |
+| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | grid-220, own check |
+| scan | 8 chains through every flop | 8 chains, longest 1,689 flops, shift simulation on the final netlist passes on all 8 | grid-220, own check |
 | reset | no control output unknown after 64 cycles of reset, units idle | 0 of 50,912 checks failed, 94 of 94 gates open in reset | own check (Icarus, RTL) |
-| detailed routing | no marker | 6,686 markers after the second pass, unfinished | route-220 |
-| static IR drop | at most 2.5% per rail | not yet measured | |
-| sign-off | SIGNOFF PASS at SS and FF | not yet run whole | |
+| register-file clock offset | at least 30 ps early at FF | 29.1 to 47.2 ps (tap_ram[5] 0.9 ps short) | grid-220, clock-tree step |
+| sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 26 groups pass, slack and electrical pending (runs/signoff.csv) | grid-220 |
+
+Every sign-off group ran on this design; none needed a stand-in.
