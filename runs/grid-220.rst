@@ -152,7 +152,9 @@ database all pass: scan shift through 8 of 8 chains on the final netlist
 file area 13.7%, SLVT 20.6%, outline 2.000:1, clock-pin slew. The register
 file read-slack check read +42.3 ps on the 96 read-data registers with
 estimated parasitics, while sign-off reads -71.9 ps on the extracted wires of
-the same registers; the estimate is the weaker figure.
+the same registers. Run again on the final report's extraction it reads
+-71.9 ps too and fails, so ``make own-checks`` now reads the final
+extraction whenever it exists, and that check fails until the ECO lands.
 
 .. image:: grid-220-placement.png
    :width: 100%

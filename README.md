@@ -88,7 +88,7 @@ routing yet, so nothing here is signed off.
 | coverage, lines and branches | 90% | 100% and 100% (also in CI) | signoff coverage |
 | mutants caught | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants |
 | register file area share | under 35% | 13.7% of standard-cell area (1,789 of 13,029 um^2) | grid-220, own check |
-| register file one-cycle read slack at SS | at least 0 | +42.3 ps with estimated parasitics (own check); -71.9 ps on the extracted wires at sign-off, on these same read-data registers | grid-220, own check |
+| register file one-cycle read slack at SS | at least 0 | -71.9 ps on the extracted wires (own check, failing, and sign-off agree); +42.3 ps with estimated parasitics | grid-220, own check |
 | SLVT share | at most 32% | 20.6% (18,897 of 91,915 cells) | grid-220, own check |
 | utilization | 54% at the starting floorplan | 54.9% after placement, 60% routed | grid-220 |
 | outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | grid-220, own check |
