@@ -8,7 +8,7 @@ CONFIG := signoff/pasilla_chz.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-checks model-tests signoff-ci checks test-checks views test model vectors check-vectors unit bench lint synth place cts route final views signoff clean
+.PHONY: all ci ci-checks model-tests signoff-ci checks test-checks views test model vectors check-vectors unit bench lint equiv synth place cts route final views signoff clean
 
 all: final
 
@@ -40,6 +40,10 @@ bench:
 lint:
 	verilator --lint-only -Wall --top-module pasilla_chz rtl/*.v sim/macros/*.v sim/cells/*.v
 
+# Formal equivalence of the Farrow register file with the frozen one
+equiv:
+	$(MAKE) -C tests/formal equiv test-equiv
+
 # Own checks of what signoff does not measure
 checks: own-checks
 test-checks: test-own-checks
@@ -58,7 +62,7 @@ eco: flow-eco
 ci:
 	.ci/run
 
-ci-checks: model-tests check-vectors signoff-ci ci-place test-check-floorplan
+ci-checks: model-tests check-vectors equiv signoff-ci ci-place test-check-floorplan
 
 model-tests:
 	$(PYTHON) tests/model/test_model.py

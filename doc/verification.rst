@@ -90,6 +90,27 @@ makes, extra reads have no consumer, and reset-only state is overwritten by
 fresh frames. One changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is low,
 where the specification leaves it undefined.
 
+Register-file equivalence
+-------------------------
+
+The Farrow history register file (48 words of 32 bits, three read ports, two
+write ports) registers a one-hot word select for each read port, where the
+register file of the RTL freeze registered the binary read address. A formal
+check proves the two equal at their ports (``make equiv``). Both are driven
+with the same inputs, and because neither has a reset, the check starts them
+from any state in which they hold the same words. The read data of all three
+ports are then equal in every cycle from the second clock edge on. The proof
+assumes read addresses 0 to 47. The Farrow stage reads three times the
+channel number plus an offset of 0 to 2 for every beat, so it issues no other
+address once its first beat has loaded the address registers. At addresses 48
+to 63 the frozen register file's read is undefined and the new one reads 0.
+
+The proof is complete, not bounded. ABC's PDR engine under SymbiYosys finds
+the inductive invariant itself and passes in 82 to 95 s on one thread. A copy
+with one faulty select (address 29 of read port 1 selects word 30) is rejected
+in 18 to 25 s, with a counterexample whose read data differ at the second
+clock edge.
+
 Unit tests
 ----------
 

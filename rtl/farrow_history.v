@@ -17,27 +17,59 @@ module farrow_history (
 );
 
   reg [31:0] word [0:47];
-  reg [5:0]  read_address0_q;
-  reg [5:0]  read_address1_q;
-  reg [5:0]  read_address2_q;
 
-  integer index;
+  // Register each read address as a one-hot word select
+  // A registered binary address drove the selects of all 48 x 32 bits through
+  // one buffer tree per address bit, and that tree set the one-cycle read's
+  // slack. A select bit drives only the 32 bits of its own word, so the read
+  // is an AND-OR of the words. Addresses 48 to 63 select no word and read 0;
+  // the Farrow stage never issues them.
+  reg [47:0] read_select0_q;
+  reg [47:0] read_select1_q;
+  reg [47:0] read_select2_q;
 
-  // Register the read addresses
+  function [47:0] one_hot;
+    input [5:0] address;
+    integer position;
+    begin
+      for (position = 0; position < 48; position = position + 1) begin
+        one_hot[position] = address == position[5:0];
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
-    read_address0_q <= read_address0;
-    read_address1_q <= read_address1;
-    read_address2_q <= read_address2;
+    read_select0_q <= one_hot(read_address0);
+    read_select1_q <= one_hot(read_address1);
+    read_select2_q <= one_hot(read_address2);
   end
 
-  // Read the addressed words
+  // Read the selected words
+  reg [31:0] read_word0;
+  reg [31:0] read_word1;
+  reg [31:0] read_word2;
+  integer read_index;
+
+  always @(*) begin
+    read_word0 = 32'd0;
+    read_word1 = 32'd0;
+    read_word2 = 32'd0;
+    for (read_index = 0; read_index < 48; read_index = read_index + 1) begin
+      read_word0 = read_word0 | ({32{read_select0_q[read_index]}} & word[read_index]);
+      read_word1 = read_word1 | ({32{read_select1_q[read_index]}} & word[read_index]);
+      read_word2 = read_word2 | ({32{read_select2_q[read_index]}} & word[read_index]);
+    end
+  end
+
   always @(posedge clk) begin
-    read_data0 <= word[read_address0_q];
-    read_data1 <= word[read_address1_q];
-    read_data2 <= word[read_address2_q];
+    read_data0 <= read_word0;
+    read_data1 <= read_word1;
+    read_data2 <= read_word2;
   end
 
   // Write the words, port 0 first
+  integer index;
+
   always @(posedge clk) begin
     for (index = 0; index < 48; index = index + 1) begin
       if (write_enable0 && write_address0 == index[5:0]) begin
