@@ -80,6 +80,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 
 # Rerun a stage when its own script changes
+# The flow targets first give every script, constraint and RTL file whose
+# content is unchanged its recorded date back (flow/input_dates.sh), so these
+# rules follow content, not checkout dates.
 FLOW_VARIANT ?= base
 flow_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(flow_results)/2_1_floorplan.odb: $(FLOW_DIR)/scan_swap.tcl $(FLOW_SDC)
@@ -92,3 +95,15 @@ $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
 $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/register_tree.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl
+
+# Rerun a stage when its settings change
+# Each stamp holds the settings that its stage is the first to read, and is
+# rewritten only when they differ.
+stage_stamp = $(shell $(FLOW_DIR)/stage_stamp.sh $(flow_results)/stamps/$(1) '$(strip $(2))')
+$(flow_results)/1_1_yosys_canonicalize.rtlil: $(call stage_stamp,synth,$(ABC_CLOCK_PERIOD_IN_PS) $(CORNER) $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(SYNTH_HIERARCHICAL) $(SYNTH_MINIMUM_KEEP_SIZE) $(DONT_USE_CELLS))
+$(flow_results)/2_1_floorplan.odb: $(call stage_stamp,floorplan,$(CORE_AREA) / $(DIE_AREA) / $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) / $(CORNERS))
+$(flow_results)/2_2_floorplan_macro.odb: $(call stage_stamp,macro,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
+$(flow_results)/3_3_place_gp.odb: $(call stage_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(NUM_CORES))
+$(flow_results)/3_4_place_resized.odb: $(call stage_stamp,resize,$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+$(flow_results)/4_1_cts.odb: $(call stage_stamp,cts,$(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING))
+$(flow_results)/5_2_route.odb: $(call stage_stamp,detail_route,$(NUM_CORES))

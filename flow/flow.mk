@@ -12,6 +12,11 @@ FLOW_CORES ?= 8
 # to it. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Date the inputs by content
+# Each flow target first gives unchanged inputs their recorded dates, so a
+# fresh checkout reruns only the stages whose inputs changed.
+FLOW_INPUT_DATES = $(FLOW_PROJECT)/flow/input_dates.sh $(FLOW_BUILD)/input_dates.txt
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
@@ -21,25 +26,35 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_PROJECT) --file=$(FLOW_HOME)/Makef
 	OPENROAD_EXE=$(shell command -v openroad) \
 	YOSYS_EXE=$(shell command -v yosys)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-finish
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish
 .PHONY: ci-place check-floorplan test-check-floorplan
 
 flow-synth:
+	$(FLOW_INPUT_DATES)
 	$(ORFS) synth
 
 flow-floorplan:
+	$(FLOW_INPUT_DATES)
 	$(ORFS) floorplan
 
 flow-place:
+	$(FLOW_INPUT_DATES)
 	$(ORFS) place
 
 flow-cts:
+	$(FLOW_INPUT_DATES)
 	$(ORFS) cts
 
+flow-grt:
+	$(FLOW_INPUT_DATES)
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
 flow-route:
+	$(FLOW_INPUT_DATES)
 	$(ORFS) route
 
 flow-finish:
+	$(FLOW_INPUT_DATES)
 	$(ORFS) finish
 
 # Run the CI part through global placement
@@ -77,7 +92,9 @@ test-check-floorplan:
 # GDS steps.
 FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/eco
 .PHONY: flow-eco
-flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
+flow-eco:
+	$(FLOW_INPUT_DATES)
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) $(FLOW_ECO_RESULTS)/6_final.gds
 
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl
 	mkdir -p $(FLOW_ECO_RESULTS)
