@@ -59,6 +59,7 @@
    "+test=rate_limits",
    "+test=slot_b",
    "+test=reset",
+   "+test=reset_edges +start_cycles=2000 +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
    "+test=spacing",
    "+test=random",
    "+test=review"

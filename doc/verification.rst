@@ -42,6 +42,14 @@ Testbench runs
        the first cycle after reset, defaults after reset, a reset while the
        sub-bank FFT delivers, and the same input repeated after two resets
        with identical output timing
+   * - ``reset_edges``
+     - Four resets of exactly 64 cycles. The first starts from a random
+       state, the second cuts sustained traffic on both slots together with
+       a committed packet and a staged write, and the input after both is
+       the same, with identical output timing. The third and fourth ignore a
+       beat in their last cycle and accept a sample or a configuration beat
+       in the first cycle after them, and the fourth comes in the cycle after
+       an accepted sample
    * - ``spacing``
      - Sample beats closer than four cycles, irregular gaps, configuration
        beats in every free cycle
@@ -56,6 +64,30 @@ Testbench runs
        cycles after reset. ``tests/review/check_review.py`` also judges its
        beats against a floating-point reference written from the
        specification, without the model
+
+Every reset in the vectors lasts exactly the specification's minimum of 64
+cycles, and the testbench fails a run with a shorter one. The reset cases are
+covered as follows.
+
+* A reset in mid-traffic is the second reset of ``reset_edges`` (cycle
+  1384). It is followed by idle cycles, and the testbench compares the output
+  after it with the model and, cycle by cycle, with the output after the
+  first reset. The resets of ``reset`` at cycles 1300 and 2132 and of
+  ``random`` at cycle 1900 also fall into traffic.
+* A beat in the first cycle after a reset is accepted in ``reset_edges`` (a
+  sample at cycle 2832 and a gain write at cycle 3533, each after a beat in
+  the last reset cycle that must be ignored), in ``reset`` (cycles 1364 and
+  2356) and in ``review`` (cycle 64).
+* The first reset of ``reset_edges`` starts from a random state. The
+  simulator sets every register and memory word at random
+  (``+verilator+rand+reset+2``), and the testbench then drives 2,000 cycles of
+  random samples and configuration writes from the seed that it prints
+  (``+seed``). The output is compared with the model from six cycles after
+  ``rst_n`` falls. The run fails unless all its resets last exactly 64 cycles
+  and the random traffic gave output beats.
+* Sign-off's gate-level simulation runs every testbench run, ``reset`` and
+  ``reset_edges`` included, on the synthesized and the final netlist, each
+  from three random starts and from all ones.
 
 In the workload run the testbench measures 32 cycles between the first output
 beats of consecutive frames, a latency of 134 cycles, no dropped beats and at

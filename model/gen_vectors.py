@@ -8,8 +8,8 @@ import random
 import numpy as np
 
 import pasilla_chz_model as chz
-from stimulus import (FULL_SCALE, Stimulus, channel_frequency, config_word, packet, spread,
-                      tones)
+from stimulus import (FULL_SCALE, RESET_CYCLES, Stimulus, channel_frequency, config_word, packet,
+                      sample_word, spread, tones)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -660,6 +660,103 @@ def reset():
                 "both slots in the segment")
 
 
+def reset_ending_with(stimulus, row):
+    # Hold rst_n low for the minimum length, with the given beat in its last cycle
+    stimulus.reset(RESET_CYCLES - 1)
+    stimulus.rows.append((0,) + row)
+
+
+def reset_lengths(rows):
+    lengths = []
+    for index, row in enumerate(rows):
+        if not row[0] and (index == 0 or rows[index - 1][0]):
+            lengths.append(0)
+        if not row[0]:
+            lengths[-1] += 1
+    return lengths
+
+
+def reset_edges():
+    stimulus = Stimulus(111)
+
+    # Configure and run 41 frames with both slots, ending with a packet whose
+    # tlast comes after the last sample and a write staged after it, so that
+    # the next reset cuts off both before the boundary
+    first_repeat = stimulus.cycle
+    stimulus.reset()
+    stimulus.idle(20)
+    writes = [(1, rate_word(1.25)), (3, rate_word(2.75)), (4, rate_word(1.5)),
+              (SLOTS, slots_word(5, 1, 9, 1)), (GAIN, 0x0E0)]
+    schedule = spread(packet(writes), 0)
+    schedule[8 * 40 + 4] = [(GAIN, 0x200, False), (2, rate_word(3.0), True), (6, rate_word(2.0), False)]
+    stimulus.stream(multitone(8 * 40 + 5, 28, 0.5), schedule)
+
+    # Repeat the segment from a reset that falls into its traffic
+    second_repeat = stimulus.cycle
+    stimulus.repeat(first_repeat)
+    length = second_repeat - first_repeat
+
+    # Reset with a sample beat in the last reset cycle and another in the first cycle after it
+    reset_ending_with(stimulus, (1, 0, 0, sample_word((FULL_SCALE, -32768))))
+    after_sample = stimulus.cycle
+    first_sample = (9000, -4000)
+    stimulus.sample(first_sample)
+    stimulus.idle(chz.SAMPLE_SPACING - 1)
+    samples = multitone(8 * 20 - 1, 29, 0.5)
+    stimulus.stream(samples[:-1])
+
+    # Reset in the cycle after a sample, so that the spacing rule would
+    # discard the first sample after the reset if the reset left its history,
+    # with a committing rate write in the last reset cycle and a gain write
+    # with tlast in the first cycle after it
+    stimulus.sample(samples[-1])
+    before_reset = stimulus.cycle
+    reset_ending_with(stimulus, (1, 1, 1, config_word(3, rate_word(2.75))))
+    after_config = stimulus.cycle
+    stimulus.config(GAIN, 0x0C0, True)
+    stimulus.stream(multitone(8 * 16, 30, 0.5))
+    stimulus.idle(TAIL_CYCLES)
+    model, beats = write_case("reset_edges", stimulus)
+
+    # Check the segment and the lengths
+    rows = stimulus.rows
+    require(rows[first_repeat:second_repeat] == rows[second_repeat:second_repeat + length],
+            "a segment repeated from a reset in traffic")
+    lengths = reset_lengths(rows)
+    require(lengths == [RESET_CYCLES] * 4, "four resets of exactly %d cycles" % RESET_CYCLES)
+
+    # The reset in traffic must discard results and the staged packet
+    starts = model.reset_cycles
+    in_flight = [beat for beat in beats if beat.optional and beat.cycle < second_repeat]
+    require(len(in_flight) > 0 and any(not beat.first_bank for beat in in_flight),
+            "first-bank and sub-bank results in flight at the reset in traffic")
+    for start in (first_repeat, second_repeat):
+        tags = tags_in([beat for beat in beats if start < beat.cycle < start + length])
+        require(chz.sub_tag(5, 0) in tags and chz.sub_tag(9, 0) in tags and 3 in tags,
+                "both slots and a fractional rate in the segment")
+    active = [entry[2] for entry in model.frame_log]
+    require(all(configuration[GAIN] != 0x200 and configuration[6] == chz.UNITY_RATE for configuration in active),
+            "cut packet and staged write never applied")
+
+    # Each beat after a reset must be taken, the one in its last cycle ignored
+    partial = chz.Model()
+    for row in rows[:after_sample + 1]:
+        partial.step(*row)
+    require(partial.samples == [first_sample] and partial.active == chz.RESET_VALUES,
+            "sample in the first cycle after reset")
+    partial = chz.Model()
+    for row in rows[:after_config + 1]:
+        partial.step(*row)
+    require(partial.pending[GAIN] == 0x0C0 and partial.pending[3] == chz.UNITY_RATE,
+            "configuration beat in the first cycle after reset")
+    require(any(entry[0] == before_reset - 1 for entry in model.frame_log) and rows[after_config + 1][1:3] == (1, 0),
+            "a frame completed in the cycle before the reset, a sample two cycles after it")
+    later = [entry[2] for entry in model.frame_log if entry[0] > after_config]
+    require(len(later) == 16 and all(configuration[GAIN] == 0x0C0 and configuration[3] == chz.UNITY_RATE
+                                     for configuration in later), "gain and rate of the frames after it")
+    require(3 in tags_in([beat for beat in beats if beat.cycle > after_config]), "channel 3 after it")
+
+
 def spacing():
     stimulus = Stimulus(108)
     stimulus.reset()
@@ -870,6 +967,7 @@ def main():
     rate_limits()
     slot_b()
     reset()
+    reset_edges()
     spacing()
     random_traffic()
     review()

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench failure check
 
+import json
 import os
 import shutil
 import subprocess
@@ -75,6 +76,14 @@ def rename_tag(beats):
     return [word ^ ((victim ^ spare) << 32) if tag(word) == victim else word for word in beats]
 
 
+def shorten_reset(rows):
+    # Release the first reset after the random start one cycle early
+    end = next((index for index, row in enumerate(rows) if row >> 35), None)
+    if end is None or end == 0:
+        return None
+    return rows[:end - 1] + [(1 << 35) | (rows[end - 1] & 0xFFFFFFFF)] + rows[end:]
+
+
 def break_repeat(rows):
     # Flip a different ignored data bit in the first cycle of every reset
     starts = [index for index, row in enumerate(rows) if not row >> 35 and (index == 0 or rows[index - 1] >> 35)]
@@ -97,12 +106,32 @@ CORRUPTIONS = [
 
 # Stimulus corruptions, for the tests that they apply to
 STIMULUS_CORRUPTIONS = [
-    ("no_repeat", break_repeat, ["reset"], [ERROR_LIMIT], "no repeated segment"),
+    ("no_repeat", break_repeat, ["reset", "reset_edges"], [ERROR_LIMIT], "no repeated segment"),
+    ("short_reset", shorten_reset, ["reset_edges"], [ERROR_LIMIT], "under the minimum of 64"),
+]
+
+# Plusarg changes, for the tests that they apply to
+PLUSARG_CORRUPTIONS = [
+    ("no_random_start", lambda plusargs: [arg for arg in plusargs if not arg.startswith("+start_cycles=")],
+     ["reset_edges"], "not start from a random state"),
+    ("idle_random_start", lambda plusargs: [arg for arg in plusargs if not arg.startswith("+start_cycles=")]
+     + ["+start_cycles=1"], ["reset_edges"], "gave no output beat"),
 ]
 
 
-def run(test, folder, plusargs):
-    argv = [str(BENCH), *plusargs, f"+test={test}", f"+cases={folder.relative_to(ROOT)}", PERIOD]
+def run_plusargs(test):
+    # Take the test's own plusargs from design.json, as sign-off runs them
+    runs = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+    for entry in runs:
+        words = entry.split()
+        if f"+test={test}" in words:
+            return [word for word in words if word != f"+test={test}"]
+    sys.exit(f"check: design.json lists no run +test={test}")
+
+
+def run(test, folder, plusargs, own=None):
+    own = run_plusargs(test) if own is None else own
+    argv = [str(BENCH), *plusargs, f"+test={test}", *own, f"+cases={folder.relative_to(ROOT)}", PERIOD]
     done = subprocess.run(argv, cwd=ROOT, capture_output=True, text=True, timeout=600)
     return done.stdout + done.stderr
 
@@ -170,6 +199,22 @@ def main():
         (folder / f"{test}.stim.hex").write_text("".join(f"{row:09x}\n" for row in [len(rows), *rows]))
         shutil.copy(CASES / f"{test}.expect.hex", folder / f"{test}.expect.hex")
         (folder / "run.log").write_text(output := run(test, folder, plusargs))
+        good = sign in output and verdict(output) != "BENCH PASS" and "BENCH FAIL" in output
+        failures += not good
+        print(f"check: {name:20s} {'ok  ' if good else 'FAIL'}  last line {verdict(output)!r}  ({folder.relative_to(ROOT)}/run.log)",
+              flush=True)
+
+    for name, change, tests, sign in PLUSARG_CORRUPTIONS:
+        if test not in tests:
+            print(f"check: {name:20s} n/a   applies to {', '.join(tests)} only")
+            continue
+        checks += 1
+        folder = BUILD / "corrupt" / name
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        shutil.copy(CASES / f"{test}.stim.hex", folder / f"{test}.stim.hex")
+        shutil.copy(CASES / f"{test}.expect.hex", folder / f"{test}.expect.hex")
+        (folder / "run.log").write_text(output := run(test, folder, [ERROR_LIMIT], change(run_plusargs(test))))
         good = sign in output and verdict(output) != "BENCH PASS" and "BENCH FAIL" in output
         failures += not good
         print(f"check: {name:20s} {'ok  ' if good else 'FAIL'}  last line {verdict(output)!r}  ({folder.relative_to(ROOT)}/run.log)",

@@ -55,7 +55,7 @@ database, and runs the floorplan and scan check with its failure cases.
 
 | target | what it does |
 |---|---|
-| `make bench` | the top-level testbench on the RTL (ten runs) |
+| `make bench` | the top-level testbench on the RTL (eleven runs) |
 | `make unit` | the unit tests of the RTL units |
 | `make model` | coefficient design and model self-tests |
 | `make vectors` | regenerates `tests/cases` from the model |
