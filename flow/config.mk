@@ -55,6 +55,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Parasitic estimate
+# Per-layer values fitted to the extraction of run grid-220 replace the
+# platform's for M2 to M7, their vias and the placement estimate.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
@@ -90,7 +95,7 @@ $(flow_results)/2_2_floorplan_macro.odb: $(FLOW_DIR)/floorplan.tcl
 $(flow_results)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/short_rows.tcl
 $(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl
+$(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/layer_rc.tcl
 $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
 $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/register_tree.tcl
