@@ -24,6 +24,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
+# Limit clock-path transitions
+# 80 ps is a tenth of the functional period. The BUFx12 tree on M5 gives its
+# sinks about 40 ps at SS, and the tree's builder holds every driver of a
+# clock net below 80% of the limit to leave room for extraction.
+set_max_transition -clock_path 80 [get_clocks clk]
+
 # Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -297,7 +297,10 @@ write port 0 writes ``w[i]`` to word ``3k``, write port 1 writes zero to words
 ``3k+1`` and ``3k+2``, and the pointer is set to 1. The two write ports never
 address the same word; if they did, port 0 would win. A read has its address
 registered at the start of a cycle and its data registered at the end of the
-same cycle.
+same cycle. Each port registers its address as a 48-bit one-hot word select,
+so that a select bit drives only the 32 bits of its own word, and the read is
+an AND-OR of the words. An address of 48 or above selects no word and reads
+zero, which the addressing above never produces.
 
 Sub-bank
 --------
@@ -522,7 +525,10 @@ below the first two stages, the Farrow stage and its register file in the
 south centre, and the output merge in a strip along the east edge by the
 ``m_axis_*`` pins. ``clk``, ``rst_n`` and the scan pins are on the south edge
 near its middle. Every macro has a 2 um halo. Each unit region is sized from
-the unit's synthesized area at 60% local density.
+the unit's synthesized area at 60% local density. The Farrow register file
+has a region of its own, as tall as the Farrow region and at its west end, so
+that it is placed as one compact block whose read data leave on its east side
+toward the Farrow multipliers.
 
 Clocking
 --------
@@ -536,6 +542,13 @@ are clocked at least 30 ps before the mean register arrival at the fast
 corner, which covers their 50 ps hold requirement. Skew repair and both
 corners are rerun after the reconnection, and the constraints are read again
 with the tree built, so that port budgets count from the mean clock arrival.
+
+Clock-path transitions are limited to 80 ps in both modes, a tenth of the
+functional period (``set_max_transition -clock_path`` in the constraints).
+The tree's sinks see about 40 ps at SS. The clock port is buffered at its
+pin, each macro buffer is a BUFx12f, and after the tree is built every
+clock driver whose load pins exceed 64 ps at SS on estimated wires is sized
+up, which leaves a fifth of the limit for extraction.
 
 Power
 -----

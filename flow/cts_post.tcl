@@ -1,9 +1,31 @@
 # Clock tree completion
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set early 30e-12
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set early 36e-12
+set early_limit 30e-12
 source /opt/signoff/sdc.tcl
+
+# Buffer the clock port at its pin
+# The port's BUFx2 driver would otherwise drive the whole wire to the root
+# and the first delay buffer, over the clock-path transition limit at SS.
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_port_clk]
+set pin_box [$clock_port getBBox]
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2 - round(0.5 * $dbu))}] [expr {[$core yMin] + round(0.27 * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clknet_port_clk]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+detailed_placement
 
 # Measure the tree at both corners
 estimate_parasitics -placement
@@ -87,10 +109,12 @@ proc pin_arrivals {pin_name clock_name} {
 
 # Hang each register file on a buffer of its own
 # The buffer's input goes on the nearest tree net that clocks the macro at
-# least 30 ps before the mean register arrival at every corner, which keeps
-# the macro inputs' 50 ps hold off the data path's critical margin. The
-# first pick assumes 12 ps for the buffer and its load. Later rounds use the
-# delay measured from the tree net to the macro pin.
+# least 36 ps before the mean register arrival at every corner, which keeps
+# the macro inputs' 50 ps hold off the data path's critical margin. The aim
+# is 6 ps above the specification's 30 ps, because the picked arrival missed
+# it by 0.9 ps at FF in run grid-220. The first pick assumes 12 ps for the
+# buffer and its load. Later rounds use the delay measured from the tree net
+# to the macro pin.
 set dbu [$block getDbUnitsPerMicron]
 set buffers {}
 foreach macro_name [dict keys $::macro_clock_nets] {
@@ -165,7 +189,7 @@ dict for {macro_name entry} $buffers {
   dict for {corner seconds} [pin_arrivals "$macro_name/rclk" $clock_name] {
     set lead [expr {([dict get $mean_arrival $corner] - $seconds) * 1e12}]
     utl::info FLW 945 [format "%s clocked %.1f ps before the registers at %s, from %s" $macro_name $lead $corner $source_name]
-    if {$lead < $early * 1e12} {
+    if {$lead < $early_limit * 1e12} {
       utl::warn FLW 947 [format "%s is clocked only %.1f ps early at %s" $macro_name $lead $corner]
     }
   }
@@ -174,6 +198,45 @@ dict for {macro_name entry} $buffers {
 # Repair the clock nets
 repair_clock_nets
 estimate_parasitics -placement
+
+# Upsize clock drivers over 80% of the clock-path limit
+# The SDC limits clock transitions to 80 ps, and extraction reads clock
+# slews above the placement estimate, so each driver is held to 64 ps at SS.
+set clock_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 1} {$round <= 3} {incr round} {
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    set size [lsearch -exact $clock_sizes $master_name]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set slew [get_property [sta::find_pin [$iterm getName /]] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > 64.0} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+      utl::info FLW 949 [format "upsized %s to %s for %.1f ps on %s" [[$driver getInst] getName] [lindex $clock_sizes [expr {$size + 1}]] $worst [$net getName]]
+      incr upsized
+    }
+  }
+  if {!$upsized} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Read the constraints again on the built tree
 # Port budgets then count from the register nearest the mean arrival.

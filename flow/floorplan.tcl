@@ -164,6 +164,9 @@ proc unit_region {block name boxes prefixes} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     set inst_name [string map {\\ ""} [$inst getName]]
     foreach prefix $prefixes {
       if {[string first $prefix $inst_name] == 0} {
@@ -225,4 +228,11 @@ set ceiling [expr {min($subbank_y, [tcl::mathfunc::min {*}[lrange [dict values $
 if {$height + $channel > $ceiling} {
   utl::error FLW 916 "the Farrow region ($height um high) runs into the stages above it"
 }
-unit_region $block farrow [list [list $x0 0 $x1 $height]] {u_farrow/}
+
+# Register file as a compact block at the Farrow region's west end
+# The read data leaves on the block's east side toward the multipliers. The
+# file goes in first, so that the Farrow region takes only the rest.
+set history_area [unit_area $block u_farrow/u_history/]
+set history_x1 [snap [expr {$x0 + $history_area / $region_density / $height + $site_width}] $site_width]
+unit_region $block history [list [list $x0 0 $history_x1 $height]] {u_farrow/u_history/}
+unit_region $block farrow [list [list $history_x1 0 $x1 $height]] {u_farrow/}

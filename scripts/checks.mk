@@ -125,6 +125,9 @@ test-clock-slew:
 	CHECK_ODB=$(CHECKS_TREE_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_CASES)/clock_slew_limit.sdc CHECK_WORK=$(CHECKS_TEST_BUILD)/clock_slew \
 	  $(CHECKS_EXPECT) $(CHECKS_CASES)/clock_slew_limit.sdc $(CHECKS_TEST_BUILD)/clock_slew_limit.log \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_slew.tcl
+	CHECK_ODB=$(CHECKS_TREE_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_CASES)/clock_slew_unlimited.sdc CHECK_WORK=$(CHECKS_TEST_BUILD)/clock_slew \
+	  $(CHECKS_EXPECT) $(CHECKS_CASES)/clock_slew_unlimited.sdc $(CHECKS_TEST_BUILD)/clock_slew_unlimited.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_slew.tcl
 
 # Build a plain clock tree on a placed database for the slew case
 clock-tree-fixture:

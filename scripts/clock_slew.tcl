@@ -113,8 +113,8 @@ if {[info exists ::env(CHECK_MODE)]} {
     }
   }
   if {$limit eq ""} {
-    puts "clock_slew: $mode $corner: the mode sets no clock-path slew limit"
-    exit 0
+    puts "FAIL: $mode $corner: the mode sets no clock-path slew limit"
+    exit 1
   }
 
   # Read the slew at every pin of the tree
@@ -157,9 +157,8 @@ foreach line [sdc_commands $sdc] {
   }
 }
 if {!$limited} {
-  puts "clock_slew: the SDC sets no clock-path slew limit (no set_max_transition -clock_path in [file tail $sdc] or the files it sources), so nothing is measured"
-  puts "clock_slew: figure: no limit; nothing measured"
-  finish 0
+  puts "FAIL: the SDC sets no clock-path slew limit (no set_max_transition -clock_path in [file tail $sdc] or the files it sources), so there is nothing to measure"
+  finish 1
 }
 
 # Run each mode at each corner
