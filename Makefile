@@ -8,7 +8,7 @@ CONFIG := signoff/pasilla_chz.toml
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-checks model-tests signoff-ci checks test-checks views test model vectors check-vectors unit bench lint equiv synth place cts route final views signoff clean
+.PHONY: all ci ci-checks model-tests signoff-ci checks test-checks views test model vectors check-vectors unit bench lint equiv synth place cts route final views write-views trial-top signoff clean
 
 all: final
 
@@ -76,13 +76,25 @@ VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base
 VIEWS_OUT := $(CURDIR)/build/views
 
 views: final
+	$(MAKE) --no-print-directory write-views
+
+# Write the views from VIEWS_RESULTS without running the flow
+write-views:
 	for corner in SS TT FF; do \
 	  PROJECT_DIR=$(CURDIR) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner \
 	    openroad -no_init -no_splash -exit -threads 4 flow/views.tcl || exit 1; \
 	done
+	for mode in func shift; do \
+	  PROJECT_DIR=$(CURDIR) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_MODE=$$mode \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/mode_sdc.tcl || exit 1; \
+	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/pasilla_chz.gds
-	cp constraints/pasilla_chz.sdc $(VIEWS_OUT)/pasilla_chz.sdc
-	@echo "views: $(VIEWS_OUT) holds GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC"
+	$(PYTHON) scripts/view_checksums.py $(VIEWS_OUT)
+	@echo "views: $(VIEWS_OUT) holds GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift)"
+
+# Eight-instance trial top on the views, with its bad inputs
+trial-top:
+	tests/trial_top/run.sh $(VIEWS_OUT) build/trial-top
 
 # Whole run from a clean checkout to GDS, then sign-off and the own checks
 signoff: final

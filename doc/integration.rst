@@ -1,8 +1,8 @@
 Pasilla-CHZ integration notes
 =============================
 
-Pasilla-CHZ is hardened as one flat block in the ASAP7 PDK, with about 50,000
-placed cells and eight SRAM macros (six ``fakeregfile_32x46`` tap RAMs and two
+Pasilla-CHZ is hardened as one flat block in the ASAP7 PDK, with eight
+register-file macros (six ``fakeregfile_32x46`` tap RAMs and two
 ``fakeregfile_64x64`` sub-bank RAMs). The radio-unit SoC carries eight
 instances, one per receive antenna. Each instance is the whole channelizer of
 its antenna path, with its own input stream, configuration and output stream,
@@ -10,65 +10,213 @@ and all eight run on the same clock. You place and connect the instances at
 the top level from the views below. The port behaviour is given in the
 interface description and the function in the specification.
 
-Hand-off views
---------------
+The figures in these notes are measured on run grid-220, the routed layout
+that the views and the trial top were tested on. They are replaced by those of
+the signed-off run when it is released.
 
-Every view is written from the same routed database of the block.
+Size
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 40 60
+
+   * - Item
+     - grid-220
+   * - Outline (die)
+     - 224.64 x 112.32 um, 25,231.6 um\ :sup:`2`, long side east to west
+   * - Core
+     - 220.32 x 108.0 um, 2.16 um inside every edge
+   * - Standard cells
+     - 91,915 placed cells, 13,028.5 um\ :sup:`2`, with 13,508 scan flops
+   * - Macros
+     - 8 register files, 1,081.0 um\ :sup:`2`
+   * - Taps, decap and fill
+     - 3,432 taps, 42,764 decap cells and 45,419 fill cells
+   * - Utilization
+     - 59.7% of the core (standard cells, taps and macros)
+
+The counts are taken from the final database of the run. The placed cells
+include the clock tree and about 9,100 hold buffers.
+
+Hand-off views
+--------------
+
+Every view is written from the same routed database of the block, by ``make
+views`` (``flow/views.tcl`` once per corner and ``scripts/mode_sdc.tcl``
+once per mode, each in a session of its own).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
    * - View
      - Content
-   * - GDS
-     - Layout of the block
-   * - LEF abstract
-     - Outline, pins with their edges, obstructions, and the ``VDD`` and
-       ``VSS`` pins of the power mesh
-   * - Liberty
-     - Timing model of the ports, one file for the slow (SS) and one for the
-       fast (FF) corner
-   * - Netlist
-     - Final Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - Parasitics of the block's nets at each corner, for flat timing of the
-       top level
-   * - SDC
-     - Constraints of the two modes, ``func`` and ``shift``
+   * - ``pasilla_chz.gds``
+     - Layout of the block. The two register-file cells in it are empty,
+       because the kit has no layout for them: the flow merges them as cells
+       without shapes (``GDS_ALLOW_EMPTY``). The block's wiring to their pins
+       and its M5 supply stripes over them are in the top cell. You must put
+       in the register files' own layouts under the same cell names.
+   * - ``pasilla_chz.lef``
+     - Abstract: outline, signal pins on their edges, ``VDD`` and ``VSS``
+       on M9, and obstructions (see Routing over the block)
+   * - ``pasilla_chz_SS.lib``, ``pasilla_chz_TT.lib``,
+       ``pasilla_chz_FF.lib``
+     - Timing model of the functional mode at each corner: setup and hold
+       arcs of every input, clock-to-output arcs of every output, and the
+       clock-tree path of ``clk``
+   * - ``pasilla_chz.v``
+     - Final netlist with the scan chains stitched, including taps, decap
+       and fill
+   * - ``pasilla_chz.spef``
+     - Parasitics of the block's nets, for flat timing of the top level
+   * - ``pasilla_chz_func.sdc``, ``pasilla_chz_shift.sdc``
+     - The block's constraints in each mode, for the netlist
 
-Timing is signed off in both modes at SS (0.63 V, 100 C) and at FF, with 5%
-on-chip variation, 25 ps of setup uncertainty and 8 ps of hold uncertainty.
+The LEF, Liberty and SDC views are committed under ``views/``, and sign-off
+checks that they equal the ones built from the signed-off database. The GDS,
+netlist and SPEF are built, and ``scripts/view_checksums.py`` prints their
+SHA-256 checksums for the release notes. The GDS is the flow's own file. The
+SPEF header carries the date of writing, so each run of ``make views`` gives
+the SPEF another checksum.
+
+The kit's extraction rules define one corner, so one SPEF serves SS, TT and
+FF. It equals the flow's final extraction apart from the date. Sign-off
+extracts with the same rules and times one extraction at every corner.
+
+Each SDC is the project's SDC as read in that mode with the clock tree built,
+written out with plain values in ps and fF. You can read it in any session
+that holds the netlist and the standard-cell Liberty of any corner, without
+the project's variables. The port delays count from the clock pin of the
+register nearest the mean clock arrival at SS (``-reference_pin``). Sign-off
+chooses that register at each corner, so at FF the SDC times the port paths
+slightly apart from sign-off (worst hold 3.5 ps against 4.9 ps on grid-220).
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty is written at one corner in a session of its own, from the
+functional constraints without the port drivers, so that the arcs start at an
+ideal edge on ``clk`` and contain no driving cell. The clock pin carries the
+earliest and the latest clock arrival at the block's registers as
+``min_clock_tree_path`` and ``max_clock_tree_path``, and the library's
+``comment`` gives the mean register arrival, from which the port budgets
+count. Give your registers on the
+block's ports this arrival, counted from the block's ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock-tree path (earliest to latest register)
+     - Mean register arrival
+     - Sign-off mean, ``clk`` driven by ``BUFx2_ASAP7_75t_R``
+   * - SS
+     - 261.6 to 407.2 ps
+     - 327.5 ps
+     - 387.2 ps
+   * - TT
+     - 191.6 to 304.4 ps
+     - 246.3 ps
+     - 281.1 ps
+   * - FF
+     - 152.3 to 245.9 ps
+     - 199.6 ps
+     - 221.2 ps
+
+The figures are for a rising edge. The model's arcs are single values, so a
+slow edge on ``clk`` at your top level delays every register by more than the
+model shows. A ``BUFx2_ASAP7_75t_R`` on the pin adds 60 ps at SS. Drive
+``clk`` from a strong buffer close to the pin.
+
+The model is of the functional mode only, so ``scan_en`` has no arc. Time the
+shift mode flat, from the netlist, the SPEF and ``pasilla_chz_shift.sdc``.
 
 Outline and pins
 ----------------
 
 The block is a 2:1 rectangle with its long side east to west, and data flows
-from the west edge to the east edge. Its outline is fixed at RTL freeze from
-the synthesized area at 54% starting utilization. Until then the figure of
-about 170 x 85 um is an estimate. Signals inside the block use M1 to M7, and
-M8 and M9 carry the power mesh.
+from the west edge to the east edge. Signal pins are on M4 on the west and
+east edges and on M5 on the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 45 15 40
 
    * - Pins
      - Edge
+     - Position (um from the south-west corner)
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``,
        ``s_axis_tlast``
      - West
-   * - ``m_axis_tvalid``, ``m_axis_tdata``
+     - y = 4.4 to 18.3
+   * - ``m_axis_tdata``
      - East
+     - y = 2.4 to 59.3
+   * - ``m_axis_tvalid``
+     - East
+     - y = 100.1
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - South, near the centre
+     - South
+     - x = 100.3 to 124.3
 
 You should place the down-converter that feeds ``s_axis_*`` beside the west
 edge, because its output has no register and its budget includes the top-level
 wire to the pins.
 
-Clocking and reset
-------------------
+Placing eight instances
+-----------------------
+
+Stack the eight instances in one column, north to south, all unrotated (R0),
+so that every input stream enters on the west side of the column and every
+output stream leaves on its east side. The down-converters then stand in a
+column along the west edge, and the output logic in a column along the east
+edge.
+
+Place the instances at a pitch of 118.8 um. This leaves a channel of
+6.48 um below each instance for the wires and the clock buffer that reach its
+south pins. The pitch is a multiple of the block's 10.8 um M8 strap pitch, so
+the gaps between those straps line up from one instance to the next. With
+the instances at the same x, their M9 supply pins line up too, and one set of
+M9 straps can join all eight.
+
+The trial top (``make trial-top``) places the eight instances at this pitch in
+a 267.84 x 956.88 um die, 21.6 um in from the west and east edges and 6.48 um
+above the south edge. It checks the pins and obstructions of the abstract and
+that no two instances overlap, and times the ports of one instance through
+the SS and FF models against the budgets below.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7. Its power grid has rails on M1 and
+M2, straps on M5 to M7 and a mesh on M8 and M9. The abstract therefore
+obstructs M1 to M7 over the whole outline and M8 over the block's 20 M8
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Top-level use over the block
+   * - M1 to M7
+     - None
+   * - M8 (east to west)
+     - Between the block's straps, which are 1.6 um wide in VSS and VDD
+       pairs 1.6 um apart at a 10.8 um pitch, leaving 6.0 um between pairs
+   * - M9 (north to south)
+     - Your ``VDD`` and ``VSS`` straps on the block's pins, which are
+       1.6 um wide at a 21.6 um pitch (``VSS`` 3.2 um west of ``VDD``), and
+       signals in the 16.8 um between pairs
+
+The block was signed off without any wire above it. A top-level route over
+the block couples to the block's own M7 and M8 shapes, so you must time such
+routes flat, with the block's SPEF.
+
+Clocking
+--------
 
 The block has one clock port, ``clk``, and one clock domain.
 
@@ -91,67 +239,161 @@ The block has one clock port, ``clk``, and one clock domain.
 
 ``scan_en`` is the scan enable of every flop and the test enable of every
 clock gate, so it must be held at 0 in functional operation. The block's clock
-tree starts at the ``clk`` pin on the south edge. Full scan uses eight chains
-of about 1,100 flops each, from ``scan_in[i]`` to ``scan_out[i]``.
+tree starts at the ``clk`` pin on the south edge. Timing is signed off in both
+modes at SS (0.63 V, 100 C), TT and FF, with 5% on-chip variation, 25 ps of
+setup uncertainty and 8 ps of hold uncertainty. The clock pin's load is
+13.1 fF at SS.
+
+Reset
+-----
 
 ``rst_n`` is synchronous and active low. The block registers it at the pin
-and has no synchronizer, so you must drive it from the ``clk`` domain. It must
-be held low for at least 64 cycles.
+and has no synchronizer, so you must drive it from the ``clk`` domain. You
+must hold it low for at least 64 cycles. At the ports a reset does this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cycle
+     - Behaviour at the ports
+   * - Every cycle in which ``rst_n`` is sampled low
+     - Input beats are ignored.
+   * - From at most six cycles after ``rst_n`` is first sampled low
+     - ``m_axis_tvalid`` is low until the first result after the reset.
+   * - The first cycle in which ``rst_n`` is sampled high again
+     - Input beats are accepted from this cycle on.
+
+The register files are not cleared. ``m_axis_tdata`` is undefined while
+``m_axis_tvalid`` is low.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, shifted at 200 MHz with ``scan_en`` at 1. Time the shift mode
+with ``pasilla_chz_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+   * - 0, 2, 4, 6
+     - 1,688 flops
+   * - 1, 3, 5, 7
+     - 1,689 flops
+
+Each scan flop passes its chain on from its inverting output (ASAP7's
+``SDFHx1`` has only QN), so take the polarity of each chain from the flow's
+``scan_chains.txt``, which lists every flop of every chain in order.
 
 Port budgets
 ------------
 
 The budgets below are the time that the top level may spend outside the
-block, and they hold in both modes. Every input is driven by a
-``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+block, and they hold in both modes. They count from the mean clock arrival at
+the block's registers. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and
+every output drives 10 fF. The minimum delay is 0 on every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 22 13 13 16 18 18
 
    * - Ports
      - Input delay
      - Output delay
-     - Left inside the block in ``func``
+     - Left inside in ``func``
+     - Setup slack at SS
+     - Hold slack at FF
    * - ``s_axis_*``
      - 530 ps
      -
      - 258.8 ps
-   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - 14.0 ps
+     - 7.4 ps
+   * - ``rst_n``
      - 400 ps
      -
      - 388.8 ps
+     - 147.6 ps
+     - 28.9 ps
+   * - ``scan_in``
+     - 400 ps
+     -
+     - 388.8 ps
+     - 97.7 ps
+     - 17.7 ps
    * - ``m_axis_*``
      -
      - 370 ps
      - 418.8 ps
+     - 258.2 ps
+     - 33.2 ps
    * - ``scan_out``
      -
      - 400 ps
      - 388.8 ps
+     - 159.2 ps
+     - 57.1 ps
 
 The time left inside is the period less the budget and the 25 ps setup
-uncertainty. The 530 ps on ``s_axis_*`` (65% of the period) is large because
+uncertainty. The slacks are those of the block's worst port path in each
+group, timed flat in the functional mode on the run's extraction with the
+block's SDC. The 530 ps on ``s_axis_*`` (65% of the period) is large because
 the down-converter drives the stream from its last rounding stage without a
 register to save latency. The block therefore captures the stream in
 registers at its west edge and drives ``m_axis_*`` from an output register at
-its east edge. The minimum delay is 0 on every port.
+its east edge.
+
+Timed through the SS model in the trial top, the worst ``s_axis_*`` setup
+slack is 73.0 ps instead of 14.0 ps. The model leaves out the SDC's 5%
+derates (its arcs are the same without them), and on a port path these act on
+the block's clock tree as well as on the data path. Take the flat figures as
+binding.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are distributed on a mesh on M8 and M9, with via stacks
-down to the M1 and M2 rails and to the macro power pins on M4. The top-level
-grid connects to this mesh.
+down to the M1 and M2 rails and to the macro power pins on M4. Your grid
+connects to the block's M9 straps, which are its supply pins (10 for
+``VDD`` and 11 for ``VSS``).
 
-Static IR drop is limited to 2.5% on each rail. The drops of the SoC grid and
-of the block's own grid add, so the 2.5% is shared between the two levels.
-The block's analysis takes 3 mW for each SRAM macro (24 mW for the eight
-macros of one instance) and the standard-cell power from the activity of the
-testbench's sustained workload run. Note that the block is currently checked
-against the whole 2.5% on its own grid, and the split between the levels is
-not yet fixed in the specification, so you must include the block's drop in
-the SoC analysis.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - grid-220, sign-off at TT, workload run
+   * - Total power
+     - 114.8 mW
+   * - Register files
+     - 78.1 mW
+   * - Clock tree
+     - 9.8 mW
+   * - Flops
+     - 14.1 mW
+   * - Logic
+     - 12.7 mW
+   * - Leakage (in the above)
+     - 1.3 mW
+
+Sign-off counts each register file at 3 mW, the figure that the
+specification assumes for the array, plus the 6.8 mW that its typical Liberty
+gives for its pins at the workload's activity. The workload is the
+testbench's sustained multi-tone run (3,719 ns at 1228.8 MHz).
+
+Static IR drop is limited to 2.5% on each rail, and the drops of the SoC grid
+and of the block's grid add. The block's grid may drop 2.1% (14.7 mV at
+0.7 V) from its M9 pins, and the SoC grid 0.4% (2.8 mV) from its supply to
+every M9 pin of each instance. Sign-off measured 1.98% on ``VDD`` and 1.87%
+on ``VSS`` on grid-220 with ideal supplies on the M9 pins, worst at the
+register files along the north edge. For eight instances the SoC grid
+carries about 0.92 W. The sign-off command judges the block at 2.5%, not at
+its 2.1% share, because it refuses a project value for a limit that the
+locked limits already set, so you hold the block to 2.1% from its reported
+figure.
 
 Estimates
 ---------
@@ -159,8 +401,7 @@ Estimates
 The two macro types have a typical-only timing view (clock to output 218 ps,
 setup and hold 50 ps). Every timing figure on a path to or from a macro is
 therefore an estimate at SS and FF, and so are the macro clock offsets and
-any worst slack that such a path sets. The port paths end or start at the capture and
-output registers and pass through no macro, so the Liberty arcs of the ports
-do not rest on the macro views. The 3 mW per macro for IR analysis is an
-assumed figure, not a result of a macro power model, and the outline is an
-estimate until RTL freeze.
+any worst slack that such a path sets. The port paths end or start at the capture and output registers and
+pass through no macro, so the Liberty arcs of the ports do not rest on the
+macro views. The 3 mW per macro is an assumed figure, not a result of a
+macro power model, so the power and the IR drop are estimates too.

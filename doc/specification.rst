@@ -556,7 +556,13 @@ Power
 VDD and VSS run as a mesh on M8 and M9 with via stacks down to the M1 and M2
 rails and to the macro power pins on M4. Signals use M1 to M7 only. The static
 IR drop on each rail is limited to 2.5% with 3 mW per macro, fed over the M9
-straps, which are the block's supply pins. SLVT cells are limited to 32% of
+straps, which are the block's supply pins. The drops of the SoC grid and of
+the block's grid add, so the 2.5% is shared between the two levels. The
+block's grid may drop at most 2.1% (14.7 mV at 0.7 V) from its M9 pins, taken
+as ideal supplies, and the SoC grid at most 0.4% (2.8 mV) from its supply to
+every M9 pin of each instance. Run grid-220 measured 1.98% on VDD and 1.87% on
+VSS. The sign-off command still judges the block at the locked 2.5%, because
+it refuses a project value for a limit that the locked file already sets. SLVT cells are limited to 32% of
 the cells; the trial placement has 22.5%.
 
 .. list-table:: Power grid (``flow/pdn.tcl``)
