@@ -30,6 +30,7 @@ check-vectors:
 # Unit tests of the RTL engineers
 unit:
 	$(MAKE) -C tests/unit/front
+	$(MAKE) -C tests/unit/fft16
 	$(MAKE) -C tests/unit/farrow
 	$(MAKE) -C tests/unit/subbank
 

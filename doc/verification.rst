@@ -97,30 +97,77 @@ figures ``bench_*``).
 Coverage and mutants
 --------------------
 
-The ten runs cover every line and branch of the RTL (854 lines, 381
-branches, the whole sign-off run on route-220; coverage is also part of CI).
-Sign-off's mutant check catches 29 of the 30 drawn mutants and 19 of the 20
-control mutants with the default draw. The two
-that survive cannot change any output under legal input:
+The eleven runs cover every line and branch of the RTL (867 lines, 381
+branches, ``signoff run --only coverage`` on the RTL with the one-hot read
+select; coverage is also part of CI).
+Sign-off's mutant check (``signoff run signoff/pasilla_chz.toml --only
+mutants``) catches 30 of the 30 drawn mutants and 19 of the 20 control mutants
+with the default draw, and two more control mutants are proved equivalent by
+the tool. With the second draw (``--seed 2`` on the command line) it catches
+26 of 30 and 16 of 20, and proves one more equivalent. These figures count the
+top-level testbench runs alone, so the unit tests, assertions and proofs below
+do not change them. Each survivor is answered under ``tests/unit``:
 
-* ``farrow_history.v``: ``write_enable0`` stuck at 1 in the word decode. The
-  write address and data of port 0 change only in the second cycle of a
-  channel slot, so the extra writes rewrite the last written word with its own
-  value. A reset that cuts a slot short is followed by a fresh first beat on
-  every channel, which rewrites all three words and does not read them.
-* ``tap_stage.v``: ``valid_products`` inverted in the clock-gate enable. The
-  gate would only close on a one-cycle ``slot_valid`` pulse, and the sample
-  buffer's slots run for 32 cycles and end only at slot 31 or at reset. The
-  extra clock edges load registers that are reloaded before use.
+.. list-table::
+   :header-rows: 1
 
-With the second draw (``--seed 2``) the check catches 27 of 30 and 16 of 20.
-Of its survivors, two are proved equivalent by the tool and six are argued
-equivalent in the same way: a sum that the Lagrange bound keeps within
-245,760 never reaches the mutated bit, a write clock matters only for a read
-and a write of one address in one cycle, which the sub-bank schedule never
-makes, extra reads have no consumer, and reset-only state is overwritten by
-fresh frames. One changes ``m_axis_tdata`` only while ``m_axis_tvalid`` is low,
-where the specification leaves it undefined.
+   * - Draw, mutant
+     - Change
+     - What answers it
+   * - default, 101
+     - ``tap_stage.v``: ``valid_products`` inverted in the clock-gate enable
+     - Proved equivalent under the slot rule (``tap_gate.sby``, tasks
+       ``mutant`` and ``buffer``). The rule, which the sample buffer is proved
+       to keep, says that ``slot_valid`` is low after a reset cycle, a run
+       that starts without reset lasts two cycles or more, and a Q slot
+       directly follows its I slot. Task ``unruled`` drops the rule and fails
+   * - 2, 8
+     - ``sub_filter.v``: ``partial_low[0]`` inverted
+     - Proved equivalent with the Yosys equivalence check
+       (``filter-low-bit``), because the bit only reaches the dropped bit 0
+       of the product. The same check fails with bit 2 inverted
+   * - 2, 14
+     - ``farrow_stage.v``: ``x_quotient[16]`` inverted in a carry of the
+       ``y`` multiplier
+     - ``farrow_tb`` asserts the Lagrange bound of 245,760 on ``6b + H0`` in
+       every cycle, which keeps bits 18 and 19 equal to the sign (peak
+       244,822 in the unit run)
+   * - 2, 22
+     - ``sub_ram.v``: write clock of ``sub_ram[0]`` inverted
+     - ``subbank_tb`` asserts that no cycle reads and writes one address of
+       either register file
+   * - 2, 24
+     - ``tap_ram.v``: read enable of ``tap_ram[4]`` stuck at 1
+     - Proved equivalent under the slot rule (``tap_gate.sby``, task
+       ``read_enable``)
+   * - 2, 96
+     - ``farrow_stage.v``: ``history_second`` without reset
+     - ``farrow_tb`` asserts that a beat that is not fresh reads only history
+       words written since the reset. The specification's minimum reset
+       clears ``history_second`` at the second reset edge
+   * - 2, 97
+     - ``sub_filter.v``: reset dropped from the gate of sample entry 5
+     - ``subbank_tb`` asserts that a filter multiplies only sample entries
+       written since the reset
+   * - 2, 99
+     - ``output_merge.v``: reset dropped from the gate of queue entry 8
+     - ``merge_tb`` asserts that the queue pops only entries written since
+       the reset. An unwritten entry otherwise reaches ``m_axis_tdata`` only
+       while ``m_axis_tvalid`` is low
+   * - 2, 102
+     - ``fft16.v``: ``read_enable`` high in every cycle of a read
+     - Caught by the FFT unit test (``make -C tests/unit/fft16 fft16``),
+       which reports each extra read
+
+Each assertion was seen to fail once on a faulty copy of the RTL
+(``tests/cases/mutant_*.patch``, target ``faulty`` of each unit folder). Each
+survivor was also applied by hand to a copy of the RTL and its unit test run
+again: mutant 102 fails, and the others pass, as their equivalence predicts.
+The proof of mutant 101 covers tap stage 0. That a later stage ignores the
+slot fields of cycles without a slot was not proved, because the property
+solver did not finish within 20 minutes. It rests on the front-end unit test,
+which passes with the mutant in every stage and asserts the slot rule at
+every stage input.
 
 Register-file equivalence
 -------------------------

@@ -6,15 +6,16 @@ VERILATOR ?= verilator
 PYTHON ?= python3
 THREADS ?= 2
 SEED ?= 1
+RTL_DIR ?= $(ROOT)/rtl
 
 TB_FLAGS := --binary --timing -j $(THREADS)
 
-RTL := $(ROOT)/rtl/channel_router.v $(ROOT)/rtl/farrow_stage.v $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/fraction_multiplier.v $(ROOT)/rtl/clock_gate.v
+RTL := $(addprefix $(RTL_DIR)/,channel_router.v farrow_stage.v farrow_history.v fraction_multiplier.v clock_gate.v)
 CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
 
-.PHONY: all lint history multiplier farrow
+.PHONY: all lint history multiplier farrow faulty
 
-all: lint history multiplier farrow
+all: lint history multiplier farrow faulty
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module channel_router $(ROOT)/rtl/channel_router.v
@@ -40,3 +41,11 @@ multiplier:
 	$(VERILATOR) $(TB_FLAGS) --top-module multiplier_tb -Mdir $(BUILD)/multiplier \
 	  multiplier_tb.v $(ROOT)/rtl/fraction_multiplier.v
 	$(PYTHON) multiplier_test.py --sim $(BUILD)/multiplier/Vmultiplier_tb --work $(BUILD)/multiplier --seed $(SEED)
+
+# Faulty copies of the Farrow stage, which the testbench assertions must stop
+FAULTY := $(sort $(wildcard $(ROOT)/tests/cases/mutant_farrow_*.patch))
+
+faulty:
+	set -e; for patch in $(FAULTY); do \
+	  ../faulty_run.sh $$patch $(BUILD)/faulty/$$(basename $$patch .patch) $(ROOT) farrow; \
+	done

@@ -94,6 +94,47 @@ module farrow_tb;
     .farrow_out_gain(farrow_out_gain)
   );
 
+  // Check the Lagrange bound |6b + H0| <= 245760 in every cycle
+  // The y rounding and its constant-multiplier rows rely on bits 18 and 19
+  // of the sum being copies of its sign.
+  wire signed [31:0] lagrange_sum = $signed({{12{u_farrow.x_quotient[19]}}, u_farrow.x_quotient})
+                                  + $signed({31'd0, u_farrow.x_increment});
+  wire signed [31:0] lagrange_magnitude = lagrange_sum < 0 ? -lagrange_sum : lagrange_sum;
+  integer lagrange_peak = 0;
+
+  always @(posedge clk) begin
+    if (lagrange_magnitude > 245760) begin
+      $display("FAIL cycle %0d: Lagrange sum 6b + H0 = %0d, beyond 245760", cycle, lagrange_sum);
+      $fatal(1, "farrow_tb: Lagrange bound broken");
+    end
+    if (lagrange_magnitude > lagrange_peak) lagrange_peak = lagrange_magnitude;
+  end
+
+  // Check that a beat that is not fresh reads only words written since reset
+  // A reset leaves the history words as they were, so the words that the
+  // first beats after it read must have been rewritten by their fresh beats.
+  reg [47:0] written_since_reset = 48'd0;
+  integer history_reads = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      written_since_reset <= 48'd0;
+    end else begin
+      if (u_farrow.u_history.write_enable0) written_since_reset[u_farrow.u_history.write_address0] <= 1'b1;
+      if (u_farrow.u_history.write_enable1) written_since_reset[u_farrow.u_history.write_address1] <= 1'b1;
+    end
+    if (!reset && u_farrow.slot_first && !u_farrow.beat_fresh) begin
+      history_reads = history_reads + 1;
+      if (!written_since_reset[u_farrow.beat_address0] || !written_since_reset[u_farrow.beat_address1]
+          || !written_since_reset[u_farrow.beat_address2]) begin
+        $display("FAIL cycle %0d: channel %0d reads history words %0d, %0d, %0d, not all written since reset",
+                 cycle, u_farrow.beat_channel, u_farrow.beat_address0, u_farrow.beat_address1,
+                 u_farrow.beat_address2);
+        $fatal(1, "farrow_tb: history word read before it was written");
+      end
+    end
+  end
+
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_path) || !$value$plusargs("config=%s", config_path) || !$value$plusargs("log=%s", log_path) || !$value$plusargs("cycles=%d", cycles)) begin
       $display("farrow_tb: needs +stimulus=, +config=, +log= and +cycles=");
@@ -122,6 +163,7 @@ module farrow_tb;
       $fwrite(log, "O %0d %h %h %h %h\n", cycle, farrow_out_tag, farrow_out_i, farrow_out_q, farrow_out_gain);
     end
     if (cycle + 1 == cycles) begin
+      $fwrite(log, "L %0d %0d %0d\n", cycle, lagrange_peak, history_reads);
       $fclose(log);
       $finish;
     end

@@ -261,7 +261,7 @@ class Checker:
 
 
 def read_log(path):
-    records = {"P": [], "F": [], "S": [], "O": []}
+    records = {"P": [], "F": [], "S": [], "O": [], "L": []}
     with open(path) as handle:
         for text in handle:
             fields = text.split()
@@ -283,6 +283,8 @@ def read_log(path):
                                          i=i - (1 << 18) if i >> 17 else i,
                                          q=q - (1 << 18) if q >> 17 else q,
                                          gain=int(fields[5], 16)))
+            elif kind == "L":
+                records["L"].append(dict(peak=int(fields[2]), reads=int(fields[3])))
             else:
                 raise ValueError("unparsed log line: " + text)
     return records
@@ -326,6 +328,12 @@ def check(records, segments, checker):
         print("segment %d: %d frames%s, %d Farrow beats, %d sub-bank beats, %d outputs" % (
             number, len(segment["frames"]), " cut by reset" if segment["cut"] else "",
             len(farrow_beats), len(sub_beats), len(observed)))
+    # Report the testbench's own checks, which stop the run when they fail
+    checker.expect(len(records["L"]) == 1, "no summary line from the testbench")
+    for summary in records["L"]:
+        checker.expect(summary["reads"] > 0, "no history read of a beat that is not fresh was checked")
+        print("farrow: Lagrange sum peak %d of 245760, %d history reads checked against their writes" % (
+            summary["peak"], summary["reads"]))
     for kind in "PFSO":
         inside = 0
         for segment in segments:

@@ -160,10 +160,40 @@ module front_tb;
     end
   endgenerate
 
+  // Check the slot rule at the input of every tap stage
+  // slot_valid is low in the cycle after a reset, a run that starts without
+  // reset lasts at least two cycles, and a Q slot directly follows an I slot.
+  // The proof in tap_gate.sby assumes this rule for the tap stage clock gate.
+  reg [TAPS-1:0] rule_valid_1 = {TAPS{1'b0}};
+  reg [TAPS-1:0] rule_valid_2 = {TAPS{1'b0}};
+  reg [TAPS-1:0] rule_quadrature_1 = {TAPS{1'b0}};
+  reg            rule_reset_1 = 1'b0;
+  integer        rule_stage;
+  integer        rule_slots = 0;
+  integer        rule_cycle = 0;
+
+  always @(negedge clk) begin
+    for (rule_stage = 0; rule_stage < TAPS; rule_stage = rule_stage + 1) begin
+      if ((rule_reset_1 && chain_valid[rule_stage] === 1'b1)
+          || (rule_valid_1[rule_stage] && !rule_valid_2[rule_stage] && !rule_reset_1 && chain_valid[rule_stage] !== 1'b1)
+          || (chain_valid[rule_stage] === 1'b1 && chain_quadrature[rule_stage] === 1'b1
+              && !(rule_valid_1[rule_stage] && !rule_quadrature_1[rule_stage]))) begin
+        $display("FAIL cycle %0d: stage %0d slot sequence breaks the slot rule", rule_cycle, rule_stage);
+        $fatal(1, "front_tb: slot rule broken");
+      end
+      if (chain_valid[rule_stage] === 1'b1) rule_slots = rule_slots + 1;
+    end
+    rule_valid_2 <= rule_valid_1;
+    rule_valid_1 <= chain_valid[TAPS-1:0];
+    rule_quadrature_1 <= chain_quadrature[TAPS-1:0];
+    rule_reset_1 <= reset[2] === 1'b1;
+    rule_cycle = rule_cycle + 1;
+  end
+
   // Stimulus
   // Every input changes just after a rising edge, as if driven by a flop,
   // because clock-gate enables are latched during the low phase.
-  reg [35:0] stimulus [0:65535];
+  reg [35:0] stimulus [0:262143];
   reg [1023:0] stimulus_file;
   reg [1023:0] log_file;
   integer log;
@@ -196,7 +226,7 @@ module front_tb;
     if (!$value$plusargs("log=%s", log_file)) $fatal(1, "front_tb: no +log=FILE");
     $readmemh(stimulus_file, stimulus);
     cycles = stimulus[0][31:0];
-    if (cycles < 2 || cycles > 65534) $fatal(1, "front_tb: bad cycle count %0d", cycles);
+    if (cycles < 2 || cycles > 262142) $fatal(1, "front_tb: bad cycle count %0d", cycles);
     log = $fopen(log_file, "w");
     if (log == 0) $fatal(1, "front_tb: cannot open the log");
     $display("front_tb: TAPS %0d, %0d cycles", TAPS, cycles);
@@ -269,7 +299,8 @@ module front_tb;
     label = label + 1;
     if (label >= cycles) begin
       $fclose(log);
-      $display("front_tb: done");
+      $display("front_tb: done, %0d stage slots checked against the slot rule", rule_slots);
+      if (rule_slots == 0) $fatal(1, "front_tb: no slot reached the slot rule check");
       $finish;
     end
 

@@ -39,6 +39,26 @@ module merge_tb;
 
   always #1 clk = !clk;
 
+  // Check that the queue pops only entries written since reset
+  // The entries keep their words through a reset.
+  reg [15:0] written_since_reset = 16'd0;
+  integer    pops = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      written_since_reset <= 16'd0;
+    end else if (sub_out_valid) begin
+      written_since_reset[dut.write_pointer[3:0]] <= 1'b1;
+    end
+    if (!reset && dut.pop) begin
+      pops = pops + 1;
+      if (!written_since_reset[dut.read_pointer[3:0]]) begin
+        $display("FAIL cycle %0d: the queue pops entry %0d, not written since reset", cycle, dut.read_pointer[3:0]);
+        $fatal(1, "merge_tb: queue entry popped before it was written");
+      end
+    end
+  end
+
   // One stimulus line per cycle: reset, then valid tag i q gain for Farrow and for the sub-bank
   reg [1023:0] stimulus_name;
   reg [1023:0] log_name;
@@ -89,7 +109,8 @@ module merge_tb;
     end
     $fwrite(log, "end %0d\n", cycle);
     $fclose(log);
-    $display("merge_tb: %0d cycles, %0d beats", cycle, beats);
+    $display("merge_tb: %0d cycles, %0d beats, %0d pops checked", cycle, beats, pops);
+    if (pops == 0) $fatal(1, "merge_tb: no pop was checked");
     $finish;
   end
 

@@ -37,6 +37,61 @@ module subbank_tb;
 
   always #1 clk = !clk;
 
+  // Check the register-file schedule of both slots
+  // The macro returns the old word when a read meets a write of its address,
+  // so the schedule must never make that pair, or the result would hang on
+  // the write edge.
+  integer macro_cycles = 0;
+
+  always @(posedge clk) begin
+    if (dut.read_enable[0] && dut.write_enable[0] && dut.read_address[5:0] == dut.write_address[5:0]) begin
+      $display("FAIL cycle %0d: slot 0 reads and writes word %h in one cycle", cycle, dut.read_address[5:0]);
+      $fatal(1, "subbank_tb: read and write of one address in one cycle");
+    end
+    if (dut.read_enable[1] && dut.write_enable[1] && dut.read_address[11:6] == dut.write_address[11:6]) begin
+      $display("FAIL cycle %0d: slot 1 reads and writes word %h in one cycle", cycle, dut.read_address[11:6]);
+      $fatal(1, "subbank_tb: read and write of one address in one cycle");
+    end
+    if (dut.read_enable != 2'b00 && dut.write_enable != 2'b00) macro_cycles = macro_cycles + 1;
+  end
+
+  // Check that a filter multiplies only sample entries written since reset
+  // The entries keep their words through a reset, and a masked branch stands
+  // for every entry that the stream has not written yet.
+  reg [7:0] written_since_reset [0:1];
+  integer   operand_loads = 0;
+
+  initial begin
+    written_since_reset[0] = 8'd0;
+    written_since_reset[1] = 8'd0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      written_since_reset[0] <= 8'd0;
+      written_since_reset[1] <= 8'd0;
+    end else begin
+      if (dut.slot[0].u_filter.sample_valid) written_since_reset[0][dut.slot[0].u_filter.pointer] <= 1'b1;
+      if (dut.slot[1].u_filter.sample_valid) written_since_reset[1][dut.slot[1].u_filter.pointer] <= 1'b1;
+    end
+    if (!reset && (dut.slot[0].u_filter.complete || (dut.slot[0].u_filter.running && dut.slot[0].u_filter.cycle[2:0] == 3'd7))
+        && !dut.slot[0].u_filter.masked) begin
+      operand_loads = operand_loads + 1;
+      if (!written_since_reset[0][dut.slot[0].u_filter.index]) begin
+        $display("FAIL cycle %0d: slot 0 multiplies entry %0d, not written since reset", cycle, dut.slot[0].u_filter.index);
+        $fatal(1, "subbank_tb: sample entry used before it was written");
+      end
+    end
+    if (!reset && (dut.slot[1].u_filter.complete || (dut.slot[1].u_filter.running && dut.slot[1].u_filter.cycle[2:0] == 3'd7))
+        && !dut.slot[1].u_filter.masked) begin
+      operand_loads = operand_loads + 1;
+      if (!written_since_reset[1][dut.slot[1].u_filter.index]) begin
+        $display("FAIL cycle %0d: slot 1 multiplies entry %0d, not written since reset", cycle, dut.slot[1].u_filter.index);
+        $fatal(1, "subbank_tb: sample entry used before it was written");
+      end
+    end
+  end
+
   // One stimulus line per cycle: reset valid slot channel fresh gain data
   reg [1023:0] stimulus_name;
   reg [1023:0] log_name;
@@ -90,6 +145,8 @@ module subbank_tb;
     $fwrite(log, "end %0d\n", cycle);
     $fclose(log);
     $display("subbank_tb: %0d cycles, %0d beats", cycle, beats);
+    $display("subbank_tb: %0d cycles with a read and a write, %0d sample entries checked", macro_cycles, operand_loads);
+    if (macro_cycles == 0 || operand_loads == 0) $fatal(1, "subbank_tb: the schedule checks saw nothing");
     $finish;
   end
 
