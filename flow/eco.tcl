@@ -1,15 +1,12 @@
 # Timing and slew ECO on the routed database
-#
-# Reads the routed database of the base run with the base run's own
-# extraction at each corner, repairs slew, capacitance, setup and hold against
-# those parasitics, legalizes the new and resized cells, reroutes only the
-# nets whose pins changed or moved, and writes the result as 5_route.odb of
-# the ECO variant, from which the flow's own fill, final report and GDS steps
-# run. Environment: ECO_SOURCE (the routed .odb), ECO_SPEF (its extraction),
-# ECO_SDC (the flow's constraints), RESULTS_DIR and REPORTS_DIR.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
+set start_time [clock seconds]
+
+proc progress {message} {
+  utl::info FLW 956 [format "%s (%d s)" $message [expr {[clock seconds] - $::start_time}]]
+}
 
 # Load the design with both corners
 read_db $::env(ECO_SOURCE)
@@ -41,11 +38,38 @@ proc report_state {label} {
   report_tns
   utl::info FLW 950 [format "%s: %d slew and %d capacitance violations" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return [list [sta::format_time [sta::worst_slack -max] 1] [sta::format_time [sta::worst_slack -min] 1]]
 }
 
-report_state "routed database"
+set slack_before [report_state "routed database"]
+progress "design loaded"
 
-# Record every net's pins with their cells and places
+# Give each master a key that changes only with its outline or pin shapes
+# A threshold-voltage swap keeps the pin shapes, so its wires stay valid.
+proc footprint {master} {
+  set name [$master getName]
+  if {![dict exists $::footprints $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set shapes [lsort $shapes]
+    if {![dict exists $::footprint_keys $shapes]} {
+      dict set ::footprint_keys $shapes [dict size $::footprint_keys]
+    }
+    dict set ::footprints $name [dict get $::footprint_keys $shapes]
+  }
+  return [dict get $::footprints $name]
+}
+set footprints [dict create]
+set footprint_keys [dict create]
+
+# Record every net's pins with their cells' footprints and places
 # A net whose record changes is unrouted before the incremental routing.
 proc net_records {} {
   set records [dict create]
@@ -56,7 +80,7 @@ proc net_records {} {
     set record {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend record [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend record [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] \
                         [$inst getLocation] [$inst getOrient]]
     }
     dict set records [$net getName] [lsort $record]
@@ -65,126 +89,155 @@ proc net_records {} {
 }
 
 set before [net_records]
-set ::placed_before [dict create]
+set placed_before [dict create]
 foreach inst [$block getInsts] {
-  dict set ::placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # Repair against the extracted parasitics
-# The margins leave room for the wires of new buffers, which are estimated
-# from global routing until they are routed.
+# The margins leave room for the wires of new buffers and changed nets, which
+# have no parasitics until they are routed and extracted.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
-detailed_placement
-check_placement -verbose
-report_state "after repair, changed nets estimated"
+progress "repair done"
 
-# Unroute every net whose pins changed, and every net of the cells beside a
-# moved or new cell, then route them again
-# A pin whose neighbour moved can lose the access point that its old wire
-# used, and the router then stops with DRT-1231 on a net that was not touched.
-set after [net_records]
-set moved {}
+# Lock the cells that the repair left alone, and legalize the rest
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $::placed_before $name] || [dict get $::placed_before $name] ne $now} {
-    lappend moved [$inst getBBox]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name] &&
+      [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set reach 540
-set bucket_size 2700
-set buckets [dict create]
-foreach other $moved {
-  dict lappend buckets [expr {[$other yMin] / $bucket_size}] \
-    [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+utl::info FLW 957 "[llength $locked] unchanged cells locked for legalization"
+detailed_placement -max_displacement {10 2}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-set neighbours {}
+check_placement -verbose
+set slack_after [report_state "after repair, changed nets without wire parasitics"]
+
+# Count the new, resized and moved cells
+set new_cells 0
+set resized_cells 0
+set moved_cells 0
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  set row [expr {$y0 / $bucket_size}]
-  set found 0
-  foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    if {![dict exists $buckets $key]} {
-      continue
-    }
-    foreach other [dict get $buckets $key] {
-      lassign $other ox0 oy0 ox1 oy1
-      if {$x1 + $reach >= $ox0 && $x0 - $reach <= $ox1 && $y1 + $reach >= $oy0 && $y0 - $reach <= $oy1} {
-        set found 1
-        break
-      }
-    }
-    if {$found} {
-      break
-    }
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} {
+    incr new_cells
+    continue
   }
-  if {$found} {
-    lappend neighbours $inst
+  lassign [dict get $placed_before $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized_cells
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved_cells
   }
 }
-set unroute [dict create]
+utl::info FLW 951 "$new_cells new cells, $resized_cells resized, $moved_cells moved"
+
+# Find the nets whose pins changed
+set after [net_records]
+set reroute {}
 dict for {name record} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $record} {
-    dict set unroute $name 1
+    lappend reroute $name
   }
 }
-foreach inst $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set unroute [$net getName] 1
-    }
+
+# Stop before routing when the ECO touches too many nets
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    incr signal_nets
   }
 }
-proc unroute_net {name} {
-  set net [[ord::get_db_block] findNet $name]
+set reroute_limit [expr {$signal_nets / 100}]
+utl::info FLW 953 "[llength $reroute] nets to reroute, limit $reroute_limit (1% of $signal_nets signal nets)"
+if {[llength $reroute] > $reroute_limit} {
+  utl::error FLW 954 "the ECO would reroute [llength $reroute] nets, more than 1% of the $signal_nets signal nets ($reroute_limit); stopped before routing"
+}
+
+# Unroute the changed nets and route them globally
+proc unroute_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-foreach name [dict keys $unroute] {
-  unroute_net $name
+foreach name $reroute {
+  unroute_net [$block findNet $name]
 }
-utl::info FLW 951 "[llength $moved] cells moved or new, [llength $neighbours] beside them, [dict size $unroute] nets routed again"
 global_route -end_incremental
+progress "global routing of [llength $reroute] nets done"
 
-# Route, and unroute any further net whose pin lost its access point
+if {[env_var_equals ECO_SKIP_ROUTE 1]} {
+  utl::info FLW 958 "detailed routing skipped (ECO_SKIP_ROUTE), no database written"
+  exit
+}
+
+# Route the unrouted nets, and retry after a pin without access point
+# A pin beside a new or resized cell can lose the access point that its
+# unchanged wire ends on, and the router then stops with DRT-1231. Only the
+# named pins' nets are unrouted before the next attempt.
+proc find_pin {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set iterm [$block findITerm $candidate]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set max_attempts 4
+set passes 0
+set access_nets {}
 for {set attempt 1} {1} {incr attempt} {
+  progress "detailed routing attempt $attempt"
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args} message]
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args} message]
   set route_log [utl::teeStringEnd]
+  incr passes [regexp -all {DRT-0195\] Start \S+ optimization iteration} $route_log]
   if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {DRT-1231} $message]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$pins eq {}} {
     error $message
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  utl::warn FLW 952 "detailed routing stopped at a pin without access point (attempt $attempt): $message"
-  global_route -start_incremental
-  foreach {match pin} $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      unroute_net [[$iterm getNet] getName]
-    }
+  if {$attempt >= $max_attempts} {
+    utl::error FLW 955 "detailed routing still stopped at a pin without access point after $attempt attempts: $message"
   }
-  global_route -end_incremental
+  foreach {match pin} $pins {
+    set iterm [find_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 959 "cannot find the net of pin $pin named by DRT-1231"
+    }
+    set net [$iterm getNet]
+    utl::warn FLW 952 "attempt $attempt stopped at pin $pin without access point, unrouting net [$net getName]"
+    unroute_net $net
+    lappend access_nets [$net getName]
+  }
 }
+set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+progress "detailed routing done"
+
+# Fill and write the ECO variant's routed database
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -192,3 +245,15 @@ if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
 write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Report the ECO
+set status_file [open /proc/[pid]/status]
+regexp {VmHWM:\s+(\d+)} [read $status_file] -> peak_kb
+close $status_file
+utl::info FLW 960 "setup slack [lindex $slack_before 0] -> [lindex $slack_after 0] ps, hold slack\
+  [lindex $slack_before 1] -> [lindex $slack_after 1] ps (estimated, changed nets without wire parasitics)"
+utl::info FLW 961 "[expr {[llength $reroute] + [llength $access_nets]}] nets rerouted\
+  ([llength $reroute] changed, [llength $access_nets] for DRT-1231), $attempt routing attempts,\
+  $passes detailed routing passes, $markers markers at the end"
+utl::info FLW 962 [format "run time %d s, peak memory %.1f GB" [expr {[clock seconds] - $start_time}] \
+  [expr {$peak_kb / 1048576.0}]]
