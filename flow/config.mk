@@ -36,8 +36,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The hold margin covers the drift from the clock-tree estimate to the
+# extraction, which in run grid-220 had a 4.1 ps spread and lost more than
+# 8 ps at 38 of 6,245 repaired endpoints; global-route repair takes those.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # Floorplan
 # The core is a whole number of sites wide and rows high, with a 2.16 um
@@ -97,7 +100,7 @@ $(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/layer_rc.tcl
 $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
-$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
+$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/register_tree.tcl
 $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/register_tree.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl
 
@@ -109,6 +112,5 @@ $(flow_results)/1_1_yosys_canonicalize.rtlil: $(call stage_stamp,synth,$(ABC_CLO
 $(flow_results)/2_1_floorplan.odb: $(call stage_stamp,floorplan,$(CORE_AREA) / $(DIE_AREA) / $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) / $(CORNERS))
 $(flow_results)/2_2_floorplan_macro.odb: $(call stage_stamp,macro,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
 $(flow_results)/3_3_place_gp.odb: $(call stage_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(NUM_CORES))
-$(flow_results)/3_4_place_resized.odb: $(call stage_stamp,resize,$(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
-$(flow_results)/4_1_cts.odb: $(call stage_stamp,cts,$(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING))
+$(flow_results)/4_1_cts.odb: $(call stage_stamp,cts,$(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
 $(flow_results)/5_2_route.odb: $(call stage_stamp,detail_route,$(NUM_CORES))

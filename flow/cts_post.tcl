@@ -238,6 +238,17 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# Restitch the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# Move the register tree up its delay chain before the repair
+# Moved after the hold repair, as in run grid-220, it took back hold that
+# the repair had given the hops into the gated subtrees.
+lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
+source $::env(FLOW_DIR)/register_tree.tcl
+estimate_parasitics -placement
+
 # Read the constraints again on the built tree
 # Port budgets then count from the register nearest the mean arrival.
 set ::clock_tree_built 1

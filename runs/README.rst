@@ -103,3 +103,28 @@ estimate.
      - none after eight passes (1 h 50 min)
      - 14,210 um^2, 60%
      - `grid-220.rst <grid-220.rst>`_
+   * - select-220
+     - 220.32 x 108.0
+     - global routing, stopped (setup)
+     - -237.9 at global route
+     - -3,844 at global route
+     - -22.6 at global route (scan input in the register file)
+     - 0.192, none at global route
+     - not routed
+     - 14,151 um^2, 59%
+     - `select-220.rst <select-220.rst>`_
+   * - restitch-220
+     - 220.32 x 108.0
+     - clock tree and repair (global routing running at this landing)
+     - -2.5 after the clock tree step
+     - not recorded
+     - +7.5 after the clock tree step, 1,033 hold buffers
+     - 0.191
+     - not routed
+     - 13,438 um^2, 56%
+     - `restitch-220.rst <restitch-220.rst>`_
+
+Records of analyses on run grid-220's databases, which run no flow stage:
+`rc-correlation-220.rst <rc-correlation-220.rst>`_ (estimate against
+extraction), `hold-220.rst <hold-220.rst>`_ (hold buffers by class) and
+`eco-220.rst <eco-220.rst>`_ (the routed-database ECO).
