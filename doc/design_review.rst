@@ -235,3 +235,49 @@ model-tests``).
      - A five-beat packet from the first cycle after reset with an impulse
        as its fourth beat: every write applies from frame 0, and the impulse
        leaves in every unity-rate channel at the expected level.
+
+Closure classes
+---------------
+
+The closure of the full-size layout raised four classes of fault in the
+implementation. Each row names its cause, the fix and the run record that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - No.
+     - Class and cause
+     - Fix
+     - Shown by
+   * - 19
+     - Register-file read-address tree. One registered 6-bit address per
+       port drove the selects of 48 x 32 bits across a region about 90 um
+       wide, -71.9 ps at SS on extracted wires.
+     - A registered one-hot word select per port, proved equal to the frozen
+       register file at its ports, and a region of its own. Not closed: each
+       select net still spans the region from a QN-only scan flop, -237.9 ps
+       at global route. A copy of each select per bit slice is next.
+     - grid-220, select-220, ``make equiv``
+   * - 20
+     - Estimate against extraction. The platform's per-layer values read
+       the worst 100 endpoints 49.2 ps better at global route than the
+       extraction, and 99.2 ps better at placement.
+     - Per-layer wire and via values fitted to grid-220's extraction
+       (``flow/layer_rc.tcl``): the gaps fall to 21.0 and 17.2 ps. The rest
+       is regional, in the register file's long nets.
+     - rc-correlation-220
+   * - 21
+     - ECO size. The routed-database ECO rerouted every net beside a moved
+       cell, 6,146 nets, and did not converge.
+     - Unchanged cells locked, only the 317 changed nets unrouted, a stop
+       above 1% of the nets. Not closed: pins beside new cells lose their
+       access points, and routing stopped twice.
+     - eco-220
+   * - 22
+     - Hold buffers. 9,109 buffers, 8,279 of them on scan hops between clock
+       leaves, stitched before the tree existed, and a stock 15 ps margin.
+     - Chains restitched by clock leaf after the tree, the register tree moved
+       before the hold repair, and an 8 ps margin from the measured drift.
+     - hold-220, restitch-220

@@ -302,6 +302,12 @@ so that a select bit drives only the 32 bits of its own word, and the read is
 an AND-OR of the words. An address of 48 or above selects no word and reads
 zero, which the addressing above never produces.
 
+The register file must stay under 35% of the block's cell area and read in
+one cycle at SS on extracted wires. On run grid-220, the best routed layout so
+far and not signed off, it held 13.7% of the standard-cell area (1,789 of
+13,029 um\ :sup:`2`) and its one-cycle read missed by 71.9 ps on the
+extraction, both measured by the project's own checks.
+
 Sub-bank
 --------
 

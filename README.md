@@ -8,12 +8,16 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: not signed off** (setup, slew and capacitance in one register file pending). The RTL is frozen (82,462 synthesized cells,
-12,066 um² with the macros, die 224.64 x 112.32 um at 54% starting
-utilization); an RTL change now needs a reason from a report, a review or a
-failing test. See [Results](#results).
+**Status: not signed off.** The best layout, run grid-220, reached GDS and a
+whole sign-off run with setup, slew and capacitance in the Farrow register
+file's read pending. The register file's read has since been rebuilt around a
+registered one-hot word select (proved equal at its ports, `make equiv`), but
+that run, select-220, missed setup by 237.9 ps at global route and was not
+routed. The outline is frozen at 224.64 x 112.32 um. See [Results](#results).
 
-![Placement of run grid-220 by unit](runs/grid-220-placement.png)
+![Placement of run grid-220 by unit, with its legend](runs/grid-220-placement.png)
+
+![Routed layout of run grid-220: signal wiring on M2 to M7, M5 to M7 power straps in dark grey, M8 and M9 outlined, macros outlined in white](runs/grid-220-routing.png)
 
 ## Documents
 
@@ -59,8 +63,12 @@ database, and runs the floorplan and scan check with its failure cases.
 | `make unit` | the unit tests of the RTL units |
 | `make model` | coefficient design and model self-tests |
 | `make vectors` | regenerates `tests/cases` from the model |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`; `make final` ends with the timing and slew ECO on the routed database (`flow/eco.tcl`, variant `eco`) |
-| `make views` | hand-off views of the final layout into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`; a stage reruns only when the content of its scripts, RTL, constraints or settings changes (`flow/input_dates.sh`, `flow/stage_stamp.sh`) |
+| `make flow-grt` | the flow through global routing, where a run is judged before detailed routing |
+| `make eco` | the timing and slew ECO on the routed database (`flow/eco.tcl`, variant `eco`); its routing does not finish yet (runs/eco-220.rst) |
+| `make equiv` | formal proof that the Farrow register file equals the frozen one at its ports, and its failing copy |
+| `make views` | hand-off views of the final layout into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, and SDC for func and shift |
+| `make trial-top` | eight instances on the views in a trial top, timing one instance's ports against the budgets |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
 ## Results
@@ -84,9 +92,9 @@ routing yet, so nothing here is signed off.
 | latency, input to first-bank output | at most 180 cycles | 134 cycles | bench, workload |
 | dropped beats | 0 | 0 | bench, workload |
 | output beats in any 1,000 cycles | at most 570 | 479 | bench, workload |
-| bit-exact against the model | every beat | 10 of 10 runs pass, on RTL and both netlists | signoff bench, gatesim |
-| coverage, lines and branches | 90% | 100% and 100% (also in CI) | signoff coverage |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 | signoff mutants |
+| bit-exact against the model | every beat | 11 of 11 runs pass on RTL; 10 of 10 on both netlists of grid-220, and `reset_edges` on them too | signoff bench, gatesim |
+| coverage, lines and branches | 90% | 100% and 100%, 867 lines and 381 branches (also in CI) | signoff coverage |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 (seed 2: 26 of 30, 16 of 20); every survivor caught, proved or asserted at unit level | signoff mutants |
 | register file area share | under 35% | 13.7% of standard-cell area (1,789 of 13,029 um^2) | grid-220, own check |
 | register file one-cycle read slack at SS | at least 0 | -71.9 ps on the extracted wires (own check, failing, and sign-off agree); +42.3 ps with estimated parasitics | grid-220, own check |
 | SLVT share | at most 32% | 20.6% (18,897 of 91,915 cells) | grid-220, own check |
@@ -94,7 +102,22 @@ routing yet, so nothing here is signed off.
 | outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | grid-220, own check |
 | scan | 8 chains through every flop | 8 chains, longest 1,689 flops, shift simulation on the final netlist passes on all 8 | grid-220, own check |
 | reset | no control output unknown after 64 cycles of reset, units idle | 0 of 50,912 checks failed, 94 of 94 gates open in reset | own check (Icarus, RTL) |
-| register-file clock offset | at least 30 ps early at FF | 29.1 to 47.2 ps (tap_ram[5] 0.9 ps short) | grid-220, clock-tree step |
+| register-file clock offset | at least 30 ps early at FF | 33.6 to 53.2 ps (grid-220: 29.1 to 47.2 ps, tap_ram[5] 0.9 ps short) | select-220, clock-tree step |
+| clock-path transition | 80 ps in the SDC (set from the tree's design) | not measured on a routed layout; grid-220's macro clock pins read up to 135 ps at SS against the later limit | grid-220, clock-slew probe |
 | sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 26 groups pass, slack and electrical pending (runs/signoff.csv) | grid-220 |
 
-Every sign-off group ran on this design; none needed a stand-in.
+Every sign-off group ran on this design; none needed a stand-in. The
+specification splits the 2.5% static IR limit into 2.1% for the block and
+0.4% for the SoC grid. The sign-off command still judges the block at 2.5%,
+because it refuses a project value for a limit that the locked file already
+sets (`limits.ir_drop_pct is already set, to another value, by an included
+file`), so the 2.1% share is read from its figure (1.98% on grid-220).
+
+What closure work stands, each in its run record:
+
+| class | state | record |
+|---|---|---|
+| register-file read | one-hot select proved equal; -237.9 ps at global route, select nets still span the region | runs/select-220.rst |
+| estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps | runs/rc-correlation-220.rst |
+| routed-database ECO | 317 nets rerouted instead of 6,146; routing stops at pins without access point | runs/eco-220.rst |
+| hold buffers | 8,279 of 9,109 on scan hops between clock leaves; chains restitched after the tree | runs/hold-220.rst, runs/restitch-220.rst |
