@@ -37,6 +37,7 @@ routed. The outline is frozen at 224.64 x 112.32 um. See [Results](#results).
 | OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform | synthesis, floorplan, placement, clock tree, routing, GDS |
 | Yosys, OpenROAD, OpenSTA, KLayout | used by the flow |
 | Verilator 5, Icarus Verilog | testbench, unit tests, reset simulation |
+| SymbiYosys with Yosys's `read_slang` and ABC | register-file equivalence proof and unit proofs |
 | Python 3 with NumPy | model, coefficient design, vectors |
 
 ## Test command
@@ -48,7 +49,8 @@ make ci
 `make ci` runs `.ci/run`, which installs what is missing and then runs the
 model self-tests and the review-case checker (`tests/review/check_review.py`,
 with its own failing copies), regenerates the coefficient tables and vectors
-and fails if they differ from the committed ones, runs `signoff run
+and fails if they differ from the committed ones, proves the Farrow register
+file equal to the frozen one and rejects its faulty copy (`make equiv`), runs `signoff run
 signoff/pasilla_chz.toml --only lock,design,bench,coverage,mutants`, takes the
 flow through global placement
 with its own checks (unconstrained endpoints, constraints that match nothing,
