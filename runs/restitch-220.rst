@@ -65,9 +65,15 @@ Clock tree step
      - 85,448
 
 The hold buffers fell by 89% and their area from 4.7% of the cells' to
-0.6%. The scan shift simulation (``check-scan-shift`` on ``4_cts.odb`` with
-the rewritten ``scan_chains.txt``) was run on the restitched chains; its
-result is given below. Setup after the step is 2.5 ps short, where select-220
+0.6%. The scan shift simulation on the restitched chains passes
+(``check-scan-shift`` on ``4_cts.odb`` with the rewritten ``scan_chains.txt``,
+Icarus at 200 MHz):
+
+.. code-block:: text
+
+   scan_shift: figure: 8 of 8 chains deliver the pattern after exactly their length; limit: all 8
+
+The chains hold 1,704 or 1,705 flops each. Setup after the step is 2.5 ps short, where select-220
 ended at +10.1 ps, with the same select nets of the register file as its
 worst paths.
 
