@@ -71,16 +71,17 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   puts "history_read_slack: parasitics estimated from placement"
 }
 
-# Find the read-address and read-data registers
-set address_pins [get_pins -quiet ${prefix}read_address*_q*/CLK]
+# Find the read-select and read-data registers
+# Each port registers its address as a 48-bit one-hot word select.
+set address_pins [get_pins -quiet ${prefix}read_select*_q*/CLK]
 set data_pins [get_pins -quiet ${prefix}read_data*/D]
-puts "history_read_slack: [llength $address_pins] read-address and [llength $data_pins] read-data registers"
-if {[llength $address_pins] != 18 || [llength $data_pins] != 96} {
-  puts "FAIL: expected 18 read-address and 96 read-data registers"
+puts "history_read_slack: [llength $address_pins] read-select and [llength $data_pins] read-data registers"
+if {[llength $address_pins] != 144 || [llength $data_pins] != 96} {
+  puts "FAIL: expected 144 read-select and 96 read-data registers"
   finish 1
 }
 
-# Time each read-data register from the read addresses
+# Time each read-data register from the read selects
 set worst {}
 set worst_path {}
 set unreached 0
@@ -102,11 +103,11 @@ foreach pin $data_pins {
 }
 set failures 0
 if {$unreached} {
-  puts "FAIL: $unreached read-data registers have no timed path from a read address"
+  puts "FAIL: $unreached read-data registers have no timed path from a read select"
   incr failures
 }
 if {$worst eq ""} {
-  puts "FAIL: no path from the read-address to the read-data registers"
+  puts "FAIL: no path from the read-select to the read-data registers"
   finish 1
 }
 report_checks -from $address_pins -to $worst_path -path_delay max -fields {slew cap fanout} -digits 1
