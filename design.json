@@ -5,6 +5,7 @@
   "rtl/clock_gate.v",
   "rtl/config_regs.v",
   "rtl/farrow_history.v",
+  "rtl/farrow_history_select.v",
   "rtl/farrow_stage.v",
   "rtl/fft16.v",
   "rtl/fft16_butterfly.v",

@@ -298,9 +298,11 @@ write port 0 writes ``w[i]`` to word ``3k``, write port 1 writes zero to words
 address the same word; if they did, port 0 would win. A read has its address
 registered at the start of a cycle and its data registered at the end of the
 same cycle. Each port registers its address as a 48-bit one-hot word select,
-so that a select bit drives only the 32 bits of its own word, and the read is
-an AND-OR of the words. An address of 48 or above selects no word and reads
-zero, which the addressing above never produces.
+and the read is an AND-OR of the words. The selects are registered four times,
+once for each byte slice of the words, so that a select bit drives only the
+8 bits of its own word in its own slice (576 select registers in all). An
+address of 48 or above selects no word and reads zero, which the addressing
+above never produces.
 
 The register file must stay under 35% of the block's cell area and read in
 one cycle at SS on extracted wires. On run grid-220, the best routed layout so

@@ -173,8 +173,9 @@ Register-file equivalence
 -------------------------
 
 The Farrow history register file (48 words of 32 bits, three read ports, two
-write ports) registers a one-hot word select for each read port, where the
-register file of the RTL freeze registered the binary read address. A formal
+write ports) registers a one-hot word select for each read port, one copy
+for each byte slice of the words, where the register file of the RTL freeze
+registered the binary read address. A formal
 check proves the two equal at their ports (``make equiv``). Both are driven
 with the same inputs, and because neither has a reset, the check starts them
 from any state in which they hold the same words. The read data of all three
@@ -185,10 +186,10 @@ address once its first beat has loaded the address registers. At addresses 48
 to 63 the frozen register file's read is undefined and the new one reads 0.
 
 The proof is complete, not bounded. ABC's PDR engine under SymbiYosys finds
-the inductive invariant itself and passes in 82 to 95 s on one thread. A copy
-with one faulty select (address 29 of read port 1 selects word 30) is rejected
-in 18 to 25 s, with a counterexample whose read data differ at the second
-clock edge.
+the inductive invariant itself and passes in 157 s on one thread. A copy
+with one faulty select copy (address 29 of read port 1 selects word 30 in
+byte slice 2 only) is rejected in 70 s, with a counterexample whose read data
+differ at the second clock edge.
 
 Unit tests
 ----------

@@ -18,16 +18,14 @@ module farrow_history (
 
   reg [31:0] word [0:47];
 
-  // Register each read address as a one-hot word select
-  // A registered binary address drove the selects of all 48 x 32 bits through
-  // one buffer tree per address bit, and that tree set the one-cycle read's
-  // slack. A select bit drives only the 32 bits of its own word, so the read
-  // is an AND-OR of the words. Addresses 48 to 63 select no word and read 0;
-  // the Farrow stage never issues them.
-  reg [47:0] read_select0_q;
-  reg [47:0] read_select1_q;
-  reg [47:0] read_select2_q;
-
+  // Register each read address as a one-hot word select per byte slice
+  // One registered 6-bit address per port drove the selects of all 48 x 32
+  // bits through a tree 90 um wide, and one select bit per word still spanned
+  // the 32 bit columns of its word. Each byte slice of the words has its own
+  // copy of the selects, kept in a module of its own so that synthesis does
+  // not merge the copies, and a copy drives only the 8 bits of its slice.
+  // Addresses 48 to 63 select no word and read 0; the Farrow stage never
+  // issues them.
   function [47:0] one_hot;
     input [5:0] address;
     integer position;
@@ -38,26 +36,71 @@ module farrow_history (
     end
   endfunction
 
-  always @(posedge clk) begin
-    read_select0_q <= one_hot(read_address0);
-    read_select1_q <= one_hot(read_address1);
-    read_select2_q <= one_hot(read_address2);
-  end
+  wire [47:0] select_next0 = one_hot(read_address0);
+  wire [47:0] select_next1 = one_hot(read_address1);
+  wire [47:0] select_next2 = one_hot(read_address2);
 
-  // Read the selected words
+  wire [47:0] read_select0 [0:3];
+  wire [47:0] read_select1 [0:3];
+  wire [47:0] read_select2 [0:3];
+
+  farrow_history_select u_select0 (
+    .clk(clk),
+    .select_next0(select_next0),
+    .select_next1(select_next1),
+    .select_next2(select_next2),
+    .select0(read_select0[0]),
+    .select1(read_select1[0]),
+    .select2(read_select2[0])
+  );
+
+  farrow_history_select u_select1 (
+    .clk(clk),
+    .select_next0(select_next0),
+    .select_next1(select_next1),
+    .select_next2(select_next2),
+    .select0(read_select0[1]),
+    .select1(read_select1[1]),
+    .select2(read_select2[1])
+  );
+
+  farrow_history_select u_select2 (
+    .clk(clk),
+    .select_next0(select_next0),
+    .select_next1(select_next1),
+    .select_next2(select_next2),
+    .select0(read_select0[2]),
+    .select1(read_select1[2]),
+    .select2(read_select2[2])
+  );
+
+  farrow_history_select u_select3 (
+    .clk(clk),
+    .select_next0(select_next0),
+    .select_next1(select_next1),
+    .select_next2(select_next2),
+    .select0(read_select0[3]),
+    .select1(read_select1[3]),
+    .select2(read_select2[3])
+  );
+
+  // Read the selected words slice by slice
   reg [31:0] read_word0;
   reg [31:0] read_word1;
   reg [31:0] read_word2;
   integer read_index;
+  integer slice;
 
   always @(*) begin
     read_word0 = 32'd0;
     read_word1 = 32'd0;
     read_word2 = 32'd0;
     for (read_index = 0; read_index < 48; read_index = read_index + 1) begin
-      read_word0 = read_word0 | ({32{read_select0_q[read_index]}} & word[read_index]);
-      read_word1 = read_word1 | ({32{read_select1_q[read_index]}} & word[read_index]);
-      read_word2 = read_word2 | ({32{read_select2_q[read_index]}} & word[read_index]);
+      for (slice = 0; slice < 4; slice = slice + 1) begin
+        read_word0[8*slice +: 8] = read_word0[8*slice +: 8] | ({8{read_select0[slice][read_index]}} & word[read_index][8*slice +: 8]);
+        read_word1[8*slice +: 8] = read_word1[8*slice +: 8] | ({8{read_select1[slice][read_index]}} & word[read_index][8*slice +: 8]);
+        read_word2[8*slice +: 8] = read_word2[8*slice +: 8] | ({8{read_select2[slice][read_index]}} & word[read_index][8*slice +: 8]);
+      end
     end
   end
 

@@ -72,12 +72,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 # Find the read-select and read-data registers
-# Each port registers its address as a 48-bit one-hot word select.
-set address_pins [get_pins -quiet ${prefix}read_select*_q*/CLK]
+# Each byte slice has its own copy of the three ports' 48-bit one-hot word
+# selects.
+set address_pins [get_pins -quiet ${prefix}u_select*/select*/CLK]
 set data_pins [get_pins -quiet ${prefix}read_data*/D]
 puts "history_read_slack: [llength $address_pins] read-select and [llength $data_pins] read-data registers"
-if {[llength $address_pins] != 144 || [llength $data_pins] != 96} {
-  puts "FAIL: expected 144 read-select and 96 read-data registers"
+if {[llength $address_pins] != 576 || [llength $data_pins] != 96} {
+  puts "FAIL: expected 576 read-select and 96 read-data registers"
   finish 1
 }
 

@@ -10,7 +10,7 @@ RTL_DIR ?= $(ROOT)/rtl
 
 TB_FLAGS := --binary --timing -j $(THREADS)
 
-RTL := $(addprefix $(RTL_DIR)/,channel_router.v farrow_stage.v farrow_history.v fraction_multiplier.v clock_gate.v)
+RTL := $(addprefix $(RTL_DIR)/,channel_router.v farrow_stage.v farrow_history.v farrow_history_select.v fraction_multiplier.v clock_gate.v)
 CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
 
 .PHONY: all lint history multiplier farrow faulty
@@ -19,15 +19,15 @@ all: lint history multiplier farrow faulty
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module channel_router $(ROOT)/rtl/channel_router.v
-	$(VERILATOR) --lint-only -Wall --top-module farrow_history $(ROOT)/rtl/farrow_history.v
+	$(VERILATOR) --lint-only -Wall --top-module farrow_history $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v
 	$(VERILATOR) --lint-only -Wall --top-module fraction_multiplier $(ROOT)/rtl/fraction_multiplier.v
 	$(VERILATOR) --lint-only -Wall --top-module farrow_stage $(ROOT)/rtl/farrow_stage.v \
-	  $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/fraction_multiplier.v $(ROOT)/rtl/clock_gate.v $(CELLS)
+	  $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v $(ROOT)/rtl/fraction_multiplier.v $(ROOT)/rtl/clock_gate.v $(CELLS)
 
 history:
 	mkdir -p $(BUILD)/history
 	$(VERILATOR) $(TB_FLAGS) --top-module history_tb -Mdir $(BUILD)/history \
-	  history_tb.v $(ROOT)/rtl/farrow_history.v
+	  history_tb.v $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v
 	$(PYTHON) history_test.py --sim $(BUILD)/history/Vhistory_tb --work $(BUILD)/history --seed $(SEED)
 
 farrow:
