@@ -7,6 +7,13 @@
 set -euo pipefail
 stamp=$1
 settings=$2
+
+# Skip the expansion without a stage
+# ORFS expands every make variable for its issue report, this function too,
+# and then passes no stage name.
+if [[ "$stamp" == */ ]]; then
+  exit 0
+fi
 mkdir -p "$(dirname "$stamp")"
 if [[ ! -e "$stamp" ]]; then
   printf '%s\n' "$settings" > "$stamp"
