@@ -238,6 +238,100 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# Buffer the far loads of clock nets that sizing cannot hold
+# A net still over 64 ps with a BUFx24 or a clock gate as its driver is
+# limited by its wire, such as a branch of the register tree that also
+# clocks one flop 77 um away (run slice-220). Loads more than twice the
+# median distance from the driver, and more than 20 um from it, get a buffer
+# of their own halfway between the driver and their centroid, which splits
+# the long wire in two. Where no load stands out, the loads are halved along
+# the longer side of their box and the farther half is buffered.
+proc centroid {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  set size [lsearch -exact $clock_sizes [$driver_master getName]]
+  if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+    continue
+  }
+  set worst 0.0
+  set loads {}
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [sta::find_pin [$iterm getName /]] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $x $y [$iterm getName /]]
+  }
+  if {$worst <= 64.0 || $loads eq {}} {
+    continue
+  }
+  set distances [lsort -real [lmap load $loads {lindex $load 0}]]
+  set limit [expr {max(20.0, 2.0 * [lindex $distances [expr {[llength $distances] / 2}]])}]
+  set far {}
+  foreach load $loads {
+    if {[lindex $load 0] > $limit} {
+      lappend far $load
+    }
+  }
+
+  # Halve the loads where none stands out
+  if {$far eq {} && [llength $loads] >= 2} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set far [lrange $sorted $half end]
+    lassign [centroid $far] x y
+    lassign [centroid [lrange $sorted 0 [expr {$half - 1}]]] near_x near_y
+    if {abs($near_x - $driver_x) + abs($near_y - $driver_y) > abs($x - $driver_x) + abs($y - $driver_y)} {
+      set far [lrange $sorted 0 [expr {$half - 1}]]
+    }
+    set limit 0.0
+  } elseif {$far eq {} && [lindex $distances 0] > 20.0} {
+    set far $loads
+  }
+  if {$far eq {}} {
+    utl::warn FLW 976 [format "%s stays at %.1f ps with its loads within 20 um" [$net getName] $worst]
+    continue
+  }
+  lassign [centroid $far] x y
+  set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+  set name [$net getName]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $name -load_pins [lmap load $far {sta::find_pin [lindex $load 3]}] \
+    -location $location -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
+  [[$block findITerm [lindex $far 0 3]] getNet] setSigType CLOCK
+  utl::info FLW 977 [format "buffered %d of %d loads of %s beyond %.1f um at %.1f %.1f, %.1f ps before" \
+    [llength $far] [llength $loads] $name $limit {*}$location $worst]
+  incr far_buffers
+}
+if {$far_buffers} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Restitch the scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_restitch.tcl
 estimate_parasitics -placement

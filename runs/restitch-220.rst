@@ -77,6 +77,35 @@ The chains hold 1,704 or 1,705 flops each. Setup after the step is 2.5 ps short,
 ended at +10.1 ps, with the same select nets of the register file as its
 worst paths.
 
+Global routing
+--------------
+
+The run's global routing was cut off with the machine in the session that
+started it, so the run was made again on a new machine from the same commit,
+from synthesis, on eight threads. The clock tree step reproduced the figures
+above exactly (1,033 hold buffers, -2.50 and +7.45 ps). Global routing with
+its repair took 29 min and ended without overflow, but with the register
+file's select nets still spanning the file:
+
+.. code-block:: text
+
+   globalroute__timing__setup__ws -82.4967
+   globalroute__timing__setup__tns -954.062
+   globalroute__timing__hold__ws 6.47976
+   globalroute__timing__drv__max_slew 269
+
+.. code-block:: text
+
+   u_farrow/u_history/read_select2_q[8]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)  fanout 6   9.39 fF  slew 125.3
+   u_farrow/u_history/place7954/Y (BUFx2_ASAP7_75t_L)                    fanout 11 60.23 fF  slew 394.5
+   ...
+   u_farrow/u_history/read_data2[29]$_DFF_P_/D                            slack -82.50
+
+268 of the 269 slew violations are register-file pins. Before its repair,
+global routing read -211.8 ps at ``read_data0[19]``. This is the end of the
+one-hot select with one copy per port: run slice-220 registers the selects
+once per byte slice.
+
 Stage reruns
 ------------
 

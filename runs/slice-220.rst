@@ -1,0 +1,56 @@
+Run slice-220
+=============
+
+The Farrow register file registers its one-hot read selects once per byte
+slice (``rtl/farrow_history_select.v``, four copies of 144 registers, proved
+equal to the frozen file by ``make equiv``), on restitch-220's floorplan,
+clock tree and hold settings. Eight threads, from synthesis. The run was
+taken to global routing twice: the first pass found two faults outside the
+register file's read, both fixed in the flow, and the second pass restarted
+at global placement with both fixes.
+
+First pass
+----------
+
+The register file's read no longer limits the block. At placement the
+worst read path is 436.3 ps positive (``scripts/history_read_slack.tcl`` on
+``3_place.odb``), with a select copy driving 8 loads at 10.8 fF:
+
+.. code-block:: text
+
+   u_farrow/u_history/u_select2/select1[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)  fanout 2  2.4 fF
+   u_farrow/u_history/u_select2/_233_/Y (INVx3_ASAP7_75t_SL)                fanout 8 10.8 fF
+   history_read_slack: figure: worst setup slack 436.3 ps over 96 read-data registers at SS
+
+Global routing took 21 min and ended without overflow, at -44.9 ps and 43
+slew violations after its repair (restitch-220, with one select per port:
+-82.5 ps and 269):
+
+.. code-block:: text
+
+   globalroute__timing__setup__ws -44.9413
+   globalroute__timing__setup__tns -262.021
+   globalroute__timing__hold__ws 0.970724
+   globalroute__timing__drv__max_slew 43
+
+All 43 slew violations were tie pins in the register file. The floorplan
+gives every tie load its own tie cell, but global placement then removes the
+synthesis buffers, and a tie that drove one buffer drives all of that
+buffer's loads. At ``3_3_place_gp.odb`` 125 tie cells drove 3 to 64 pins
+each, one ``TIELOx1`` 28 register-file pins over 60 um at a 470 ps slew. The
+flow now repairs the tie fanout again after global placement
+(``flow/place_gp_post.tcl``), which gives every tie net one load (2,671 tie
+cells).
+
+The clock tree step could not hold one branch of the register tree to the
+64 ps aim: ``clknet_3_1__leaf_clk_regs`` also clocked one flop of the router
+77 um from its driver, and stayed at 122.4 ps with a BUFx24. Sizing cannot
+shorten a wire, so the step now gives the far loads of such a net a buffer
+of their own halfway along (``flow/cts_post.tcl``). On this run's tree that
+buffer brought the branch to 55.1 ps and the far flop to 33.9 ps.
+
+The worst setup path after global routing was in the sub-bank filter,
+``tap_coefficient[15]`` to ``product_low_high[15]``, where a BUFx5 drives
+27 multiplier inputs and the wire reaches the farthest at a 166.9 ps slew.
+The repair had met it (+0.75 ps) before the hold repair and the rerouting of
+the repaired nets.
