@@ -115,7 +115,24 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 957 "[llength $locked] unchanged cells locked for legalization"
+
+# Keep a site free on each side of new and resized cells
+# On grid-220 the router stopped twice at a pin of an unchanged cell that had
+# lost its access point to a new buffer placed against it (DRT-1231).
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+    lappend padded [$inst getName]
+  }
+}
+if {$padded ne {}} {
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+}
+utl::info FLW 978 "[llength $padded] new or resized cells padded by one site on each side"
 detailed_placement -max_displacement {10 2}
+if {$padded ne {}} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
