@@ -19,8 +19,21 @@ proc clock_leaf {inst} {
 
 # Read the chains as stitched
 # The first and the last flop of every chain keep their places, so the scan
-# ports stay wired as they are.
-set handle [open $::env(RESULTS_DIR)/scan_chains.txt]
+# ports stay wired as they are. The stitch's order is kept in a file of its
+# own, because this step rewrites scan_chains.txt and a rerun of the clock
+# tree step must start again from the placed database's order.
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+set stitched_file $::env(RESULTS_DIR)/scan_chains_stitched.txt
+set restitched_header "# chain position instance inversions, restitched by clock leaf"
+set handle [open $chain_file]
+set header [gets $handle]
+close $handle
+if {$header ne $restitched_header} {
+  file copy -force $chain_file $stitched_file
+} elseif {![file exists $stitched_file]} {
+  utl::error FLW 971 "scan_chains.txt is already restitched and the stitch's order is missing"
+}
+set handle [open $stitched_file]
 set chains {}
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -38,8 +51,8 @@ if {[dict size $chains] != $chain_count} {
   utl::error FLW 971 "scan_chains.txt holds [dict size $chains] chains"
 }
 
-set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $report "# chain position instance inversions"
+set report [open $chain_file w]
+puts $report $restitched_header
 set hops_before 0
 set hops_after 0
 dict for {chain order} $chains {
