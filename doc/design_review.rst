@@ -239,7 +239,7 @@ model-tests``).
 Closure classes
 ---------------
 
-The closure of the full-size layout raised four classes of fault in the
+The closure of the full-size layout raised these classes of fault in the
 implementation. Each row names its cause, the fix and the run record that
 shows it.
 
@@ -255,11 +255,14 @@ shows it.
      - Register-file read-address tree. One registered 6-bit address per
        port drove the selects of 48 x 32 bits across a region about 90 um
        wide, -71.9 ps at SS on extracted wires.
-     - A registered one-hot word select per port, proved equal to the frozen
-       register file at its ports, and a region of its own. Not closed: each
-       select net still spans the region from a QN-only scan flop, -237.9 ps
-       at global route. A copy of each select per bit slice is next.
-     - grid-220, select-220, ``make equiv``
+     - A registered one-hot word select per port (select-220, -237.9 ps at
+       global route, each select net still spanning the region from a
+       QN-only scan flop), then a copy of the selects for each byte slice of
+       the words, so that a select bit drives 8 loads. Both proved equal to
+       the frozen register file at its ports. The read then stands at
+       +436.3 ps on placement parasitics and is no longer among the worst
+       paths at global route.
+     - grid-220, select-220, restitch-220, slice-220, ``make equiv``
    * - 20
      - Estimate against extraction. The platform's per-layer values read
        the worst 100 endpoints 49.2 ps better at global route than the
@@ -281,3 +284,26 @@ shows it.
      - Chains restitched by clock leaf after the tree, the register tree moved
        before the hold repair, and an 8 ps margin from the measured drift.
      - hold-220, restitch-220
+   * - 23
+     - Tie fanout. Global placement removes the synthesis buffers after the
+       floorplan has given every tie load its own tie cell, so one tie cell
+       drove up to 64 pins (470 ps slew, all 43 slew violations of
+       slice-220's first pass at global route).
+     - The tie fanout is repaired again after global placement: every tie
+       net has one load.
+     - slice-220
+   * - 24
+     - Wire-limited clock nets. A branch of the register tree reached one
+       flop 77 um away, or leaf buffers 60 um away, and stayed at 100 to
+       122 ps with a BUFx24.
+     - The far loads, or the farther half of the loads, get a buffer halfway
+       along the wire: 55 ps and under 60 ps on the estimate.
+     - slice-220
+   * - 25
+     - Sub-bank multiplier. The one-cycle multiplies of the sub-bank filter
+       read -20.5 ps on placement parasitics after the tree and -285.4 ps on
+       global-route parasitics before repair, a gap that the fitted per-layer
+       values do not close in that region. Not closed.
+     - Open. A second setup repair after the global route step's
+       legalization and rerouting took -140.3 to -68.2 ps in a trial.
+     - slice-220

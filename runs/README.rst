@@ -115,11 +115,11 @@ estimate.
      - `select-220.rst <select-220.rst>`_
    * - restitch-220
      - 220.32 x 108.0
-     - clock tree and repair (global routing running at this landing)
-     - -2.5 after the clock tree step
-     - not recorded
-     - +7.5 after the clock tree step, 1,033 hold buffers
-     - 0.191
+     - global routing, stopped (setup and slew in the register file)
+     - -2.5 after the clock tree step; -82.5 at global route
+     - -954 at global route
+     - +7.5 after the clock tree step (1,033 hold buffers); +6.5 at global route
+     - 0.191, none at global route
      - not routed
      - 13,438 um^2, 56%
      - `restitch-220.rst <restitch-220.rst>`_
