@@ -124,6 +124,17 @@ estimate.
      - 13,438 um^2, 56%
      - `restitch-220.rst <restitch-220.rst>`_
 
+   * - slice-220
+     - 220.32 x 108.0
+     - global routing (second pass); detailed routing running at this landing
+     - -20.5 after the clock tree step; -140.3 at global route
+     - -1,054 at global route
+     - +5.2 after the clock tree step (1,264 hold buffers); -5.0 at global route
+     - 0.193, none at global route
+     - not yet routed
+     - 13,844 um^2, 58%
+     - `slice-220.rst <slice-220.rst>`_
+
 Records of analyses on run grid-220's databases, which run no flow stage:
 `rc-correlation-220.rst <rc-correlation-220.rst>`_ (estimate against
 extraction), `hold-220.rst <hold-220.rst>`_ (hold buffers by class) and

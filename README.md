@@ -8,12 +8,14 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: not signed off.** The best layout, run grid-220, reached GDS and a
-whole sign-off run with setup, slew and capacitance in the Farrow register
-file's read pending. The register file's read has since been rebuilt around a
-registered one-hot word select (proved equal at its ports, `make equiv`), but
-that run, select-220, missed setup by 237.9 ps at global route and was not
-routed. The outline is frozen at 224.64 x 112.32 um. See [Results](#results).
+**Status: not signed off.** The Farrow register file's read, which held
+grid-220 (the last layout through a whole sign-off run) at -71.9 ps, now
+registers its one-hot selects once per byte slice (proved equal at its ports,
+`make equiv`) and stands at +436.3 ps on placement parasitics in run
+slice-220. That run's global route reads -140.3 ps in a multiplier of the
+sub-bank filter, whose global-route parasitics lie far above the placement
+estimate; it is being routed at this landing. The outline is frozen at
+224.64 x 112.32 um. See [Results](#results).
 
 ![Placement of run grid-220 by unit, with its legend](runs/grid-220-placement.png)
 
@@ -119,7 +121,10 @@ What closure work stands, each in its run record:
 
 | class | state | record |
 |---|---|---|
-| register-file read | one-hot select proved equal; -237.9 ps at global route, select nets still span the region | runs/select-220.rst |
+| register-file read | selects registered per byte slice, proved equal; +436.3 ps at placement, no longer among the worst paths at global route | runs/select-220.rst, runs/restitch-220.rst, runs/slice-220.rst |
+| sub-bank multiplier | -140.3 ps at global route (-20.5 ps after the tree on placement parasitics); a second setup repair after global routing reached -68.2 ps in a trial | runs/slice-220.rst |
+| tie fanout, wire-limited clock nets | tie cells repaired after global placement (43 slew violations gone), far clock loads buffered | runs/slice-220.rst |
+| block share of the IR drop | own check `check-ir-drop` fails at 3.23% on slice-220's placement against 2.1%, where sign-off reads under 2% | scripts/README.rst |
 | estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps | runs/rc-correlation-220.rst |
 | routed-database ECO | 317 nets rerouted instead of 6,146; routing stops at pins without access point | runs/eco-220.rst |
 | hold buffers | 8,279 of 9,109 on scan hops between clock leaves; chains restitched after the tree | runs/hold-220.rst, runs/restitch-220.rst |
