@@ -115,7 +115,11 @@ specification splits the 2.5% static IR limit into 2.1% for the block and
 0.4% for the SoC grid. The sign-off command still judges the block at 2.5%,
 because it refuses a project value for a limit that the locked file already
 sets (`limits.ir_drop_pct is already set, to another value, by an included
-file`), so the 2.1% share is read from its figure (1.98% on grid-220).
+file`), so that item stands in `signoff/pending` as a `tool:` row and the
+own check `make check-ir-drop` stands in for it. That check, with its own
+assumed activity, reads 3.23% and 3.01% on slice-220's placement and fails;
+the gap to sign-off's figure on the same macro power is not explained yet
+(scripts/README.rst).
 
 What closure work stands, each in its run record:
 
