@@ -105,3 +105,15 @@ worst path from -140.3 to -68.2 ps and TNS from -1,054 to -513 ps; hold was
 unchanged at -4.98 ps. The gap between the placement estimate and global
 routing in the sub-bank (-20.5 ps against -285.4 ps before any repair on
 the same database) is the cause to fix first.
+
+Detailed routing
+----------------
+
+Detailed routing of the second pass started at 18:03 on eight threads
+without the trial's extra repair, since a layout at -140.3 ps still shows
+where extraction puts the sub-bank against global routing. Markers fell
+from 42,872 after the first pass to 28 after eleven and to 1 after 21
+passes (peak 30.5 GB); from then on the one marker stayed, and the router
+was in its 46th of at most 64 passes at 20:40, when this record landed.
+Extraction, the final report and a whole sign-off run of this layout are
+not done, so no figure of slice-220 is routed or signed off.
