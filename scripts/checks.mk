@@ -138,6 +138,9 @@ test-ir-drop:
 	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/ir_drop_low_limit.tcl CHECK_WORK=$(CHECKS_TEST_BUILD)/ir_drop \
 	  $(CHECKS_EXPECT) $(CHECKS_CASES)/ir_drop_low_limit.tcl $(CHECKS_TEST_BUILD)/ir_drop_low_limit.log \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/ir_drop.tcl
+	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/ir_drop_macro_twice.tcl CHECK_WORK=$(CHECKS_TEST_BUILD)/ir_drop \
+	  $(CHECKS_EXPECT) $(CHECKS_CASES)/ir_drop_macro_twice.tcl $(CHECKS_TEST_BUILD)/ir_drop_macro_twice.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/ir_drop.tcl
 
 # Build a plain clock tree on a placed database for the slew case
 clock-tree-fixture:

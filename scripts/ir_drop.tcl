@@ -86,7 +86,11 @@ read_sdc $sdc
 # Take the layer resistance from the platform
 # The grid analysis reads each layer's resistance from set_layer_rc, or else
 # from the database, which holds the flow's values fitted to signal routes
-# with their detours. The platform's values suit the straight grid straps.
+# with their detours. The platform's values are a correlation fit too: for M4
+# to M7 they lie within 13% of the extraction rules' resistance of a straight
+# minimum-width wire, for M1 and M2 at 2.3 and 1.6 times it. On slice-220's
+# placed database the drop read 1.92% and 1.81% with them, 2.03% and 1.85%
+# with the database's values, 1.86% and 1.76% with the rules' for M1 to M7.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Read or estimate the parasitics
@@ -127,12 +131,19 @@ if {[llength $macros] == 0} {
 }
 
 # Load the register files
-# Each macro gets its Liberty power plus the assumed array power. The analysis
-# draws no current at a macro whose power is not set, although the timer's
-# total counts it.
+# Each macro is to draw its Liberty power plus the assumed array power. The
+# analysis draws a macro's Liberty power from the timer by itself and adds the
+# power given with set_pdnsim_inst_power to it: on slice-220's placed database
+# each register file drew 16.5 mW when its Liberty 6.8 mW plus 3 mW were set,
+# 6.8 mW when nothing was set and 9.8 mW when 3 mW were set. So only the array
+# power is set here, and the current that each macro draws is read back after
+# each solve. The analysis's own "Total power" line counts the set power in
+# place of the Liberty power, so it reads less than the total printed here by
+# the register files' Liberty power (54 mW there).
 set scene [sta::cmd_scene]
 set total [lindex [sta::design_power $scene] 3]
 set macro_total 0.0
+array set macro_watts {}
 foreach inst $macros {
   set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
   if {![string is double -strict $watts] || ![string is double -strict $total]} {
@@ -140,12 +151,69 @@ foreach inst $macros {
     finish 1
   }
   set watts [expr {$watts + $macro_milliwatts / 1e3}]
+  set macro_watts([$inst getName]) $watts
   set macro_total [expr {$macro_total + $watts}]
-  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$macro_milliwatts / 1e3}]
 }
 set total [expr {$total + [llength $macros] * $macro_milliwatts / 1e3}]
 puts [format "ir_drop: power at TT: %.1f mW, of which %.1f mW in %d register files (Liberty plus %.1f mW each)" \
   [expr {$total * 1e3}] [expr {$macro_total * 1e3}] [llength $macros] $macro_milliwatts]
+
+# Read the current that each register file draws
+# The supply pins of a register file take their current through the cuts
+# that land on them. Each row of the analysis's current file is one wire
+# segment or via between two nodes; a row with one node on a layer of the
+# macro's supply pins, inside the macro, and the other on another layer is
+# such a cut. Returns the milliwatts at the supply, or an error.
+proc macro_draw {em_file net_name supply} {
+  global block macros
+  set dbu [$block getDbUnitsPerMicron]
+  set type [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+  set boxes {}
+  foreach inst $macros {
+    set layers {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ne $type} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] ni $layers} {
+            lappend layers [$layer getName]
+          }
+        }
+      }
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] $layers [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set amps([$inst getName]) 0.0
+  }
+  set pin_layers [lsort -unique [concat {*}[lmap item $boxes {lindex $item 1}]]]
+  set handle [open $em_file]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+    if {$layer0 eq $layer1 || ($layer0 ni $pin_layers && $layer1 ni $pin_layers)} {
+      continue
+    }
+    foreach item $boxes {
+      lassign $item name layers left bottom right top
+      foreach {layer x y} [list $layer0 $x0 $y0 $layer1 $x1 $y1] {
+        if {$layer in $layers && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          set amps($name) [expr {$amps($name) + abs($current)}]
+        }
+      }
+    }
+  }
+  close $handle
+  set result {}
+  foreach inst $macros {
+    lappend result [$inst getName] [expr {$amps([$inst getName]) * $supply * 1e3}]
+  }
+  return $result
+}
 
 # Check the supply pins
 # The analysis feeds a net at every shape of its block pins, so every shape
@@ -194,16 +262,34 @@ foreach {name level} [list VDD $supply VSS 0.0] {
   file delete -force $voltage_file
   puts "ir_drop: solving $name"
   set_pdnsim_net_voltage -net $name -voltage $level
-  if {[catch {analyze_power_grid -net $name -voltage_file $voltage_file} message]} {
+  set em_file $work/ir_drop_$name.current.csv
+  file delete -force $em_file
+  if {[catch {analyze_power_grid -net $name -voltage_file $voltage_file -enable_em -em_outfile $em_file} message]} {
     puts "FAIL: the analysis of $name stopped: $message"
     incr failures
     continue
   }
-  if {![file exists $voltage_file]} {
-    puts "FAIL: the analysis of $name wrote no voltages"
+  if {![file exists $voltage_file] || ![file exists $em_file]} {
+    puts "FAIL: the analysis of $name wrote no voltages or no currents"
     incr failures
     continue
   }
+  # Check that each register file draws the power assumed for it, within 1%
+  if {[catch {macro_draw $em_file $name $supply} drawn]} {
+    puts "FAIL: cannot read the register files' current in $em_file: $drawn"
+    incr failures
+    continue
+  }
+  set drawn_total 0.0
+  foreach {macro milliwatts} $drawn {
+    set assumed [expr {$macro_watts($macro) * 1e3}]
+    set drawn_total [expr {$drawn_total + $milliwatts}]
+    if {abs($milliwatts - $assumed) > 0.01 * $assumed} {
+      puts [format "FAIL: %s draws %.2f mW from %s in the analysis, not the %.2f mW assumed" [string map {\\ {}} $macro] $milliwatts $name $assumed]
+      incr failures
+    }
+  }
+  puts [format "ir_drop: the register files draw %.1f mW from %s in the analysis (%.1f mW assumed)" $drawn_total $name [expr {$macro_total * 1e3}]]
   set worst {}
   set handle [open $voltage_file]
   gets $handle

@@ -117,9 +117,11 @@ because it refuses a project value for a limit that the locked file already
 sets (`limits.ir_drop_pct is already set, to another value, by an included
 file`), so that item stands in `signoff/pending` as a `tool:` row and the
 own check `make check-ir-drop` stands in for it. That check, with its own
-assumed activity, reads 3.23% and 3.01% on slice-220's placement and fails;
-the gap to sign-off's figure on the same macro power is not explained yet
-(scripts/README.rst).
+assumed activity, reads 1.92% and 1.81% on slice-220's placement and passes
+(it read 3.23% and 3.01% while it loaded each register file's Liberty power
+twice, since the analysis adds the set power to the Liberty power; it now
+reads back the current at each register file and fails on a mismatch;
+scripts/README.rst). It has not run on a routed layout.
 
 What closure work stands, each in its run record:
 
@@ -128,7 +130,7 @@ What closure work stands, each in its run record:
 | register-file read | selects registered per byte slice, proved equal; +436.3 ps at placement, no longer among the worst paths at global route | runs/select-220.rst, runs/restitch-220.rst, runs/slice-220.rst |
 | sub-bank multiplier | -140.3 ps at global route (-20.5 ps after the tree on placement parasitics); a second setup repair after global routing reached -68.2 ps in a trial | runs/slice-220.rst |
 | tie fanout, wire-limited clock nets | tie cells repaired after global placement (43 slew violations gone), far clock loads buffered | runs/slice-220.rst |
-| block share of the IR drop | own check `check-ir-drop` fails at 3.23% on slice-220's placement against 2.1%, where sign-off reads under 2% | scripts/README.rst |
+| block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% on slice-220's placement against 2.1%, after the double-counted register-file power was found; not run on a routed layout | scripts/README.rst |
 | estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps | runs/rc-correlation-220.rst |
 | routed-database ECO | 317 nets rerouted instead of 6,146; routing stops at pins without access point | runs/eco-220.rst |
 | hold buffers | 8,279 of 9,109 on scan hops between clock leaves; chains restitched after the tree | runs/hold-220.rst, runs/restitch-220.rst |
