@@ -302,8 +302,34 @@ shows it.
    * - 25
      - Sub-bank multiplier. The one-cycle multiplies of the sub-bank filter
        read -20.5 ps on placement parasitics after the tree and -285.4 ps on
-       global-route parasitics before repair, a gap that the fitted per-layer
-       values do not close in that region. Not closed.
-     - Open. A second setup repair after the global route step's
-       legalization and rerouting took -140.3 to -68.2 ps in a trial.
-     - slice-220
+       global-route parasitics before repair. Global placement spreads a
+       region's cells over the bounding box of its boxes, macros inside it
+       included, so 1,022 sub-bank cells sat on ``sub_ram[0]``, and
+       legalization put one multiplier on both sides of the macro.
+     - ``sub_ram[0]`` mirrored to face the gap, and the sub-bank region
+       drawn so that ``sub_ram[0]`` lies outside its bounding box. A second
+       setup and hold repair after the global route step's rerouting
+       (``flow/grt_post.tcl``). Result on the next run.
+     - slice-220, hist-220
+   * - 26
+     - Register-file region convergence. At 60% the register file's region
+       was the last to converge in global placement; once the placer
+       diverged and went back to an iteration that left the file at 0.46
+       overflow, in columns of 100% beside columns of 20%.
+     - The region grows north to a planned 50%; the placer then converged
+       without a revert.
+     - mirror-220, hist-220
+   * - 27
+     - Clock trunk detour. The ungated register tree's root net, 70 um on
+       one row, was routed through 310 um of guides across the congested
+       band between the stages and the Farrow band, and the registers on
+       that tree arrive up to 48 ps later at FF on global-route parasitics
+       than the estimate on which the flow places the tree's entry.
+     - Open.
+     - hist-220
+   * - 28
+     - Input hold. The ``s_axis`` capture registers sit on that tree, about
+       100 ps after the register that the input budget refers to, and the
+       hold repair stops at -24.4 ps on them.
+     - Open.
+     - hist-220

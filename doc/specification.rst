@@ -528,7 +528,10 @@ only about 260 ps of the period remain after the 530 ps input delay. The six
 20 um, ``tap_ram[0]`` at the west end, each unrotated (R0, so the M4 pins on
 their west side keep the preferred direction) with its tap stage in a region
 beside and below it. The two ``sub_ram`` macros stand on the north edge east
-of the tap row with the sub-bank below them. The FFT sits in the south-west
+of the tap row, at the two ends of the sub-bank's span with their pins facing
+each other: ``sub_ram[0]`` mirrored (MY) at the west end, ``sub_ram[1]``
+unrotated at the east end. Both slots' logic takes the gap between them and
+the area below them. The FFT sits in the south-west
 below the first two stages, the Farrow stage and its register file in the
 south centre, and the output merge in a strip along the east edge by the
 ``m_axis_*`` pins. ``clk``, ``rst_n`` and the scan pins are on the south edge

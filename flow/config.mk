@@ -83,8 +83,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing and final report
 # Signals stay on M2 to M7, as set for the floorplan. The register tree's
-# entry is moved before global routing, in PRE_GLOBAL_ROUTE_TCL.
+# entry is moved before global routing, in PRE_GLOBAL_ROUTE_TCL, and timing
+# is repaired once more on the rerouted nets in POST_GLOBAL_ROUTE_TCL.
+# Detailed routing stops after 30 passes: in run slice-220 one M3 spacing
+# marker stood from pass 21 to pass 53, and what is left goes to the ECO.
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 
 # Rerun a stage when its own script changes
@@ -101,7 +106,7 @@ $(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/layer_rc.tcl
 $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
 $(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/register_tree.tcl
-$(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/register_tree.tcl
+$(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl $(FLOW_DIR)/register_tree.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl
 
 # Rerun a stage when its settings change
@@ -113,4 +118,4 @@ $(flow_results)/2_1_floorplan.odb: $(call stage_stamp,floorplan,$(CORE_AREA) / $
 $(flow_results)/2_2_floorplan_macro.odb: $(call stage_stamp,macro,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
 $(flow_results)/3_3_place_gp.odb: $(call stage_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(NUM_CORES))
 $(flow_results)/4_1_cts.odb: $(call stage_stamp,cts,$(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
-$(flow_results)/5_2_route.odb: $(call stage_stamp,detail_route,$(NUM_CORES))
+$(flow_results)/5_2_route.odb: $(call stage_stamp,detail_route,$(NUM_CORES) $(DETAILED_ROUTE_END_ITERATION))

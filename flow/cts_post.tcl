@@ -128,7 +128,14 @@ foreach macro_name [dict keys $::macro_clock_nets] {
   }
   set name [string map {/ _ \\ "" \[ _ \] _} $macro_name]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
-  $buffer setLocation [expr {[[$macro getBBox] xMin] - round(2.5 * $dbu)}] $pin_y
+  # The buffer stands 2.5 um out from the macro's pin edge: the west edge
+  # unmirrored, the east edge for a mirrored (MY) macro.
+  set macro_box [$macro getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    $buffer setLocation [expr {[$macro_box xMax] + round(2.5 * $dbu) - [$buffer_master getWidth]}] $pin_y
+  } else {
+    $buffer setLocation [expr {[$macro_box xMin] - round(2.5 * $dbu)}] $pin_y
+  }
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source_net
   set macro_net [odb::dbNet_create $block clknet_$name]

@@ -128,16 +128,24 @@ dict for {t inst} $tap_macros {
 }
 
 # Place the sub-bank macros east of the tap row
+# The two macros stand at the ends of the sub-bank's span with their pins
+# facing each other: sub_ram[0] mirrored (MY) at the west end, sub_ram[1]
+# unmirrored at the east end. Both slots then share the gap between them.
+# In run slice-220 sub_ram[0] stood 6 um east of the span's start with its
+# pins west: slot A's filter packed that strip to about 100% and spilled
+# east of the macro, and a multiplier path crossed the macro four times.
 set subbank_x [expr {$input_width + $taps * $pitch}]
 set subbank_end [expr {$core_width - $output_width}]
 set sub_y [macro_row $block $sub_master $core_height]
 dict for {s inst} $sub_macros {
   if {$s == 0} {
-    set x [snap [expr {$subbank_x + 6.0 + $halo}] $site_width]
+    set x [snap [expr {$subbank_x + $halo}] $site_width]
+    set orient MY
   } else {
     set x [snap [expr {$subbank_end - $halo - $sub_width}] $site_width]
+    set orient R0
   }
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $sub_y}]] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $x}] [expr {$core_y + $sub_y}]] -orientation $orient -exact
 }
 
 foreach inst [concat [dict values $tap_macros] [dict values $sub_macros]] {
@@ -200,16 +208,24 @@ dict for {t area} $stage_area {
   unit_region $block stage$t $boxes "stage\[$t\].u_stage/"
 }
 
-# Sub-bank below its macros
-# The region takes the area below the macros and the gap between them.
+# Sub-bank between and below its macros
+# The region takes the gap between the macros and the area below it and
+# below sub_ram[1], but not the area below sub_ram[0]. Global placement
+# spreads a region's cells over the bounding box of its boxes and does not
+# keep them off a macro inside that box: with the area below both macros in
+# the region, run hist-220 had 878 sub-bank cells on top of sub_ram[0] after
+# global placement, which legalization then split to both sides of the
+# macro, so that single multiplier nets crossed it (-512.8 ps before repair
+# at global route). sub_ram[1] stays inside the box, with its pins toward the
+# gap, where legalization moves the cells on top of it.
 set sub_x [lmap inst [dict values $sub_macros] {expr {[[$inst getBBox] xMin] / double($dbu) - $core_x}}]
-set width [expr {$subbank_end - $subbank_x}]
-set gap_area [expr {($width - 2 * ($sub_width + 2 * $halo)) * ($core_height - $sub_y + $halo)}]
+set west [expr {[lindex $sub_x 0] + $sub_width + $halo}]
+set width [expr {$subbank_end - $west}]
+set gap_area [expr {([lindex $sub_x 1] - $halo - $west) * ($core_height - $sub_y + $halo)}]
 set depth [expr {max($subbank_area / $region_density - $gap_area, 0.0) / $width + $row_height}]
 set subbank_y [snap [expr {$sub_y - $halo - $depth}] $row_height]
-set boxes [list [list $subbank_x $subbank_y $subbank_end [expr {$sub_y - $halo}]]]
-lappend boxes [list $subbank_x [expr {$sub_y - $halo}] [expr {[lindex $sub_x 0] - $halo}] $core_height]
-lappend boxes [list [expr {[lindex $sub_x 0] + $sub_width + $halo}] [expr {$sub_y - $halo}] [expr {[lindex $sub_x 1] - $halo}] $core_height]
+set boxes [list [list $west $subbank_y $subbank_end [expr {$sub_y - $halo}]]]
+lappend boxes [list $west [expr {$sub_y - $halo}] [expr {[lindex $sub_x 1] - $halo}] $core_height]
 unit_region $block subbank $boxes {u_subbank/}
 
 # FFT in the south-west below the first two stages
@@ -232,7 +248,19 @@ if {$height + $channel > $ceiling} {
 # Register file as a compact block at the Farrow region's west end
 # The read data leaves on the block's east side toward the multipliers. The
 # file goes in first, so that the Farrow region takes only the rest.
+# The file keeps the width that 60% would give it in the Farrow band and
+# grows north to a planned 50%. At 60% global placement spread it last of
+# all regions: in run slice-220 its overflow was still 0.10 when the placer
+# stopped, and in the next run (mirror-220) the placer diverged and went back
+# to an iteration where the file's overflow was 0.46, which left columns of
+# the file at 100% and others at 20%, and global routing overflowed there.
+set history_density 0.50
 set history_area [unit_area $block u_farrow/u_history/]
 set history_x1 [snap [expr {$x0 + $history_area / $region_density / $height + $site_width}] $site_width]
-unit_region $block history [list [list $x0 0 $history_x1 $height]] {u_farrow/u_history/}
+set history_height [snap [expr {$history_area / $history_density / ($history_x1 - $x0) + $row_height}] $row_height]
+set history_ceiling [tcl::mathfunc::min {*}[lrange [dict values $stage_y] 2 end]]
+if {$history_height + $channel > $history_ceiling} {
+  utl::error FLW 979 "the register file's region ($history_height um high) runs into the stages above it"
+}
+unit_region $block history [list [list $x0 0 $history_x1 $history_height]] {u_farrow/u_history/}
 unit_region $block farrow [list [list $history_x1 0 $x1 $height]] {u_farrow/}

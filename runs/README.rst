@@ -126,7 +126,7 @@ estimate.
 
    * - slice-220
      - 220.32 x 108.0
-     - global routing (second pass); detailed routing running at this landing
+     - global routing (second pass); detailed routing stopped at pass 53 with one M3 spacing marker left
      - -20.5 after the clock tree step; -140.3 at global route
      - -1,054 at global route
      - +5.2 after the clock tree step (1,264 hold buffers); -5.0 at global route
@@ -134,6 +134,28 @@ estimate.
      - not yet routed
      - 13,844 um^2, 58%
      - `slice-220.rst <slice-220.rst>`_
+
+   * - mirror-220
+     - 220.32 x 108.0
+     - global routing, stopped with overflow after 30 extra iterations
+     - +9.2 after the clock tree step
+     - not reached
+     - +5.6 after the clock tree step (940 hold buffers)
+     - 0.192, placer diverged and reverted
+     - not routed
+     - not reached
+     - `hist-220.rst <hist-220.rst>`_
+
+   * - hist-220
+     - 220.32 x 108.0
+     - global routing with the second repair
+     - -44.5 after the clock tree step; -175.9 at global route
+     - -1,978 at global route
+     - +5.6 after the clock tree step (1,598 hold buffers); -22.2 at global route
+     - 0.099, none at global route
+     - not routed
+     - 14,003 um^2, 58.8%
+     - `hist-220.rst <hist-220.rst>`_
 
 Records of analyses on run grid-220's databases, which run no flow stage:
 `rc-correlation-220.rst <rc-correlation-220.rst>`_ (estimate against
