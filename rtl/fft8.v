@@ -87,20 +87,52 @@ module fft8 (
     .gated_clock(data_clock)
   );
 
+  // Decode the stage controls one cycle ahead
+  // Each stage's butterfly and rotate controls are registered from the phase
+  // that the counter is about to take, so that they equal the decode of the
+  // present phase in every cycle after the first reset edge, and each half
+  // (I and Q) has its own copy. In runs hist-220 and sbox-220 the decode
+  // from the shared phase counter, with its buffer tree, began the worst
+  // paths of this FFT. Each copy sits in its own always block with a keep
+  // attribute, so that synthesis does not merge the copies.
+  wire [2:0]  next_phase = reset ? 3'd0 : phase + 3'd1;
+  // verilator lint_off UNUSEDSIGNAL
+  wire [2:0]  next_position2 = next_phase + 3'd3;
+  // verilator lint_on UNUSEDSIGNAL
+  reg         butterfly4_i;
+  reg         butterfly4_q;
+  reg         butterfly2_i;
+  reg         butterfly2_q;
+  reg         rotate2_i;
+  reg         rotate2_q;
+
+  (* keep *)
+  always @(posedge clk) begin
+    butterfly4_i <= next_phase[2];
+    butterfly2_i <= next_position2[1];
+    rotate2_i <= next_position2[2];
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    butterfly4_q <= next_phase[2];
+    butterfly2_q <= next_position2[1];
+    rotate2_q <= next_position2[2];
+  end
+
   // Stage A, span 4, inputs n at phase n
   reg  [71:0] span4_i;
   reg  [71:0] span4_q;
   reg  [17:0] a_i;
   reg  [17:0] a_q;
-  wire        butterfly4 = phase[2];
   wire [17:0] head4_i = span4_i[71:54];
   wire [17:0] head4_q = span4_q[71:54];
 
   always @(posedge data_clock) begin
-    span4_i <= {span4_i[53:0], butterfly4 ? half_difference(head4_i, in_i) : in_i};
-    span4_q <= {span4_q[53:0], butterfly4 ? half_difference(head4_q, in_q) : in_q};
-    a_i <= butterfly4 ? half_sum(head4_i, in_i) : head4_i;
-    a_q <= butterfly4 ? half_sum(head4_q, in_q) : head4_q;
+    span4_i <= {span4_i[53:0], butterfly4_i ? half_difference(head4_i, in_i) : in_i};
+    span4_q <= {span4_q[53:0], butterfly4_q ? half_difference(head4_q, in_q) : in_q};
+    a_i <= butterfly4_i ? half_sum(head4_i, in_i) : head4_i;
+    a_q <= butterfly4_q ? half_sum(head4_q, in_q) : head4_q;
   end
 
   // Stage B, span 2, input {k1, n2, n3} at phase 5 + that index
@@ -110,25 +142,22 @@ module fft8 (
   reg  [35:0] span2_q;
   reg  [17:0] b_i;
   reg  [17:0] b_q;
-  // verilator lint_off UNUSEDSIGNAL
-  wire [2:0]  position2 = phase + 3'd3;
-  // verilator lint_on UNUSEDSIGNAL
-  wire        butterfly2 = position2[1];
-  wire        rotate2 = position2[2];
+  // The controls decode position2 = phase + 3: butterfly at its bit 1,
+  // rotate at its bit 2.
   wire [17:0] head2_i = span2_i[35:18];
   wire [17:0] head2_q = span2_q[35:18];
-  wire [17:0] partner_i = rotate2 ? a_q : a_i;
-  wire [17:0] partner_q = rotate2 ? a_i : a_q;
+  wire [17:0] partner_i = rotate2_i ? a_q : a_i;
+  wire [17:0] partner_q = rotate2_q ? a_i : a_q;
   wire [17:0] plus2_i = half_sum(head2_i, partner_i);
   wire [17:0] minus2_i = half_difference(head2_i, partner_i);
   wire [17:0] plus2_q = half_sum(head2_q, partner_q);
   wire [17:0] minus2_q = half_difference(head2_q, partner_q);
 
   always @(posedge data_clock) begin
-    span2_i <= {span2_i[17:0], butterfly2 ? (rotate2 ? plus2_i : minus2_i) : a_i};
-    span2_q <= {span2_q[17:0], butterfly2 ? minus2_q : a_q};
-    b_i <= butterfly2 ? (rotate2 ? minus2_i : plus2_i) : head2_i;
-    b_q <= butterfly2 ? plus2_q : head2_q;
+    span2_i <= {span2_i[17:0], butterfly2_i ? (rotate2_i ? plus2_i : minus2_i) : a_i};
+    span2_q <= {span2_q[17:0], butterfly2_q ? minus2_q : a_q};
+    b_i <= butterfly2_i ? (rotate2_i ? minus2_i : plus2_i) : head2_i;
+    b_q <= butterfly2_q ? plus2_q : head2_q;
   end
 
   // Twiddle, input {k1, k2, n3} at phase equal to that index

@@ -169,8 +169,16 @@ module sub_filter (
   // The multiplier takes three stages: four 8x9 products of the sample and
   // coefficient halves, then g[8:0] * u and g[17:9] * u, then their sum.
   reg  [31:0] operand;
+  // Two copies of each operand register, one per product pair, so each
+  // bit drives one product. With one copy, each bit drove two products of
+  // 8 or 9 partial-product gates through a buffer tree that took about
+  // 130 ps of the worst sub-bank paths after the clock tree (runs slice-220
+  // and hist-220); a synthesis of this module alone read the product paths
+  // 49 ps shorter at SS with the copies, for the same area.
   reg  [15:0] multiplicand;
+  reg  [15:0] multiplicand_dup;
   reg  [17:0] tap_coefficient;
+  reg  [17:0] tap_coefficient_dup;
   reg  [16:0] product_low_low;
   reg  [16:0] product_low_high;
   reg  [16:0] product_high_low;
@@ -183,10 +191,17 @@ module sub_filter (
   reg  [31:0] sum_previous;
   wire        run_clock;
 
-  wire signed [16:0] sample_low = {9'd0, multiplicand[7:0]};
-  wire signed [16:0] sample_high = {{9{multiplicand[15]}}, multiplicand[15:8]};
-  wire signed [16:0] coefficient_low = {8'd0, tap_coefficient[8:0]};
-  wire signed [16:0] coefficient_high = {{8{tap_coefficient[17]}}, tap_coefficient[17:9]};
+  // multiplicand feeds the products with coefficient_low*, multiplicand_dup
+  // those with coefficient_high*; tap_coefficient feeds the products with
+  // sample_low*, tap_coefficient_dup those with sample_high*.
+  wire signed [16:0] sample_low_a = {9'd0, multiplicand[7:0]};
+  wire signed [16:0] sample_high_a = {{9{multiplicand[15]}}, multiplicand[15:8]};
+  wire signed [16:0] sample_low_b = {9'd0, multiplicand_dup[7:0]};
+  wire signed [16:0] sample_high_b = {{9{multiplicand_dup[15]}}, multiplicand_dup[15:8]};
+  wire signed [16:0] coefficient_low_a = {8'd0, tap_coefficient[8:0]};
+  wire signed [16:0] coefficient_high_a = {{8{tap_coefficient[17]}}, tap_coefficient[17:9]};
+  wire signed [16:0] coefficient_low_b = {8'd0, tap_coefficient_dup[8:0]};
+  wire signed [16:0] coefficient_high_b = {{8{tap_coefficient_dup[17]}}, tap_coefficient_dup[17:9]};
   // verilator lint_off UNUSEDSIGNAL
   // The floor of g * u / 4 drops the two low product bits.
   wire [33:0] product = {partial_high, 9'd0} + {{9{partial_low[24]}}, partial_low};
@@ -199,16 +214,28 @@ module sub_filter (
     .gated_clock(run_clock)
   );
 
+  // Each operand copy is in its own always block with a keep attribute,
+  // which Yosys puts on the flops, so opt_merge cannot merge the copies.
+  (* keep *)
+  always @(posedge run_clock) begin
+    multiplicand <= quadrature ? operand[31:16] : operand[15:0];
+    tap_coefficient <= coefficient;
+  end
+
+  (* keep *)
+  always @(posedge run_clock) begin
+    multiplicand_dup <= quadrature ? operand[31:16] : operand[15:0];
+    tap_coefficient_dup <= coefficient;
+  end
+
   always @(posedge run_clock) begin
     if (complete || cycle[2:0] == 3'd7) begin
       operand <= masked ? 32'd0 : buffer[32*index +: 32];
     end
-    multiplicand <= quadrature ? operand[31:16] : operand[15:0];
-    tap_coefficient <= coefficient;
-    product_low_low <= sample_low * coefficient_low;
-    product_low_high <= sample_low * coefficient_high;
-    product_high_low <= sample_high * coefficient_low;
-    product_high_high <= sample_high * coefficient_high;
+    product_low_low <= sample_low_a * coefficient_low_a;
+    product_low_high <= sample_low_b * coefficient_high_a;
+    product_high_low <= sample_high_a * coefficient_low_b;
+    product_high_high <= sample_high_b * coefficient_high_b;
     partial_low <= {product_high_low, 8'd0} + {8'd0, product_low_low};
     partial_high <= {product_high_high, 8'd0} + {{8{product_low_high[16]}}, product_low_high};
     term <= product[33:2];
