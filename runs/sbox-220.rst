@@ -54,3 +54,22 @@ slice-220). The port-register step placed the ungated tree's entry with the
 port registers at worst -35.6 ps from the mean arrival.
 
 Detailed routing started at 01:10 on eight threads from this database.
+
+Run dup-220
+-----------
+
+Commit 140104a (the filter's operand registers in kept copies, the FFT's
+stage controls registered ahead) from synthesis, on sbox-220's floorplan,
+eight threads, beside sbox-220's detailed routing. After the placement
+repair it read -124.2 ps (TNS -1,006 ps), against -9.3 ps in sbox-220. A
+scratch timing of its ``3_place.odb`` on placement parasitics with ideal
+clocks read -112.0 ps, and the failing endpoints were 10 of the FFT's
+twiddle products ``x_high`` and ``y_high``, one ``span1_i`` and one output
+beat; no filter product failed. The twiddle path, ``x1[4]`` to
+``x_high[24]``, the constant multiply by 181, went through three buffers
+(122 ps) and 20 cells of logic. On sbox-220's ``3_place.odb`` the same
+endpoints read +3.1 ps at worst (the x1 paths +30.1 ps), so the new
+synthesis of the FFT module mapped that product worse although its RTL did
+not change. The run was stopped in the clock tree step, so that the
+detailed routing of sbox-220 had the cores. The twiddle product's mapping
+is open.
