@@ -53,7 +53,14 @@ repair after the global route step gained 2 ps here (28 ps in the trial on
 slice-220). The port-register step placed the ungated tree's entry with the
 port registers at worst -35.6 ps from the mean arrival.
 
-Detailed routing started at 01:10 on eight threads from this database.
+The ungated register tree's trunk still detours: on this database
+``clknet_0_clk_regs`` has 26.1 fF of wire on global-route parasitics against
+14.3 fF on the placement estimate, and ``clknet_1_0_0_clk_regs`` 19.0 fF
+against 9.8 fF, each adding about 14 ps of wire delay at FF (hist-220: 37.6
+and 19.0 fF).
+
+Detailed routing started at 01:10 on eight threads from this database; its
+first pass ended with 37,393 markers (slice-220: 42,872).
 
 Run dup-220
 -----------
