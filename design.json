@@ -14,6 +14,7 @@
   "rtl/fft16_rotator.v",
   "rtl/fft16_twiddle.v",
   "rtl/fft8.v",
+  "rtl/fft8_twiddle.v",
   "rtl/fraction_multiplier.v",
   "rtl/input_capture.v",
   "rtl/output_merge.v",

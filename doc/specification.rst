@@ -59,7 +59,7 @@ the output stream at the east edge.
      - ``farrow_stage``, ``farrow_history``
      - Phase accumulators, cubic Lagrange interpolator, 48x32 3R2W register file
    * - Sub-bank
-     - ``sub_bank``, ``sub_ram``, ``fft8``
+     - ``sub_bank``, ``sub_ram``, ``fft8``, ``fft8_twiddle``
      - Two 8-branch slots with their 64x64 macros and a shared 8-point FFT
    * - Output merge
      - ``output_merge``

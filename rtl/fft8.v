@@ -167,6 +167,11 @@ module fft8 (
   // same rounding, and T8[2] and T8[3] are j times T8[0] and T8[1], an exact
   // swap and negation after rounding. The products are kept modulo 2^34,
   // which is enough for the 18-bit result.
+  // The product terms x_high and x_low (x1 * 181 and x1 * 5) are computed
+  // in fft8_twiddle, a module of its own, which synthesis keeps
+  // (SYNTH_MINIMUM_KEEP_SIZE 0) and maps apart from the rest of this module.
+  // Mapped inside fft8, their delay changed by tens of picoseconds with
+  // edits elsewhere in the module.
   wire        diagonal = phase[0] && phase[2];
   wire        swap = phase[0] && phase[1];
   reg  [18:0] x1;
@@ -186,22 +191,32 @@ module fft8 (
   reg  [17:0] c_i;
   reg  [17:0] c_q;
 
-  wire signed [25:0] x1_wide = {{7{x1[18]}}, x1};
-  wire signed [25:0] y1_wide = {{7{y1[18]}}, y1};
-  wire signed [21:0] x1_narrow = {{3{x1[18]}}, x1};
-  wire signed [21:0] y1_narrow = {{3{y1[18]}}, y1};
+  wire [25:0] x_high_next;
+  wire [25:0] y_high_next;
+  wire [21:0] x_low_next;
+  wire [21:0] y_low_next;
   wire [33:0] x_total = {x_high, 8'd0} + {{12{x_low[21]}}, x_low};
   wire [33:0] y_total = {y_high, 8'd0} + {{12{y_low[21]}}, y_low};
+
+  fft8_twiddle u_twiddle (
+    .x1(x1),
+    .y1(y1),
+    .diagonal1(diagonal1),
+    .x_high_next(x_high_next),
+    .y_high_next(y_high_next),
+    .x_low_next(x_low_next),
+    .y_low_next(y_low_next)
+  );
 
   always @(posedge data_clock) begin
     x1 <= diagonal ? {b_i[17], b_i} - {b_q[17], b_q} : {b_i[17], b_i};
     y1 <= diagonal ? {b_i[17], b_i} + {b_q[17], b_q} : {b_q[17], b_q};
     diagonal1 <= diagonal;
     swap1 <= swap;
-    x_high <= diagonal1 ? x1_wide * 26'sd181 : x1_wide <<< 8;
-    y_high <= diagonal1 ? y1_wide * 26'sd181 : y1_wide <<< 8;
-    x_low <= diagonal1 ? (x1_narrow <<< 2) + x1_narrow : 22'sd0;
-    y_low <= diagonal1 ? (y1_narrow <<< 2) + y1_narrow : 22'sd0;
+    x_high <= x_high_next;
+    y_high <= y_high_next;
+    x_low <= x_low_next;
+    y_low <= y_low_next;
     swap2 <= swap1;
     x_round <= x_total[33:16];
     y_round <= y_total[33:16];

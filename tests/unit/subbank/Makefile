@@ -14,7 +14,7 @@ TB_FLAGS := --binary --timing -j $(THREADS)
 
 CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
 MACROS := $(ROOT)/sim/macros/fakeregfile_64x64.v
-SUBBANK := $(addprefix $(RTL_DIR)/,sub_bank.v sub_filter.v sub_ram.v sub_coefficients.v fft8.v clock_gate.v)
+SUBBANK := $(addprefix $(RTL_DIR)/,sub_bank.v sub_filter.v sub_ram.v sub_coefficients.v fft8.v fft8_twiddle.v clock_gate.v)
 MERGE := $(addprefix $(RTL_DIR)/,output_merge.v clock_gate.v)
 
 .PHONY: all lint subbank merge faulty filter-low-bit
@@ -22,7 +22,7 @@ MERGE := $(addprefix $(RTL_DIR)/,output_merge.v clock_gate.v)
 all: lint subbank merge faulty filter-low-bit
 
 lint:
-	$(VERILATOR) --lint-only -Wall --top-module fft8 $(ROOT)/rtl/fft8.v $(ROOT)/rtl/clock_gate.v $(CELLS)
+	$(VERILATOR) --lint-only -Wall --top-module fft8 $(ROOT)/rtl/fft8.v $(ROOT)/rtl/fft8_twiddle.v $(ROOT)/rtl/clock_gate.v $(CELLS)
 	$(VERILATOR) --lint-only -Wall --top-module sub_filter $(ROOT)/rtl/sub_filter.v \
 	  $(ROOT)/rtl/sub_coefficients.v $(ROOT)/rtl/clock_gate.v $(CELLS)
 	$(VERILATOR) --lint-only -Wall --top-module sub_bank $(SUBBANK) $(CELLS) $(MACROS)
