@@ -146,6 +146,28 @@ estimate.
      - not reached
      - `hist-220.rst <hist-220.rst>`_
 
+   * - sbox-220
+     - 220.32 x 108.0
+     - detailed routing, 0 markers after 9 passes (2 h 23 min, 31.4 GB)
+     - -37.3 after the clock tree step; -38.1 at global route
+     - -298 at global route
+     - +8.0 after the clock tree step (1,456 hold buffers); +8.0 at global route
+     - 0.0998, none at global route
+     - 0 markers (detailed router)
+     - 13,840 um^2, 58.2%
+     - `sbox-220.rst <sbox-220.rst>`_
+
+   * - tw-220
+     - 220.32 x 108.0
+     - global routing with the second repair
+     - +10.1 after the clock tree step; +10.1 at global route
+     - 0 at global route
+     - +6.5 after the clock tree step (1,633 hold buffers); -2.6 at global route
+     - 0.0989, none at global route
+     - not routed
+     - 13,847 um^2, 58.2%
+     - `tw-220.rst <tw-220.rst>`_
+
    * - hist-220
      - 220.32 x 108.0
      - global routing with the second repair

@@ -15,4 +15,24 @@ FFT's twiddle product in a module of its own.
                              scan hops between clock leaves 8,151 before the restitch, 1,551 after
 
 This is the first run since grid-220 whose setup is met after the clock tree
-on the flow's estimate. Global routing was running at this record.
+on the flow's estimate.
+
+Global routing took 15.7 min (12 extra iterations, no overflow at the end):
+
+.. code-block:: text
+
+   global route, before repair       WNS -116.3 ps, 32 endpoints, u_subbank/u_fft8/x_high[22]
+   after the step's setup repair     WNS +10.1 ps, no violating endpoint
+   hold repair                       531 buffers, -2.6 ps left at u_capture/beat_data[0][1] (RSZ-0064)
+   after legalization and rerouting  setup +5.3 ps, TNS 0, hold -2.6 ps, no slew or capacitance violation
+   second repair (grt_post.tcl)      setup +10.1 ps, TNS 0, hold -2.6 ps (3 more hold buffers)
+   instance area                     13,847 um^2, 58.2%
+
+Setup is met at global route for the first time since grid-220. The twiddle
+product still starts the worst paths before repair at global route (-116.3 ps
+at ``x_high[22]``, against +246 ps in the module's stand-alone synthesis);
+that gap between the estimate after the tree (+10.1 ps over the whole block)
+and global-route parasitics before repair was not examined. Input hold at
+``u_capture`` misses by 2.6 ps, the class of review row 28. The run was not
+routed in detail: at about 2 h 20 min for detailed routing, it could not end
+within this session.
