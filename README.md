@@ -128,8 +128,8 @@ What closure work stands, each in its run record:
 | class | state | record |
 |---|---|---|
 | register-file read | selects registered per byte slice, proved equal; +436.3 ps at placement, no longer among the worst paths at global route | runs/select-220.rst, runs/restitch-220.rst, runs/slice-220.rst |
-| sub-bank multiplier | global placement had put the filter's cells on `sub_ram[0]` (a region is spread over its bounding box, macros included) and legalization split a multiplier across the macro; with `sub_ram[0]` mirrored and outside the region's box, sbox-220 reads -38.1 ps at global route (hist-220: -175.9, slice-220: -140.3), the worst paths now in the sub-bank FFT; operand registers duplicated in RTL (commit 140104a) not yet through a flow run past placement | runs/slice-220.rst, runs/hist-220.rst, runs/sbox-220.rst |
-| sub-bank FFT twiddle | the constant multiply by 181 read +3.1 ps after placement in sbox-220 and -112.0 ps in dup-220 after an unrelated edit of the module: its mapping swings by synthesis, open | runs/sbox-220.rst |
+| sub-bank multiplier | global placement had put the filter's cells on `sub_ram[0]` (a region is spread over its bounding box, macros included) and legalization split a multiplier across the macro; with `sub_ram[0]` mirrored and outside the region's box, sbox-220 reads -38.1 ps at global route (hist-220: -175.9, slice-220: -140.3), the worst paths then in the sub-bank FFT; with the operand registers duplicated and the FFT's controls and twiddle product reworked in RTL, tw-220 meets setup at global route (+10.1 ps, TNS 0; hold -2.6 ps at an input register); not yet routed in detail | runs/slice-220.rst, runs/hist-220.rst, runs/sbox-220.rst, runs/tw-220.rst |
+| sub-bank FFT twiddle | the constant multiply by 181 read +3.1 ps after placement in sbox-220 and -112.0 ps in dup-220 after an unrelated edit of the module; now a module of its own (f297752), met after repair at global route in tw-220 but -116.3 ps before it | runs/sbox-220.rst, runs/tw-220.rst |
 | clock trunk detour, input hold | the ungated register tree's root was routed through 310 um of guides for 70 um in hist-220, its registers up to 48 ps later on global-route parasitics than on the estimate; input hold at `u_capture` -22.2 ps there, met in sbox-220 (+8.0 ps); open | runs/hist-220.rst |
 | tie fanout, wire-limited clock nets | tie cells repaired after global placement (43 slew violations gone), far clock loads buffered | runs/slice-220.rst |
 | block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% on slice-220's placement against 2.1%, after the double-counted register-file power was found; not run on a routed layout | scripts/README.rst |
