@@ -59,8 +59,57 @@ The ungated register tree's trunk still detours: on this database
 against 9.8 fF, each adding about 14 ps of wire delay at FF (hist-220: 37.6
 and 19.0 fF).
 
-Detailed routing started at 01:10 on eight threads from this database; its
-first pass ended with 37,393 markers (slice-220: 42,872).
+Detailed routing and final report
+---------------------------------
+
+Detailed routing (eight threads, worktree at commit 32ba36f) ended with no
+marker after 9 passes in 2 h 23 min, at a peak of 31.4 GB: 37,393 markers
+after the first pass (slice-220: 42,872), 7,971, 6,350, 510, 80, then 27 and
+0. The final report on the extraction read setup -23.5 ps (TNS -116 ps),
+hold -3.0 ps, no slew or capacitance violation, 13,843 um^2 and 58.2%, so
+setup came out 14.6 ps better than at global route.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/pasilla_chz.toml --record`` in the same worktree, with
+that commit's ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/FF and slew/shift/FF: 11 pins over; worst u_farrow/_07491_/A 0.3247 ns (at most 0.32)
+                     pending/capacitance/*: nothing fails under the row: remove the row
+   FAIL  slack       setup/func/SS: -27.7 ps, 33 of 28,678 endpoints, worst u_farrow/history_second to u_farrow/difference_r[16]
+                     hold/func/FF and hold/shift/FF: -19.2 ps, s_axis_tdata[17] to u_capture/beat_data[0][17], 38 endpoints
+                     hold/func/TT: -4.9 ps, 6 endpoints; hold/func/SS: -1.4 ps, rst_n to u_reset/pin_reset, 1 endpoint (shift the same)
+   FAIL  clocks      port_skew/func/SS/clk: 46.0 ps (at most 40.7), u_farrow/u_multiply_h1/partial1[18] at 333.3 ps against a mean of 379.3 ps; 9 of 91 port registers over
+   PASS  ir          1.98% (13.8 mV)
+   PASS  drc, lvs, routing, gatesim, power, equiv, rtl, corners, parasitics, macros, grid and the rest
+   SIGNOFF FAIL pasilla_chz (not signed off): 25 passed; failed: slack, clocks, electrical
+
+The worst setup paths are in the Farrow stage (``difference_h``,
+``difference_r``), the sub-bank FFT (``b_q``) and one register-file write
+word; the register file's read is no longer among them. Power at the
+workload 115.4 mW. The figures are in ``runs/signoff.csv``.
+
+The project's own checks (``make -f scripts/checks.mk own-checks``) on the
+final database all pass: scan shift through 8 of 8 chains, four-state reset
+0 of 50,912 checks failed, register-file area 14.6% (1,850.3 of 12,660.4
+um^2), register-file read slack +357.8 ps at SS on the final extraction over
+96 read-data registers, SLVT 22.01%, outline 2.000:1 at 58.2%, clock-pin
+slew at most 62.9 ps at SS against 80 ps over 18,336 clock pins in both
+modes, static drop 1.92% (VDD) and 1.81% (VSS) against the block's 2.1%.
+
+The clock tree step placed the register files 28.9 to 56.9 ps early at FF on
+the estimate, ``tap_ram[4]`` only 28.9 ps (FLW-0947), 1.1 ps short of the specification's 30 ps; sign-off's
+``macros`` and ``clocks`` groups do not judge that offset, and it was not
+measured on the extraction.
+
+.. image:: sbox-220-placement.png
+   :width: 100%
+
+.. image:: sbox-220-routing.png
+   :width: 100%
 
 Run dup-220
 -----------

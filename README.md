@@ -78,37 +78,37 @@ database, and runs the floorplan and scan check with its failure cases.
 ## Results
 
 Each figure names the run that produced it (`runs/` for flow runs, the
-sign-off command's checks for the others). The layout of run grid-220 has
-been through a whole `signoff run`: every group passes except setup at SS,
-slew and one capacitance, all in the Farrow register file's read-address tree,
-which stand in `signoff/pending` (verdict below). The ECO stage that repairs
-them on the routed database (`make eco`, `flow/eco.tcl`) has not finished
-routing yet, so nothing here is signed off.
+sign-off command's checks for the others). The last layout through a whole
+`signoff run` is sbox-220 (flow and floorplan of commit 32ba36f, the RTL
+before the sub-bank rework): SIGNOFF FAIL, 25 groups pass, and slack,
+clocks and electrical fail (runs/sbox-220.rst). Main's RTL (commit f297752)
+meets setup at global route in run tw-220 but has not been routed in detail,
+so nothing here is signed off.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | -71.9 ps at sign-off, 72 of 27,562 endpoints (-11.7 ps at global route) | grid-220, signoff slack |
-| clock, hold | met at SS and FF | met in both modes at both corners | grid-220, signoff slack |
-| slew and capacitance | Liberty and 0.32 ns | 206 pins over 0.32 ns at SS (worst 0.416 ns), 1 pin over capacitance | grid-220, signoff electrical |
-| static IR drop | at most 2.5% per rail, 3 mW per macro, fed at the M9 pins | 1.98% VDD, 1.87% VSS (route-220: 6.6% and 7.7%) | grid-220, signoff ir |
-| DRC, LVS, routing | no marker beyond a stock block's classes | pass (DRC on sampled windows; LVS by traced connectivity) | grid-220, signoff |
+| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | -27.7 ps at sign-off, 33 of 28,678 endpoints (Farrow stage, sub-bank FFT); tw-220: +10.1 ps at global route | sbox-220, signoff slack |
+| clock, hold | met at SS and FF | -19.2 ps at FF on 38 `s_axis` capture endpoints, -1.4 ps at SS on `rst_n` | sbox-220, signoff slack |
+| slew and capacitance | Liberty and 0.32 ns | 11 pins at 0.3247 ns at FF in the Farrow stage; capacitance met | sbox-220, signoff electrical |
+| static IR drop | at most 2.5% per rail (block share 2.1%), 3 mW per macro, fed at the M9 pins | 1.98% at sign-off; own check 1.92% VDD, 1.81% VSS | sbox-220, signoff ir and own check |
+| DRC, LVS, routing | no marker beyond a stock block's classes | pass (DRC on sampled windows; LVS by traced connectivity); detailed router 0 markers | sbox-220, signoff |
 | frame interval, sustained input | 32 cycles | 32 cycles | bench, workload |
 | latency, input to first-bank output | at most 180 cycles | 134 cycles | bench, workload |
 | dropped beats | 0 | 0 | bench, workload |
 | output beats in any 1,000 cycles | at most 570 | 479 | bench, workload |
-| bit-exact against the model | every beat | 11 of 11 runs pass on RTL; 10 of 10 on both netlists of grid-220, and `reset_edges` on them too | signoff bench, gatesim |
+| bit-exact against the model | every beat | 11 of 11 runs pass on RTL; gate-level simulation on both netlists of sbox-220 passes (22 of 22 items) | signoff bench, gatesim |
 | coverage, lines and branches | 90% | 100% and 100%, 867 lines and 381 branches (also in CI) | signoff coverage |
 | mutants caught | 85% and 70% | 30 of 30, 19 of 20 (seed 2: 26 of 30, 16 of 20); every survivor caught, proved or asserted at unit level | signoff mutants |
-| register file area share | under 35% | 13.7% of standard-cell area (1,789 of 13,029 um^2) | grid-220, own check |
-| register file one-cycle read slack at SS | at least 0 | -71.9 ps on the extracted wires (own check, failing, and sign-off agree); +42.3 ps with estimated parasitics | grid-220, own check |
-| SLVT share | at most 32% | 20.6% (18,897 of 91,915 cells) | grid-220, own check |
-| utilization | 54% at the starting floorplan | 54.9% after placement, 60% routed | grid-220 |
-| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | grid-220, own check |
-| scan | 8 chains through every flop | 8 chains, longest 1,689 flops, shift simulation on the final netlist passes on all 8 | grid-220, own check |
+| register file area share | under 35% | 14.6% of standard-cell area (1,850.3 of 12,660.4 um^2) | sbox-220, own check |
+| register file one-cycle read slack at SS | at least 0 | +357.8 ps on the final extraction over 96 read-data registers (own check, passing; layout not signed off) | sbox-220, own check |
+| SLVT share | at most 32% | 22.01% (19,076 of 86,674 cells) | sbox-220, own check |
+| utilization | 54% at the starting floorplan | 58.2% routed | sbox-220 |
+| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | sbox-220, own check |
+| scan | 8 chains through every flop | 8 chains, shift simulation on the final netlist passes on all 8 | sbox-220, own check |
 | reset | no control output unknown after 64 cycles of reset, units idle | 0 of 50,912 checks failed, 94 of 94 gates open in reset | own check (Icarus, RTL) |
-| register-file clock offset | at least 30 ps early at FF | 33.6 to 53.2 ps (grid-220: 29.1 to 47.2 ps, tap_ram[5] 0.9 ps short) | select-220, clock-tree step |
-| clock-path transition | 80 ps in the SDC (set from the tree's design) | not measured on a routed layout; grid-220's macro clock pins read up to 135 ps at SS against the later limit | grid-220, clock-slew probe |
-| sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 26 groups pass, slack and electrical pending (runs/signoff.csv) | grid-220 |
+| register-file clock offset | at least 30 ps early at FF | 28.9 to 56.9 ps on the clock tree step's estimate (`tap_ram[4]` 1.1 ps short) | sbox-220, clock-tree step |
+| clock-path transition | 80 ps in the SDC (set from the tree's design) | at most 62.9 ps at SS over 18,336 clock pins, both modes, on the final extraction | sbox-220, own check |
+| sign-off | SIGNOFF PASS at SS and FF | SIGNOFF FAIL: 25 groups pass; slack, clocks (port skew 46.0 ps against 40.7 ps) and electrical fail (runs/signoff.csv) | sbox-220 |
 
 Every sign-off group ran on this design; none needed a stand-in. The
 specification splits the 2.5% static IR limit into 2.1% for the block and
@@ -121,7 +121,7 @@ assumed activity, reads 1.92% and 1.81% on slice-220's placement and passes
 (it read 3.23% and 3.01% while it loaded each register file's Liberty power
 twice, since the analysis adds the set power to the Liberty power; it now
 reads back the current at each register file and fails on a mismatch;
-scripts/README.rst). It has not run on a routed layout.
+scripts/README.rst). On sbox-220's routed layout it reads 1.92% and 1.81% and passes.
 
 What closure work stands, each in its run record:
 
@@ -132,7 +132,7 @@ What closure work stands, each in its run record:
 | sub-bank FFT twiddle | the constant multiply by 181 read +3.1 ps after placement in sbox-220 and -112.0 ps in dup-220 after an unrelated edit of the module; now a module of its own (f297752), met after repair at global route in tw-220 but -116.3 ps before it | runs/sbox-220.rst, runs/tw-220.rst |
 | clock trunk detour, input hold | the ungated register tree's root was routed through 310 um of guides for 70 um in hist-220, its registers up to 48 ps later on global-route parasitics than on the estimate; input hold at `u_capture` -22.2 ps there, met in sbox-220 (+8.0 ps); open | runs/hist-220.rst |
 | tie fanout, wire-limited clock nets | tie cells repaired after global placement (43 slew violations gone), far clock loads buffered | runs/slice-220.rst |
-| block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% on slice-220's placement against 2.1%, after the double-counted register-file power was found; not run on a routed layout | scripts/README.rst |
+| block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% on sbox-220's routed layout against 2.1%, after the double-counted register-file power was found | scripts/README.rst, runs/sbox-220.rst |
 | estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps | runs/rc-correlation-220.rst |
 | routed-database ECO | 317 nets rerouted instead of 6,146; routing stops at pins without access point | runs/eco-220.rst |
 | hold buffers | 8,279 of 9,109 on scan hops between clock leaves; chains restitched after the tree | runs/hold-220.rst, runs/restitch-220.rst |
