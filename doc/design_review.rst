@@ -330,6 +330,8 @@ shows it.
    * - 28
      - Input hold. The ``s_axis`` capture registers sit on that tree, about
        100 ps after the register that the input budget refers to, and the
-       hold repair stops at -24.4 ps on them.
+       hold repair stops at -24.4 ps on them. Sign-off of sbox-220 reads
+       -19.2 ps at FF on 38 of them, and port skew 46.0 ps against 40.7 ps
+       on 9 of 91 port registers.
      - Open.
-     - hist-220
+     - hist-220, sbox-220
