@@ -9,19 +9,25 @@ proc progress {message} {
 }
 
 # Load the design with both corners
+# The estimate for changed nets is the flow's own (the platform's values with
+# the fitted layer values over them).
 read_db $::env(ECO_SOURCE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/final_report_pre.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Take the fillers out, so that the legalizer has room for new and resized
+# cells
+# No estimate is made: on this database the global router reads the
+# detailed routes back and fails on some nets (RSZ-0074), and an estimate
+# made before the extraction is read leaves the repair in an inconsistent
+# state (EST-0104). Nets that the ECO changes lose their extracted
+# parasitics; the clock step gives the clock nets that it changes a wire
+# capacitance of their own, and the repair margins cover the rest.
+remove_fillers
 
 # Read the routed wires' extraction at each corner
 # The extraction is the base run's final report's, from the same rules. An
@@ -30,6 +36,13 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Read the constraints on the extracted tree
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC finds when it is read, so it is read once the wires are annotated.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 proc report_state {label} {
   puts "eco: $label"
@@ -96,13 +109,16 @@ foreach inst [$block getInsts] {
 
 # Repair against the extracted parasitics
 # The margins leave room for the wires of new buffers and changed nets, which
-# have no parasitics until they are routed and extracted.
-remove_fillers
+# have no parasitics until they are routed and extracted. The global router
+# follows every change from here on.
 global_route -start_incremental
+source $::env(FLOW_DIR)/eco_clock.tcl
+set port_pins [eco_clock::run]
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 progress "repair done"
+eco_clock::report "after the clock step and the repair (changed nets without wire parasitics)" [eco_clock::offsets $port_pins]
 
 # Lock the cells that the repair left alone, and legalize the rest
 set locked {}
@@ -175,10 +191,13 @@ foreach net [$block getNets] {
     incr signal_nets
   }
 }
-set reroute_limit [expr {$signal_nets / 100}]
-utl::info FLW 953 "[llength $reroute] nets to reroute, limit $reroute_limit (1% of $signal_nets signal nets)"
+# ECO_REROUTE_PERCENT lowers the limit only to see the stop fail (make
+# test-eco-limit); the flow leaves it at 1.
+set reroute_percent [expr {[env_var_exists_and_non_empty ECO_REROUTE_PERCENT] ? $::env(ECO_REROUTE_PERCENT) : 1.0}]
+set reroute_limit [expr {int($signal_nets * $reroute_percent / 100.0)}]
+utl::info FLW 953 "[llength $reroute] nets to reroute, limit $reroute_limit ($reroute_percent% of $signal_nets signal nets)"
 if {[llength $reroute] > $reroute_limit} {
-  utl::error FLW 954 "the ECO would reroute [llength $reroute] nets, more than 1% of the $signal_nets signal nets ($reroute_limit); stopped before routing"
+  utl::error FLW 954 "the ECO would reroute [llength $reroute] nets, more than $reroute_percent% of the $signal_nets signal nets ($reroute_limit); stopped before routing"
 }
 
 # Unroute the changed nets and route them globally

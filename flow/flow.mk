@@ -96,7 +96,7 @@ flow-eco:
 	$(FLOW_INPUT_DATES)
 	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) $(FLOW_ECO_RESULTS)/6_final.gds
 
-$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/1_2_yosys.v
@@ -107,3 +107,23 @@ $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/fl
 
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Expect the ECO to stop before routing when its limit is below its size
+# The same repair on the same routed database changed 289 nets of sbox-220
+# against a limit of 862; at 0.1% of the signal nets it must stop with
+# FLW-0954 and write no database. ECO_BASE_RESULTS names another run's
+# results to try it on.
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+.PHONY: test-eco-limit
+test-eco-limit:
+	rm -rf $(FLOW_BUILD)/results/asap7/pasilla_chz/eco-limit
+	@if ECO_REROUTE_PERCENT=0.1 ECO_SOURCE=$(ECO_BASE_RESULTS)/5_route.odb ECO_SPEF=$(ECO_BASE_RESULTS)/6_final.spef \
+	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
+	  $(ORFS) FLOW_VARIANT=eco-limit run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_limit > /dev/null 2>&1; then \
+	  echo "test-eco-limit: the ECO went past its limit"; exit 1; \
+	fi
+	@grep -q "FLW-0954" $(FLOW_BUILD)/logs/asap7/pasilla_chz/eco-limit/5_4_eco_limit.log || \
+	  { echo "test-eco-limit: the ECO failed without FLW-0954"; exit 1; }
+	@test ! -e $(FLOW_BUILD)/results/asap7/pasilla_chz/eco-limit/5_route.odb || \
+	  { echo "test-eco-limit: the ECO wrote a database"; exit 1; }
+	@echo "test-eco-limit: the ECO stopped before routing, as expected"
