@@ -66,3 +66,46 @@ Next, a one-site padding around new and resized cells
 (``set_placement_padding -instances``) before legalization, so that the pins
 beside them keep their access. The 1% stop was not seen to fail on a bad
 input, and the skip-route path (``ECO_SKIP_ROUTE=1``) was not run.
+
+Port-register clock step, on sbox-220
+-------------------------------------
+
+Commit a2ac632 adds a clock step ahead of the repair (``flow/eco_clock.tcl``)
+and reads the SDC after the extraction, so that the register nearest the
+mean clock arrival, which the port budgets refer to, is found on extracted
+wires. It was run on sbox-220's routed database and final extraction at four
+threads with ``ECO_SKIP_ROUTE=1`` (no database written), beside tw-220's
+detailed routing.
+
+The stage's timer agrees with sign-off on that layout: setup -23.48 ps,
+hold -18.42 ps, and the worst port register 45.7 ps before the mean
+(``u_farrow/u_multiply_h1/partial1[18]``, a scan chain's last flop), where
+sign-off read -27.7 ps, -19.2 ps and 46.0 ps. Each arrival is taken midway
+between early and late, as the SDC's ``at_mean_arrival`` takes it.
+
+.. code-block:: text
+
+   before the clock step          91 port registers, worst -45.7 ps from the mean at SS
+   late leaves                    9 leaves of the input capture registers, 36.1 to 41.5 ps late,
+                                  fed from clknet_2_0_0_clk_regs, one level up: 6.9 to 8.5 ps (predicted)
+   early port registers           40 output and 9 Farrow scan-end registers on 17 leaves, 27.3 to 45.7 ps early,
+                                  each leaf's behind a BUFx4
+   after the clock step           worst -20.7 ps (predicted)
+   repair_design                  12 buffers in 9 nets (8 slew, 1 capacitance violation)
+   repair_timing -setup           10 resized, 31 pin swaps; -11.8 ps left at u_subbank/u_fft8/b_q[16]
+   repair_timing -hold            84 hold buffers; hold +8.1 ps
+   legalization                   113 new cells, 10 resized, 6 moved, 8.3 um at most
+   nets to reroute                289, limit 862 (1% of 86,233 signal nets)
+
+The predictions rest on two estimates. The nets that the step changes lose
+their extracted parasitics, and the stage gives each a wire capacitance from
+its pins' half-perimeter (0.204 fF/um, 1.2 times for branches) without the
+wire's resistance. No global-route estimate was possible on the routed
+database: the global router reads the detailed routes back and fails on some
+nets (RSZ-0074), and an estimate made before the extraction is read stops
+the repair (EST-0104). For the same reason the setup repair cannot rebuffer
+(RSZ-0075) and only sizes and swaps pins.
+
+With ``ECO_REROUTE_PERCENT=0.1`` the same stage stops before routing with
+FLW-0954 (289 nets against a limit of 86) and writes no database
+(``make test-eco-limit``, seen to fail as intended).

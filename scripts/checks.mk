@@ -22,9 +22,9 @@ CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
 CHECKS_TEST_BUILD = $(CHECKS_BUILD)/tests
 
 CHECKS_LIST = check-scan-shift check-reset check-history-area check-history-read-slack \
-              check-slvt-share check-outline check-clock-slew check-ir-drop
+              check-slvt-share check-outline check-clock-slew check-ir-drop check-macro-clock
 CHECKS_TESTS = test-scan-shift test-reset test-history-area test-history-read-slack \
-               test-slvt-share test-outline test-clock-slew test-ir-drop
+               test-slvt-share test-outline test-clock-slew test-ir-drop test-macro-clock
 
 .PHONY: own-checks test-own-checks clock-tree-fixture $(CHECKS_LIST) $(CHECKS_TESTS)
 
@@ -71,6 +71,10 @@ check-clock-slew:
 check-ir-drop:
 	$(call run_check,ir_drop,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_WORK=$(CHECKS_BUILD)/ir_drop \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/ir_drop.tcl)
+
+check-macro-clock:
+	$(call run_check,macro_clock,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl)
 
 # Run every check on its bad input, each of which must fail
 test-own-checks:
@@ -147,3 +151,9 @@ clock-tree-fixture:
 	@mkdir -p $(CHECKS_TEST_BUILD)
 	CHECK_ODB=$(CHECKS_ODB) CHECK_FIXTURE=$(CHECKS_TEST_BUILD)/clock_tree_fixture.odb \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/tests/checks/clock_tree_fixture.tcl > $(CHECKS_TEST_BUILD)/clock_tree_fixture.log 2>&1
+
+test-macro-clock:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_TEST_BUILD)/macro_clock_on_leaf.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl
