@@ -56,8 +56,11 @@ cts: flow-cts
 route: flow-route
 final: flow-finish
 
-# Timing and slew ECO on the routed database (variant eco; not finished yet)
-eco: flow-eco
+# Port-register clock, timing and slew ECO on the routed database (variant
+# eco); not yet routed to the end, so sign-off and the views read the base
+# variant
+eco: final
+	$(MAKE) --no-print-directory flow-eco
 
 # What CI runs on every landing
 ci:

@@ -121,11 +121,18 @@ progress "repair done"
 eco_clock::report "after the clock step and the repair (changed nets without wire parasitics)" [eco_clock::offsets $port_pins]
 
 # Lock the cells that the repair left alone, and legalize the rest
+# A threshold-voltage swap keeps the cell's outline and pins, so it is locked
+# in place too. In the first ECO of tw-220 the legalizer moved 52 swapped
+# cells, and the router then stopped three times at scan-input pins of
+# unchanged flops beside them that had lost their access points (DRT-1231).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name] &&
-      [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
+    continue
+  }
+  set old_master [[ord::get_db] findMaster [lindex [dict get $placed_before $name] 0]]
+  if {$old_master eq [$inst getMaster] || [footprint $old_master] == [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -259,15 +266,22 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $max_attempts} {
     utl::error FLW 955 "detailed routing still stopped at a pin without access point after $attempt attempts: $message"
   }
+  # Every signal net of the named pin's cell is unrouted: in the first ECO
+  # of tw-220 three attempts in a row stopped at neighbouring pins.
   foreach {match pin} $pins {
     set iterm [find_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 959 "cannot find the net of pin $pin named by DRT-1231"
     }
-    set net [$iterm getNet]
-    utl::warn FLW 952 "attempt $attempt stopped at pin $pin without access point, unrouting net [$net getName]"
-    unroute_net $net
-    lappend access_nets [$net getName]
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      utl::warn FLW 952 "attempt $attempt stopped at pin $pin without access point, unrouting net [$net getName]"
+      unroute_net $net
+      lappend access_nets [$net getName]
+    }
   }
 }
 set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]

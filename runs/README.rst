@@ -159,12 +159,12 @@ estimate.
 
    * - tw-220
      - 220.32 x 108.0
-     - global routing with the second repair
-     - +10.1 after the clock tree step; +10.1 at global route
-     - 0 at global route
-     - +6.5 after the clock tree step (1,633 hold buffers); -2.6 at global route
+     - detailed routing, 0 markers after 8 passes (1 h 44 min, 31.2 GB); final report; whole sign-off run, SIGNOFF OPEN
+     - +10.1 after the clock tree step; +10.1 at global route; -1.9 on the final extraction; -10.0 at sign-off
+     - 0 at global route; -1.9 on the final extraction
+     - +6.5 after the clock tree step (1,633 hold buffers); -2.6 at global route; -2.4 at sign-off (FF)
      - 0.0989, none at global route
-     - not routed
+     - 0 markers (detailed router); sign-off drc passes
      - 13,847 um^2, 58.2%
      - `tw-220.rst <tw-220.rst>`_
 

@@ -109,3 +109,50 @@ the repair (EST-0104). For the same reason the setup repair cannot rebuffer
 With ``ECO_REROUTE_PERCENT=0.1`` the same stage stops before routing with
 FLW-0954 (289 nets against a limit of 86) and writes no database
 (``make test-eco-limit``, seen to fail as intended).
+
+ECO on tw-220
+-------------
+
+``make eco`` on tw-220's routed database and final extraction (eight
+threads). The stage's timer read the base layout at setup -1.9 ps, hold
+-2.55 ps and the worst port register 44.4 ps before the mean
+(``u_farrow/u_multiply_h2/sum_row[3]``), where sign-off read -10.0 ps,
+-2.4 ps and 44.7 ps.
+
+.. code-block:: text
+
+   clock step              10 leaves fed from one level up (9 input capture leaves, 33.5 to 37.1 ps late,
+                           to 2.5 to 4.0 ps; the m_axis_tvalid leaf, 29.1 to -8.8 ps),
+                           17 clock buffers before 40 output and 9 Farrow scan-end registers,
+                           25.8 to 44.4 ps early; worst after the step -18.8 ps (predicted)
+   repair_design           17 buffers in 10 nets (9 slew, 1 capacitance violation)
+   repair_timing -setup    54 resized (52 threshold-voltage swaps); setup +10.66 ps
+   repair_timing -hold     73 hold buffers; hold +8.09 ps
+
+First attempt (commit bd7aac6): the legalizer moved the 52 swapped cells,
+since only cells of unchanged master were locked, and 302 nets were to be
+rerouted. Detailed routing read 1,068 markers after its first pass, about 14
+minutes a pass over the whole die at 31 GB, and stopped in its third pass at
+``stage[5].u_stage/product_carry[21]/SI`` without access point (DRT-1231).
+The second and third attempts, each with the named net unrouted, stopped the
+same way at the scan inputs of two more flops of ``stage[5]`` (1,697 and
+2,081 markers after the first pass). The fourth was stopped by hand.
+
+Second attempt of the stage: a threshold-voltage swap keeps outline and
+pins, so swapped cells are now locked in place like unchanged ones (2 cells
+moved instead of 52, 213 nets to reroute), and after DRT-1231 every signal
+net of the named pin's cell is unrouted.
+
+That attempt moved 2 cells and rerouted 213 nets, read 1,117 markers after
+the router's first pass and 594 after its second, and stopped in its third
+pass at the same pin, ``stage[5].u_stage/product_carry[21]/SI`` (DRT-1231).
+The moved cells were therefore not the cause. It was stopped by hand, since
+each further attempt reruns about 40 minutes of routing over the whole die.
+The stage's own result is not written on a failure, so ``make eco`` has no
+database yet, and sign-off and the views read the base variant.
+
+Not yet known: why that scan-input pin has no access point in a session that
+reads the routed database, while the full route reached it. A probe routes
+the unchanged base database for one pass (``detailed_route -droute_end_iter
+1`` after ``remove_fillers``) to see whether markers and the missing access
+point come from the round trip alone.
