@@ -333,5 +333,24 @@ shows it.
        hold repair stops at -24.4 ps on them. Sign-off of sbox-220 reads
        -19.2 ps at FF on 38 of them, and port skew 46.0 ps against 40.7 ps
        on 9 of 91 port registers.
+     - The routed-database ECO measures the port registers on the
+       extraction and feeds the capture registers' leaves from one level up
+       (runs/eco-220.rst); not yet routed. On tw-220 sign-off reads hold
+       -2.4 ps (on ``rst_n``) and port skew 44.7 ps, now with early scan
+       chain ends as the worst.
+     - hist-220, sbox-220, tw-220
+   * - 29
+     - Extraction gap. The flow's final report extracts without cut
+       resistances, which the tech LEF lacks and sign-off's extraction sets,
+       and reads setup 8.1 ps better than sign-off on tw-220 (-1.9 against
+       -10.0 ps); the ECO repairs against that extraction.
+     - Open: give the final extraction the platform's cut resistances.
+     - tw-220
+   * - 30
+     - ECO routing. The detailed router, run on the routed database with
+       213 changed nets unrouted, reads about 1,100 markers after its first
+       pass over the whole die and stops at scan-input pins of ``stage[5]``
+       flops without access point (DRT-1231), with or without moved cells
+       beside them.
      - Open.
-     - hist-220, sbox-220
+     - tw-220
