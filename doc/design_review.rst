@@ -351,6 +351,8 @@ shows it.
        213 changed nets unrouted, reads about 1,100 markers after its first
        pass over the whole die and stops at scan-input pins of ``stage[5]``
        flops without access point (DRT-1231), with or without moved cells
-       beside them.
-     - Open.
+       beside them. Routing the unchanged base database reads 564 markers
+       that do not go away, every one on a clock net with the tree's
+       double-spacing rule.
+     - Open: take the rule off the clock nets before the ECO's routing.
      - tw-220

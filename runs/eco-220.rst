@@ -151,8 +151,18 @@ each further attempt reruns about 40 minutes of routing over the whole die.
 The stage's own result is not written on a failure, so ``make eco`` has no
 database yet, and sign-off and the views read the base variant.
 
-Not yet known: why that scan-input pin has no access point in a session that
-reads the routed database, while the full route reached it. A probe routes
-the unchanged base database for one pass (``detailed_route -droute_end_iter
-1`` after ``remove_fillers``) to see whether markers and the missing access
-point come from the round trip alone.
+The probe answers part of it. Detailed routing of the unchanged base
+database (``detailed_route -droute_end_iter 1`` after ``remove_fillers``,
+eight threads, 38 min) reads 564 markers after its first pass and still 564
+after its second: all Metal Spacing, 371 on M2 and 193 on M1, and every one
+of them involves a clock net (411 a tree net ``clknet_*``, the rest a clock
+gate's output net) against a supply rail or a signal beside it. The router
+that built these wires ended at 0 markers, and sign-off's routing and drc
+groups pass on the same layout. The clock nets carry the tree's non-default
+rule (double spacing), which the router reading the database back holds
+their existing wires to, and cannot repair in place. An ECO's routing thus
+starts from several hundred markers that it did not cause, rips up the nets
+around them, and meets the scan-input pins that have no access point there.
+Next: take the tree's non-default rule off the clock nets in the ECO before
+detailed routing, as sign-off holds such nets to the LEF's spacing, and see
+whether the probe then reads 0 markers.
