@@ -353,6 +353,7 @@ shows it.
        flops without access point (DRT-1231), with or without moved cells
        beside them. Routing the unchanged base database reads 564 markers
        that do not go away, every one on a clock net with the tree's
-       double-spacing rule.
-     - Open: take the rule off the clock nets before the ECO's routing.
+       double-spacing rule; with the rule taken off the 206 nets, 0.
+     - The ECO takes the rule off before its routing (sign-off holds these
+       nets to the LEF's spacing); not yet run in a whole ECO.
      - tw-220

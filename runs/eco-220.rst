@@ -163,6 +163,7 @@ rule (double spacing), which the router reading the database back holds
 their existing wires to, and cannot repair in place. An ECO's routing thus
 starts from several hundred markers that it did not cause, rips up the nets
 around them, and meets the scan-input pins that have no access point there.
-Next: take the tree's non-default rule off the clock nets in the ECO before
-detailed routing, as sign-off holds such nets to the LEF's spacing, and see
-whether the probe then reads 0 markers.
+A second probe took the rule off the 206 nets that carry it and routed the
+same unchanged database for one pass (14 min): 0 markers. ``flow/eco.tcl``
+now takes the rule off before its detailed routing; that has not yet run
+inside a whole ECO.
