@@ -136,5 +136,5 @@ What closure work stands, each in its run record:
 | tie fanout, wire-limited clock nets | tie cells repaired after global placement (43 slew violations gone), far clock loads buffered | runs/slice-220.rst |
 | block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% on sbox-220's routed layout against 2.1%, after the double-counted register-file power was found | scripts/README.rst, runs/sbox-220.rst |
 | estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps; the flow's final extraction has no cut resistances and reads setup 8.1 ps better than sign-off on tw-220 (-1.9 against -10.0 ps); not corrected | runs/rc-correlation-220.rst, runs/tw-220.rst |
-| routed-database ECO | clock step on the extraction (port registers 44.4 to 18.8 ps from the mean, predicted), repair to +10.7 ps setup and +8.1 ps hold on its estimate, 213 nets to reroute; the detailed router reads about 1,100 markers after its first pass over the whole die and stops at scan-input pins of `stage[5]` flops without access point (DRT-1231), also with the swapped cells locked; not finished | runs/eco-220.rst |
+| routed-database ECO | clock step on the extraction (port registers 44.4 to 18.8 ps from the mean, predicted), repair to +10.7 ps setup and +8.1 ps hold on its estimate, 213 nets to reroute; the detailed router reads about 1,100 markers after its first pass over the whole die and stops at scan-input pins of `stage[5]` flops without access point (DRT-1231), also with the swapped cells locked. The unchanged database read back by the router shows 564 spacing markers, all on clock nets with the tree's double-spacing rule, and 0 with the rule taken off; the ECO now takes it off before routing, not yet run whole | runs/eco-220.rst |
 | hold buffers | 8,279 of 9,109 on scan hops between clock leaves; chains restitched after the tree | runs/hold-220.rst, runs/restitch-220.rst |
