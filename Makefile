@@ -56,9 +56,10 @@ cts: flow-cts
 route: flow-route
 final: flow-finish
 
-# Port-register clock, timing and slew ECO on the routed database (variant
-# eco); not yet routed to the end, so sign-off and the views read the base
-# variant
+# Routed-database ECO in two rounds (variants eco and eco2): port-register
+# clock step, timing and slew repair, then a timing touch-up on an
+# extraction with cut resistances and a reroute around the first round's
+# markers. Sign-off, the own checks and the views read eco2's final layout.
 eco: final
 	$(MAKE) --no-print-directory flow-eco
 
@@ -76,10 +77,10 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Hand-off views of the final layout
-VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/base
+VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/eco2
 VIEWS_OUT := $(CURDIR)/build/views
 
-views: final
+views: eco
 	$(MAKE) --no-print-directory write-views
 
 # Write the views from VIEWS_RESULTS without running the flow
@@ -100,8 +101,9 @@ write-views:
 trial-top:
 	tests/trial_top/run.sh $(VIEWS_OUT) build/trial-top
 
-# Whole run from a clean checkout to GDS, then sign-off and the own checks
-signoff: final
+# Whole run from a clean checkout to GDS and the views, then sign-off (which
+# compares the committed views with the ones just built) and the own checks
+signoff: views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; \

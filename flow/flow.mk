@@ -94,9 +94,12 @@ FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/eco
 .PHONY: flow-eco
 flow-eco:
 	$(FLOW_INPUT_DATES)
-	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) $(FLOW_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) $(FLOW_ECO2_RESULTS)/6_final.gds
 
-$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl
+# Scripts that every ECO round reads
+FLOW_ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_lib.tcl parasitics.tcl layer_rc.tcl final_report_pre.tcl)
+
+$(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl $(FLOW_ECO_SCRIPTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/1_2_yosys.v
@@ -105,8 +108,29 @@ $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/fl
 	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# Second ECO round (variant eco2)
+# It repairs against an extraction of the first round's layout with the cut
+# resistances, and reroutes its own changes and the nets near the first
+# round's last markers (flow/eco2.tcl). Its final layout is the one that is
+# signed off.
+FLOW_ECO2_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/eco2
+$(FLOW_ECO2_RESULTS)/5_4_eco.spef: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_PROJECT)/flow/extract_cut.tcl $(FLOW_PROJECT)/flow/cut_resistance.tcl
+	mkdir -p $(FLOW_ECO2_RESULTS)
+	EXTRACT_ODB=$(FLOW_ECO_RESULTS)/5_route.odb EXTRACT_SPEF=$@ \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/extract_cut.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+
+$(FLOW_ECO2_RESULTS)/5_route.odb: $(FLOW_ECO2_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_ECO_SCRIPTS)
+	cp $(FLOW_ECO_RESULTS)/5_route.sdc $(FLOW_ECO2_RESULTS)/5_route.sdc
+	cp $(FLOW_ECO_RESULTS)/1_2_yosys.v $(FLOW_ECO2_RESULTS)/1_2_yosys.v
+	cp $(FLOW_ECO_RESULTS)/scan_chains.txt $(FLOW_ECO2_RESULTS)/scan_chains.txt
+	ECO2_SOURCE=$(FLOW_ECO_RESULTS)/5_route.odb ECO2_SPEF=$(FLOW_ECO2_RESULTS)/5_4_eco.spef \
+	  ECO2_MARKERS=$(FLOW_BUILD)/reports/asap7/pasilla_chz/eco/5_4_eco_drc.rpt \
+	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
+	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+
+$(FLOW_ECO2_RESULTS)/6_final.gds: $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_PROJECT)/flow/final_report_cut.tcl $(FLOW_PROJECT)/flow/final_report_pre.tcl
+	$(ORFS) FLOW_VARIANT=eco2 PRE_FINAL_REPORT_TCL=$(FLOW_PROJECT)/flow/final_report_cut.tcl \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Expect the ECO to stop before routing when its limit is below its size
 # The same repair on the same routed database changed 289 nets of sbox-220

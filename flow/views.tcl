@@ -72,7 +72,9 @@ if {$corner eq "SS"} {
 
   # Extract at the rules' only corner
   # rcx_patterns.rules holds one model (DensityModel 0), so one SPEF serves
-  # SS, TT and FF.
+  # SS, TT and FF. The cuts get the platform's resistances first.
+  source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $out/pasilla_chz.spef

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/pasilla_chz/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pasilla_chz/base/6_final.odb"
-gds = "build/flow/results/asap7/pasilla_chz/base/6_final.gds"
+odb = "build/flow/results/asap7/pasilla_chz/eco2/6_final.odb"
+gds = "build/flow/results/asap7/pasilla_chz/eco2/6_final.gds"
 
 # Register files, with the project's own simulation models
 [[macro]]
@@ -38,3 +38,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
+
+# Committed hand-off views, rebuilt by make views from the final layout
+[[rebuilt]]
+committed = "views/pasilla_chz.lef"
+built = "build/views/pasilla_chz.lef"
+
+[[rebuilt]]
+committed = "views/pasilla_chz_*.lib"
+built = "build/views/pasilla_chz_*.lib"
+
+[[rebuilt]]
+committed = "views/pasilla_chz_*.sdc"
+built = "build/views/pasilla_chz_*.sdc"

@@ -1,0 +1,107 @@
+# Second ECO round: timing touch-up and reroute around the first round's
+# markers
+
+# The first round (flow/eco.tcl) repairs against the base run's extraction,
+# which has no cut resistances, and routes only the nets that it changed; the
+# router cannot move an unchanged net that it has no guide for. On tw-220 it
+# ended with setup -1.9 ps and hold -0.4 ps at sign-off on one endpoint each,
+# and with 22 markers (shorts, spacing and end-of-line keep-outs between new
+# buffers' nets and unchanged neighbours or the supply rails) that stood from
+# its third detailed-routing pass to its thirtieth.
+#
+# This round reads the first round's routed database and an extraction of it
+# with the cut resistances (flow/extract_cut.tcl), repairs setup and hold to
+# a small margin, legalizes only new and resized cells, and reroutes the nets
+# that it changed together with the nets that each marker names and the
+# signal nets (clock nets aside) of the cells within half a micron of a
+# marker. Further rounds reroute around what markers are left, in a window
+# that grows by half a micron a round.
+#
+# Inputs: ECO2_SOURCE (routed database, fillers placed), ECO2_SPEF,
+# ECO2_MARKERS (the first round's marker report), ECO_SDC. Output:
+# 5_route.odb and 5_5_eco2_drc.rpt in this variant's results and reports.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
+eco_lib::begin 970
+
+# Load the first round's routed database with its extraction
+eco_lib::load $::env(ECO2_SOURCE) $::env(ECO2_SPEF) $::env(ECO_SDC)
+set block [ord::get_db_block]
+eco_lib::report_state "first round's routed database, extracted with cut resistances"
+progress "design loaded"
+
+# Repair to a small margin
+# The extraction is sign-off's model, so the margins cover only the nets that
+# the repair changes, which have no wire parasitics until routed.
+set before [eco_lib::net_records]
+set placed_before [eco_lib::placements]
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+eco_lib::legalize $placed_before
+eco_lib::count_changes $placed_before
+eco_lib::report_state "after the repair, changed nets without wire parasitics"
+set changed [eco_lib::changed_nets $before [eco_lib::net_records]]
+progress "repair done, [llength $changed] nets changed"
+
+# Route in rounds
+set markers [eco_lib::read_markers $::env(ECO2_MARKERS)]
+utl::info FLW 971 "[llength $markers] markers in $::env(ECO2_MARKERS)"
+set access_pins {}
+set rerouted {}
+set drc_report $::env(REPORTS_DIR)/5_5_eco2_drc.rpt
+set max_rounds 4
+set route_args [eco_lib::route_args]
+for {set round 1} {$round == 1 || [llength $markers] > 0 || $access_pins ne {}} {incr round} {
+  if {$round > $max_rounds} {
+    utl::error FLW 972 "[llength $markers] markers left after [expr {$round - 1}] rounds"
+  }
+  set boxes {}
+  set nets [expr {$round == 1 ? $changed : {}}]
+  foreach marker $markers {
+    lassign $marker layer x0 y0 x1 y1 named
+    set window [expr {0.5 * $round}]
+    lappend boxes [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
+    foreach name $named {
+      if {[eco_lib::is_signal [eco_lib::find_net $name]]} {
+        lappend nets [[eco_lib::find_net $name] getName]
+      }
+    }
+  }
+  lappend nets {*}[eco_lib::nets_near $boxes] {*}[eco_lib::cell_nets $access_pins]
+  set nets [lsort -unique $nets]
+  if {$round == 1} {
+    eco_lib::check_reroute_limit [llength $nets] 1.0
+  } else {
+    global_route -start_incremental
+  }
+  utl::info FLW 974 "round $round: [llength $markers] markers, [llength $access_pins] pins without access point, [llength $nets] nets to reroute"
+  lappend rerouted {*}$nets
+  eco_lib::unroute $nets
+  global_route -end_incremental
+  progress "round $round: global routing done"
+
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  set access_pins {}
+  if {$failed} {
+    set access_pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {set pin}]
+    if {$access_pins eq {}} {
+      error $message
+    }
+    # The stopped round's markers are not known: the next round takes the
+    # same windows, grown, with the named pins' cells' nets added.
+    progress "round $round stopped at [llength $access_pins] pins without access point"
+    continue
+  }
+  set markers [expr {[file exists $drc_report] ? [eco_lib::read_markers $drc_report] : {}}]
+  progress "round $round: detailed routing done, [llength $markers] markers"
+}
+
+# Fill and write the variant's routed database
+eco_lib::write_routed
+utl::info FLW 975 "[expr {$round - 1}] rounds, [llength [lsort -unique $rerouted]] nets rerouted, 0 markers,\
+  run time [eco_lib::elapsed] s"
