@@ -334,17 +334,24 @@ shows it.
        -19.2 ps at FF on 38 of them, and port skew 46.0 ps against 40.7 ps
        on 9 of 91 port registers.
      - The routed-database ECO measures the port registers on the
-       extraction and feeds the capture registers' leaves from one level up
-       (runs/eco-220.rst); not yet routed. On tw-220 sign-off reads hold
-       -2.4 ps (on ``rst_n``) and port skew 44.7 ps, now with early scan
-       chain ends as the worst.
+       extraction, feeds the capture registers' leaves from one level up
+       and puts the early output and scan-end registers behind a clock
+       buffer (runs/eco-220.rst). On tw-220 sign-off read hold -2.4 ps (on
+       ``rst_n``) and port skew 44.7 ps before it; after both ECO rounds,
+       hold is met at FF and port skew is 20.3 ps. The tree's lateness at
+       its cause (row 27) is left open.
      - hist-220, sbox-220, tw-220
    * - 29
      - Extraction gap. The flow's final report extracts without cut
        resistances, which the tech LEF lacks and sign-off's extraction sets,
        and reads setup 8.1 ps better than sign-off on tw-220 (-1.9 against
        -10.0 ps); the ECO repairs against that extraction.
-     - Open: give the final extraction the platform's cut resistances.
+     - The second ECO round repairs against an extraction with the
+       platform's cut resistances (``flow/extract_cut.tcl``), which read the
+       first round's layout at setup -1.88 ps where sign-off read -1.88 ps,
+       and its final report extracts with them too
+       (``flow/final_report_cut.tcl``). The base run's final report still
+       extracts without them.
      - tw-220
    * - 30
      - ECO routing. The detailed router, run on the routed database with
@@ -355,5 +362,9 @@ shows it.
        that do not go away, every one on a clock net with the tree's
        double-spacing rule; with the rule taken off the 206 nets, 0.
      - The ECO takes the rule off before its routing (sign-off holds these
-       nets to the LEF's spacing); not yet run in a whole ECO.
+       nets to the LEF's spacing): the whole ECO then routed past its first
+       passes and ended with 22 markers between its new nets and unchanged
+       neighbours, which have no guides. A second round (``flow/eco2.tcl``)
+       reroutes the nets near each marker with guides of their own: 0
+       markers after four passes.
      - tw-220

@@ -10,9 +10,12 @@ and all eight run on the same clock. You place and connect the instances at
 the top level from the views below. The port behaviour is given in the
 interface description and the function in the specification.
 
-The figures in these notes are measured on run grid-220, the routed layout
-that the views and the trial top were tested on. They are replaced by those of
-the signed-off run when it is released.
+The figures in these notes are measured on run tw-220-eco2: run tw-220's
+routed layout after the two rounds of the routed-database ECO (``make eco``,
+variant ``eco2``), the layout that sign-off, the views and the trial top
+read. Cell counts come from ``scripts/cell_counts.tcl`` and port slacks from
+``scripts/port_slacks.tcl`` on its final database; the rest from its sign-off
+run and its views.
 
 Size
 ----
@@ -22,22 +25,22 @@ Size
    :widths: 40 60
 
    * - Item
-     - grid-220
+     - tw-220-eco2
    * - Outline (die)
      - 224.64 x 112.32 um, 25,231.6 um\ :sup:`2`, long side east to west
    * - Core
      - 220.32 x 108.0 um, 2.16 um inside every edge
    * - Standard cells
-     - 91,915 placed cells, 13,028.5 um\ :sup:`2`, with 13,508 scan flops
+     - 86,709 placed cells, 12,674.6 um\ :sup:`2`, with 14,147 scan flops,
+       94 clock gates, 1,520 clock-tree buffers and 1,207 hold buffers
    * - Macros
      - 8 register files, 1,081.0 um\ :sup:`2`
    * - Taps, decap and fill
-     - 3,432 taps, 42,764 decap cells and 45,419 fill cells
+     - 3,488 taps, 44,987 decap cells and 45,299 fill cells
    * - Utilization
-     - 59.7% of the core (standard cells, taps and macros)
+     - 58.2% of the core (standard cells, taps and macros)
 
-The counts are taken from the final database of the run. The placed cells
-include the clock tree and about 9,100 hold buffers.
+The counts are taken from the final database of the run.
 
 Hand-off views
 --------------
@@ -91,7 +94,9 @@ that holds the netlist and the standard-cell Liberty of any corner, without
 the project's variables. The port delays count from the clock pin of the
 register nearest the mean clock arrival at SS (``-reference_pin``). Sign-off
 chooses that register at each corner, so at FF the SDC times the port paths
-slightly apart from sign-off (worst hold 3.5 ps against 4.9 ps on grid-220).
+slightly apart from sign-off (worst hold 5.2 ps against 5.1 ps on tw-220-eco2,
+both on ``s_axis_tdata[24]``, by ``scripts/port_slacks.tcl`` with
+``PORT_SLACK_SDC``).
 
 Timing model
 ~~~~~~~~~~~~
@@ -113,22 +118,24 @@ block's ports this arrival, counted from the block's ``clk`` pin.
      - Mean register arrival
      - Sign-off mean, ``clk`` driven by ``BUFx2_ASAP7_75t_R``
    * - SS
-     - 261.6 to 407.2 ps
-     - 327.5 ps
-     - 387.2 ps
+     - 268.3 to 478.8 ps
+     - 369.4 ps
+     - 378.6 ps
    * - TT
-     - 191.6 to 304.4 ps
-     - 246.3 ps
-     - 281.1 ps
+     - 200.9 to 355.3 ps
+     - 275.0 ps
+     - 281.0 ps
    * - FF
-     - 152.3 to 245.9 ps
-     - 199.6 ps
-     - 221.2 ps
+     - 163.1 to 284.8 ps
+     - 221.3 ps
+     - 225.6 ps
 
 The figures are for a rising edge. The model's arcs are single values, so a
 slow edge on ``clk`` at your top level delays every register by more than the
-model shows. A ``BUFx2_ASAP7_75t_R`` on the pin adds 60 ps at SS. Drive
-``clk`` from a strong buffer close to the pin.
+model shows. A ``BUFx2_ASAP7_75t_R`` on the pin adds 9.2 ps at SS. Drive
+``clk`` from a strong buffer close to the pin. The latest registers, about
+110 ps after the mean at SS, are on the tree's ungated branch; they are on
+no port path.
 
 The model is of the functional mode only, so ``scan_en`` has no arc. Time the
 shift mode flat, from the netlist, the SPEF and ``pasilla_chz_shift.sdc``.
@@ -150,13 +157,13 @@ east edges and on M5 on the south edge.
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``,
        ``s_axis_tlast``
      - West
-     - y = 4.4 to 18.3
+     - y = 4.5 to 18.3
    * - ``m_axis_tdata``
      - East
-     - y = 2.4 to 59.3
+     - y = 2.6 to 58.4
    * - ``m_axis_tvalid``
      - East
-     - y = 100.1
+     - y = 101.8
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - South
      - x = 100.3 to 124.3
@@ -242,7 +249,7 @@ clock gate, so it must be held at 0 in functional operation. The block's clock
 tree starts at the ``clk`` pin on the south edge. Timing is signed off in both
 modes at SS (0.63 V, 100 C), TT and FF, with 5% on-chip variation, 25 ps of
 setup uncertainty and 8 ps of hold uncertainty. The clock pin's load is
-13.1 fF at SS.
+1.45 fF at SS (one clock buffer).
 
 Reset
 -----
@@ -279,10 +286,10 @@ with ``pasilla_chz_shift.sdc``.
 
    * - Chains
      - Length
-   * - 0, 2, 4, 6
-     - 1,688 flops
-   * - 1, 3, 5, 7
-     - 1,689 flops
+   * - 0, 1, 3, 4, 6
+     - 1,768 flops
+   * - 2, 5, 7
+     - 1,769 flops
 
 Each scan flop passes its chain on from its inverting output (ASAP7's
 ``SDFHx1`` has only QN), so take the polarity of each chain from the flow's
@@ -310,32 +317,32 @@ every output drives 10 fF. The minimum delay is 0 on every port.
      - 530 ps
      -
      - 258.8 ps
-     - 14.0 ps
-     - 7.4 ps
+     - 15.2 ps
+     - 5.1 ps
    * - ``rst_n``
      - 400 ps
      -
      - 388.8 ps
-     - 147.6 ps
-     - 28.9 ps
+     - 145.0 ps
+     - 25.3 ps
    * - ``scan_in``
      - 400 ps
      -
      - 388.8 ps
-     - 97.7 ps
-     - 17.7 ps
+     - 145.3 ps
+     - 8.7 ps
    * - ``m_axis_*``
      -
      - 370 ps
      - 418.8 ps
-     - 258.2 ps
-     - 33.2 ps
+     - 233.8 ps
+     - 42.7 ps
    * - ``scan_out``
      -
      - 400 ps
      - 388.8 ps
-     - 159.2 ps
-     - 57.1 ps
+     - 143.9 ps
+     - 45.5 ps
 
 The time left inside is the period less the budget and the 25 ps setup
 uncertainty. The slacks are those of the block's worst port path in each
@@ -347,7 +354,7 @@ registers at its west edge and drives ``m_axis_*`` from an output register at
 its east edge.
 
 Timed through the SS model in the trial top, the worst ``s_axis_*`` setup
-slack is 73.0 ps instead of 14.0 ps. The model leaves out the SDC's 5%
+slack is 75.4 ps instead of 15.2 ps. The model leaves out the SDC's 5%
 derates (its arcs are the same without them), and on a port path these act on
 the block's clock tree as well as on the data path. Take the flat figures as
 binding.
@@ -365,17 +372,17 @@ connects to the block's M9 straps, which are its supply pins (10 for
    :widths: 50 50
 
    * - Item
-     - grid-220, sign-off at TT, workload run
+     - tw-220-eco2, sign-off at TT, workload run
    * - Total power
-     - 114.8 mW
+     - 115.5 mW
    * - Register files
      - 78.1 mW
    * - Clock tree
-     - 9.8 mW
+     - 10.8 mW
    * - Flops
-     - 14.1 mW
+     - 14.9 mW
    * - Logic
-     - 12.7 mW
+     - 11.8 mW
    * - Leakage (in the above)
      - 1.3 mW
 
@@ -388,8 +395,9 @@ Static IR drop is limited to 2.5% on each rail, and the drops of the SoC grid
 and of the block's grid add. The block's grid may drop 2.1% (14.7 mV at
 0.7 V) from its M9 pins, and the SoC grid 0.4% (2.8 mV) from its supply to
 every M9 pin of each instance. Sign-off measured 1.98% on ``VDD`` and 1.87%
-on ``VSS`` on grid-220 with ideal supplies on the M9 pins, worst at the
-register files along the north edge. For eight instances the SoC grid
+on ``VSS`` on tw-220-eco2 with ideal supplies on the M9 pins, worst at the
+register files along the north edge; the project's own check, with its own
+activity, read 1.92% and 1.81% against the 2.1% share. For eight instances the SoC grid
 carries about 0.92 W. The sign-off command judges the block at 2.5%, not at
 its 2.1% share, because it refuses a project value for a limit that the
 locked limits already set, so you hold the block to 2.1% from its reported

@@ -305,10 +305,13 @@ address of 48 or above selects no word and reads zero, which the addressing
 above never produces.
 
 The register file must stay under 35% of the block's cell area and read in
-one cycle at SS on extracted wires. On run grid-220, the best routed layout so
-far and not signed off, it held 13.7% of the standard-cell area (1,789 of
-13,029 um\ :sup:`2`) and its one-cycle read missed by 71.9 ps on the
-extraction, both measured by the project's own checks.
+one cycle at SS on extracted wires. On the signed-off layout (run
+tw-220-eco2) it holds 14.6% of the standard-cell area (1,853.7 of
+12,674.6 um\ :sup:`2`), and its one-cycle read from registered address to
+registered data has +342.5 ps of setup slack at SS on the final extraction
+over its 96 read-data registers, both measured by the project's own checks
+(``make check-history-area``, ``make check-history-read-slack``). On run
+grid-220, before the read was restructured, the read missed by 71.9 ps.
 
 Sub-bank
 --------
@@ -571,10 +574,11 @@ straps, which are the block's supply pins. The drops of the SoC grid and of
 the block's grid add, so the 2.5% is shared between the two levels. The
 block's grid may drop at most 2.1% (14.7 mV at 0.7 V) from its M9 pins, taken
 as ideal supplies, and the SoC grid at most 0.4% (2.8 mV) from its supply to
-every M9 pin of each instance. Run grid-220 measured 1.98% on VDD and 1.87% on
-VSS. The sign-off command still judges the block at the locked 2.5%, because
+every M9 pin of each instance. The signed-off layout (run tw-220-eco2)
+measured 1.98% on VDD and 1.87% on VSS at sign-off, and 1.92% and 1.81% by
+the project's own check against the 2.1% share. The sign-off command still judges the block at the locked 2.5%, because
 it refuses a project value for a limit that the locked file already sets. SLVT cells are limited to 32% of
-the cells; the trial placement has 22.5%.
+the cells; the signed-off layout has 22.36%.
 
 .. list-table:: Power grid (``flow/pdn.tcl``)
    :header-rows: 1

@@ -168,6 +168,17 @@ estimate.
      - 13,847 um^2, 58.2%
      - `tw-220.rst <tw-220.rst>`_
 
+   * - tw-220-eco2
+     - 220.32 x 108.0
+     - tw-220's routed database through both ECO rounds (``make eco``): round 1 ended at 22 markers, round 2 at 0 after 4 passes; final report; whole sign-off run, SIGNOFF PASS
+     - +11.2 on round 1's final extraction without cut resistances, -1.9 at sign-off; round 2: +5.0 estimated, +4.5 on its final extraction with cut resistances, +4.5 at sign-off
+     - 0 at sign-off
+     - -0.6 on round 1's final extraction, -0.4 at sign-off (FF); round 2: +5.2 estimated, +5.1 at sign-off (FF)
+     - not placed again
+     - 0 markers (detailed router); sign-off drc passes
+     - 13,857 um^2, 58.2%
+     - `eco-220.rst <eco-220.rst>`_
+
    * - hist-220
      - 220.32 x 108.0
      - global routing with the second repair

@@ -167,3 +167,78 @@ A second probe took the rule off the 206 nets that carry it and routed the
 same unchanged database for one pass (14 min): 0 markers. ``flow/eco.tcl``
 now takes the rule off before its detailed routing; that has not yet run
 inside a whole ECO.
+
+Whole ECO on tw-220, two rounds
+-------------------------------
+
+First round, ``make eco`` with the tree's non-default rule taken off before
+detailed routing (eight threads, 52 min, 31.4 GB at its peak). Clock step
+and repair as above: 10 leaves fed from one level up, 17 clock buffers, 17
+repair buffers, 52 threshold-voltage swaps and 2 upsizes, 73 hold buffers;
+107 new cells, 52 resized, 2 moved; 213 nets rerouted (limit 861).
+
+.. code-block:: text
+
+   attempt 1   pass 0: 535 markers, pass 1: 30; stopped in pass 2 at
+               u_farrow/beat_data[27]/SI without access point (DRT-1231)
+   attempt 2   the 4 signal nets of that flop unrouted; pass 0: 560, pass 1: 53,
+               pass 2: 53, pass 3: 22, and 22 from there to the 30th pass
+
+The router thus got past its first passes for the first time, and the one
+DRT-1231 stop was mended by its retry. The 22 markers that stayed are 6 M2
+shorts, 9 spacing, 5 end-of-line keep-out, 1 end-of-line spacing and 1 V5
+cut spacing; 19 of them lie between a net of the ECO (a hold, slew or wire
+buffer's) and an unchanged neighbour or a supply rail. The router reroutes
+only the nets that have guides, which the incremental global routing gives
+to the changed nets alone, so it cannot move the neighbour.
+
+The flow's final report on this round (no cut resistances) read setup
++11.18 ps and hold -0.63 ps at the fast corner. Sign-off's parasitics,
+slack, clocks, electrical and routing groups on its final layout
+(``--only``, not a whole run): setup -1.9 ps on one endpoint
+(``u_router/route_channel[1]`` to ``u_farrow/beat_address1[4]``), hold
+-0.4 ps at FF on one (``s_axis_tdata[28]`` into
+``u_capture/beat_data[0][28]``), port skew 20.3 ps at SS against 40.7 ps
+(the clock step had predicted 18.8 ps), slew 0.2868 ns at most, and routing
+passing; the 22 router markers are not among what sign-off's routing group
+judges.
+
+Second round, ``flow/eco2.tcl`` (variant ``eco2``), on the first round's
+routed database:
+
+.. code-block:: text
+
+   extraction with cut resistances    setup -1.88 ps, hold -0.58 ps
+                                      (sign-off on the same layout: -1.88, -0.39 at FF)
+   repair_timing -setup, margin 5     1 threshold-voltage swap
+   repair_timing -hold, margin 5      4 hold buffers; setup +5.00 ps, hold +5.16 ps (estimated)
+   legalization                       4 new cells, 1 resized, 0 moved
+   nets to reroute                    301: 8 changed, the nets the 22 markers name,
+                                      and the signal nets of the cells within 0.5 um
+                                      of a marker (clock nets left alone); limit 861
+   detailed routing, round 1          pass 0: 1,309 markers, pass 1: 94, pass 2: 50,
+                                      pass 3: 0 (29 min in all, eight threads)
+
+Its final report extracts with the cut resistances (``flow/final_report_cut.tcl``)
+and reads setup +4.52 ps. ``eco2`` is the layout that sign-off, the own
+checks and the views read.
+
+Both rounds' scripts were then moved onto shared procedures
+(``flow/eco_lib.tcl``) without a change of behaviour, and both rounds were
+run again by ``make eco`` from the same routed base database, at the same
+eight threads (round 1: 49 min, 31.5 GB; round 2: 28 min). The run
+repeated the first one: the same DRT-1231 stop and retry, a marker report
+equal to the first, the same second-round repair and passes (1,309, 94, 50,
+0 markers), and a final DEF and netlist equal byte for byte (SHA-256) to the
+first run's. Its layout is the one that sign-off recorded in
+``runs/signoff.csv``, named tw-220-eco2.
+
+.. code-block:: text
+
+   9191f19d963a970eba8305114ce23581ac2c7dbfcdaeb2eaa12b1b33da3bbf58  eco2/6_final.def
+   776ffce076fbd8d9b1547907c419a994b9a940d48e34e6b1d561895b39d725a5  eco2/6_final.v
+
+Known defects left: the stop after four marker rounds (FLW-0972) has not
+been seen to fail, since the first round ended clean; the base run's final
+report still extracts without cut resistances; the round-1 repair works on
+that extraction, with a 10 ps setup margin to cover it.

@@ -8,19 +8,20 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: not signed off.** Run tw-220 (main's RTL, the flow of commit
-78a0966) is routed to 0 detailed-router markers and went through a whole
-`signoff run`: SIGNOFF OPEN, 24 groups pass, and what fails lies under the
-pending rows: setup -10.0 ps on 5 endpoints, hold -2.4 ps at FF on `rst_n`,
-port skew 44.7 ps against 40.7 ps and one slew pin at 0.3202 ns against
-0.32 ns. The routed-database ECO (`make eco`) takes all four on its estimate
-but its detailed routing stops at a scan-input pin without access point
-(DRT-1231) and has not finished. The outline is frozen at 224.64 x 112.32 um.
-See [Results](#results).
+**Status: SIGNOFF PASS.** Run tw-220-eco2 (main's RTL of commit f297752;
+run tw-220's routed layout after the two rounds of the routed-database ECO,
+`make eco`, flow of commit bdd4dac) went through a whole `signoff run
+--record`: 29 groups pass, the rest have nothing to judge (no antenna rules
+in the kit, no frozen database, no hardened sub-block, no fault plants), at
+SS, TT and FF in the func and shift modes. One row stays in
+`signoff/pending`, a `tool:` row: the sign-off command refuses the project's
+tighter IR limit (the block's 2.1% share of the 2.5%), so it judges the drop
+at 2.5%, and the own check `make check-ir-drop` holds the block to 2.1% and
+passes. The outline is frozen at 224.64 x 112.32 um. See [Results](#results).
 
 ![Placement of run tw-220 by unit, with its legend](runs/tw-220-placement.png)
 
-![Routed layout of run tw-220: signal wiring on M2 to M7, power straps in dark grey, M8 and M9 outlined, macros outlined in white](runs/tw-220-routing.png)
+![Routed layout of run tw-220-eco2: signal wiring on M2 to M7, power straps in dark grey, M8 and M9 outlined, macros outlined in white](runs/tw-220-eco2-routing.png)
 
 ## Documents
 
@@ -70,71 +71,75 @@ database, and runs the floorplan and scan check with its failure cases.
 | `make vectors` | regenerates `tests/cases` from the model |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`; a stage reruns only when the content of its scripts, RTL, constraints or settings changes (`flow/input_dates.sh`, `flow/stage_stamp.sh`) |
 | `make flow-grt` | the flow through global routing, where a run is judged before detailed routing |
-| `make eco` | the port-register clock, timing and slew ECO on the routed database (`flow/eco.tcl`, `flow/eco_clock.tcl`, variant `eco`); its detailed routing stops at a pin without access point and does not finish yet (runs/eco-220.rst); `make test-eco-limit` sees its 1% reroute stop fail |
+| `make eco` | the routed-database ECO in two rounds: the port-register clock step, slew, setup and hold repair on the base run's extraction (`flow/eco.tcl`, `flow/eco_clock.tcl`, variant `eco`), then a timing touch-up on an extraction with cut resistances and a reroute around the first round's markers (`flow/eco2.tcl`, variant `eco2`, whose final layout sign-off, the own checks and the views read); runs/eco-220.rst; `make test-eco-limit` sees the 1% reroute stop fail |
 | `make equiv` | formal proof that the Farrow register file equals the frozen one at its ports, and its failing copy |
-| `make views` | hand-off views of the final layout into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, and SDC for func and shift |
+| `make views` | hand-off views of the final layout into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, and SDC for func and shift; the LEF, Liberty and SDC are committed in `views/`, and sign-off's `rebuilt` check compares them with the ones just built |
 | `make trial-top` | eight instances on the views in a trial top, timing one instance's ports against the budgets |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout to GDS and the views, then `signoff run` and the project's own checks |
 
 ## Results
 
 Each figure names the run that produced it (`runs/` for flow runs, the
-sign-off command's checks for the others). The last layout through a whole
-`signoff run --record` is tw-220 (main's RTL of commit f297752, flow of
-commit 78a0966, run from a worktree of commit bd7aac6): SIGNOFF OPEN, 24
-groups pass, and slack, clocks and electrical fail under their pending rows
-(runs/tw-220.rst, runs/signoff.csv). Nothing here is signed off.
+sign-off command's checks for the others). The signed-off layout is
+tw-220-eco2: run tw-220 (main's RTL of commit f297752) and both ECO rounds
+(runs/tw-220.rst, runs/eco-220.rst), flow of commit bdd4dac. Its whole
+`signoff run --record` says SIGNOFF PASS (runs/signoff.csv), and the own
+checks (`make own-checks`) all pass on it. `signoff run --release` on the
+same layout also says SIGNOFF PASS (30 groups, the record among them). Not
+yet done: `make signoff` from a fresh clone (the base stages were built in
+earlier sessions from the same committed files; the ECO rounds were rebuilt
+in this one and repeated byte for byte), the release notes and release 1.0.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | -10.0 ps at sign-off, 5 of 28,840 endpoints (Farrow stage, launched on the ungated register tree); flow extraction -1.9 ps | tw-220, signoff slack |
-| clock, hold | met at SS and FF | -2.4 ps at FF on 4 endpoints from `rst_n` into `u_reset/pin_reset` | tw-220, signoff slack |
-| slew and capacitance | Liberty and 0.32 ns | 1 pin at 0.3202 ns at SS (`u_farrow/u_history/place5210/A`); capacitance met | tw-220, signoff electrical |
-| static IR drop | at most 2.5% per rail (block share 2.1%), 3 mW per macro, fed at the M9 pins | 1.976% at sign-off; own check 1.92% VDD, 1.81% VSS | tw-220, signoff ir and own check |
-| DRC, LVS, routing | no marker beyond a stock block's classes | pass (DRC on sampled windows; LVS by traced connectivity); detailed router 0 markers | tw-220, signoff |
+| clock, setup | 1228.8 MHz (0.8138 ns) at SS with 5% OCV, 25 ps setup uncertainty | +4.5 ps at SS (func), +102.2 ps at TT, +147.7 ps at FF; shift mode +4.19 ns at SS | tw-220-eco2, signoff slack |
+| clock, hold | met at SS and FF, 8 ps hold uncertainty | +5.1 ps at FF on `s_axis_tdata[24]`, +22.8 ps at SS | tw-220-eco2, signoff slack |
+| port skew | port registers within 40.7 ps of the mean arrival | 20.4 ps at SS (`u_capture/beat_data[0][27]`), 22.4 ps at most over SS, TT and FF | tw-220-eco2, signoff clocks |
+| slew and capacitance | Liberty and 0.32 ns | worst 0.3154 ns at SS; capacitance met | tw-220-eco2, signoff electrical |
+| static IR drop | at most 2.5% per rail (block share 2.1%), 3 mW per macro, fed at the M9 pins | 1.976% VDD, 1.873% VSS at sign-off; own check 1.92% VDD, 1.81% VSS against 2.1% | tw-220-eco2, signoff ir and own check |
+| DRC, LVS, routing | no marker beyond a stock block's classes | pass (DRC on sampled windows; LVS by traced connectivity); detailed router 0 markers | tw-220-eco2, signoff |
+| power | at the workload, typical corner | 115.5 mW, of which the register files 78.1 mW | tw-220-eco2, signoff power |
 | frame interval, sustained input | 32 cycles | 32 cycles | bench, workload |
 | latency, input to first-bank output | at most 180 cycles | 134 cycles | bench, workload |
 | dropped beats | 0 | 0 | bench, workload |
 | output beats in any 1,000 cycles | at most 570 | 479 | bench, workload |
-| bit-exact against the model | every beat | 11 of 11 runs pass on RTL; gate-level simulation on both netlists of tw-220 passes (22 of 22 items) | signoff bench, gatesim |
-| coverage, lines and branches | 90% | 100% and 100%, 885 lines and 385 branches (also in CI) | signoff coverage, tw-220 run |
-| mutants caught | 85% and 70% | 30 of 30, 19 of 20 (seed 2: 26 of 30, 16 of 20); every survivor caught, proved or asserted at unit level | signoff mutants, tw-220 run (seed 2 figures from an earlier run) |
-| register file area share | under 35% | 14.6% of standard-cell area (1,852.7 of 12,664.1 um^2) | tw-220, own check |
-| register file one-cycle read slack at SS | at least 0 | +342.7 ps on the final extraction over 96 read-data registers (own check, passing; layout not signed off) | tw-220, own check |
-| SLVT share | at most 32% | 22.32% (19,327 of 86,598 cells) | tw-220, own check |
-| utilization | 54% at the starting floorplan | 58.2% routed | tw-220 |
-| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | tw-220, own check |
-| scan | 8 chains through every flop | 8 chains, shift simulation on the final netlist passes on all 8 | tw-220, own check |
+| bit-exact against the model | every beat | 11 of 11 runs pass on RTL; gate-level simulation on the synthesized and final netlists passes (22 of 22 items) | signoff bench, gatesim |
+| coverage, lines and branches | 90% | 100% and 100%, 885 lines and 385 branches (also in CI) | signoff coverage |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 (seed 2: 26 of 30, 16 of 20); every survivor caught, proved or asserted at unit level | signoff mutants (seed 2 figures from an earlier run) |
+| register file area share | under 35% | 14.6% of standard-cell area (1,853.7 of 12,674.6 um^2) | tw-220-eco2, own check |
+| register file one-cycle read slack at SS | at least 0 | +342.5 ps on the final extraction over 96 read-data registers | tw-220-eco2, own check |
+| SLVT share | at most 32% | 22.36% (19,385 of 86,709 cells) | tw-220-eco2, own check |
+| utilization | 54% at the starting floorplan | 58.2% routed | tw-220-eco2 |
+| outline | 2:1, long side east-west | die 224.64 x 112.32 um, 2.000:1 | tw-220-eco2, own check |
+| scan | 8 chains through every flop | 8 chains of 1,768 or 1,769 flops, shift simulation on the final netlist passes on all 8 | tw-220-eco2, own check |
 | reset | no control output unknown after 64 cycles of reset, units idle | 0 of 50,912 checks failed, 94 of 94 gates open in reset | own check (Icarus, RTL) |
-| register-file clock offset | at least 30 ps early at FF | 32.7 ps at least, on the final extraction (own check `check-macro-clock`) | tw-220, own check |
-| clock-path transition | 80 ps in the SDC (set from the tree's design) | at most 62.7 ps at SS over 18,471 clock pins, both modes, on the final extraction | tw-220, own check |
-| sign-off | SIGNOFF PASS at SS and FF | SIGNOFF OPEN: 24 groups pass; slack, clocks (port skew 44.7 ps against 40.7 ps) and electrical fail under pending rows (runs/signoff.csv) | tw-220 |
+| register-file clock offset | at least 30 ps early at FF | 33.6 ps at least, on the final extraction | tw-220-eco2, own check `check-macro-clock` |
+| clock-path transition | 80 ps in the SDC (set from the tree's design) | at most 63.4 ps at SS over 18,505 clock pins, both modes, on the final extraction | tw-220-eco2, own check |
+| sign-off | SIGNOFF PASS at SS and FF | SIGNOFF PASS | tw-220-eco2 |
 
 Every sign-off group ran on this design; none needed a stand-in. The
 specification splits the 2.5% static IR limit into 2.1% for the block and
-0.4% for the SoC grid. The sign-off command still judges the block at 2.5%,
+0.4% for the SoC grid. The sign-off command judges the block at 2.5%,
 because it refuses a project value for a limit that the locked file already
 sets (`limits.ir_drop_pct is already set, to another value, by an included
-file`), so that item stands in `signoff/pending` as a `tool:` row and the
-own check `make check-ir-drop` stands in for it. That check, with its own
-assumed activity, reads 1.92% and 1.81% on slice-220's placement and passes
-(it read 3.23% and 3.01% while it loaded each register file's Liberty power
-twice, since the analysis adds the set power to the Liberty power; it now
-reads back the current at each register file and fails on a mismatch;
-scripts/README.rst). On tw-220's routed layout it reads 1.92% and 1.81% and
-passes, where sign-off read 1.976%. signoff 1.6d refused the project's value
-again in this session.
+file`, signoff 1.6d, tried again on 2026-12-25), so that item stands in
+`signoff/pending` as a `tool:` row and the own check `make check-ir-drop`
+stands in for it. That check, with its own assumed activity, reads 1.92% and
+1.81% on tw-220-eco2 and passes; sign-off read 1.976% and 1.873%. It once
+read 3.23% and 3.01% while it loaded each register file's Liberty power
+twice; it now reads back the current at each register file and fails on a
+mismatch (scripts/README.rst).
 
-What closure work stands, each in its run record:
+What the closure did, each in its run record:
 
 | class | state | record |
 |---|---|---|
-| register-file read | selects registered per byte slice, proved equal; +436.3 ps at placement, no longer among the worst paths at global route | runs/select-220.rst, runs/restitch-220.rst, runs/slice-220.rst |
-| sub-bank multiplier | global placement had put the filter's cells on `sub_ram[0]` (a region is spread over its bounding box, macros included) and legalization split a multiplier across the macro; with `sub_ram[0]` mirrored and outside the region's box, sbox-220 reads -38.1 ps at global route (hist-220: -175.9, slice-220: -140.3), the worst paths then in the sub-bank FFT; with the operand registers duplicated and the FFT's controls and twiddle product reworked in RTL, tw-220 meets setup at global route (+10.1 ps, TNS 0; hold -2.6 ps at an input register); not yet routed in detail | runs/slice-220.rst, runs/hist-220.rst, runs/sbox-220.rst, runs/tw-220.rst |
-| sub-bank FFT twiddle | the constant multiply by 181 read +3.1 ps after placement in sbox-220 and -112.0 ps in dup-220 after an unrelated edit of the module; now a module of its own (f297752), met after repair at global route in tw-220 but -116.3 ps before it | runs/sbox-220.rst, runs/tw-220.rst |
-| clock trunk detour, input hold, port skew | the ungated register tree arrives late: its registers sit 36 to 47 ps after the mean register arrival on tw-220's extraction and about 110 ps after the Farrow stage's gated tree, which sets the worst setup path, the port skew (44.7 ps) and the input hold; the entry of the tree is set on placement parasitics while global routing detours its trunk (hist-220: 310 um of guides for 70 um); the ECO's clock step takes the port registers alone; the cause is open | runs/hist-220.rst, runs/tw-220.rst |
+| register-file read | selects registered per byte slice, proved equal; +342.5 ps on the signed-off layout (grid-220: -71.9 ps) | runs/select-220.rst, runs/restitch-220.rst, runs/slice-220.rst |
+| sub-bank multiplier | global placement had put the filter's cells on `sub_ram[0]`; with `sub_ram[0]` mirrored and outside the region's box, and the operand registers duplicated and the FFT's controls and twiddle product reworked in RTL, tw-220 met setup at global route | runs/slice-220.rst, runs/hist-220.rst, runs/sbox-220.rst, runs/tw-220.rst |
+| sub-bank FFT twiddle | the constant multiply by 181 is a module of its own (f297752), met in tw-220 | runs/sbox-220.rst, runs/tw-220.rst |
+| clock trunk detour, input hold, port skew | the ungated register tree arrives late (its registers 36 to 47 ps after the mean on tw-220's extraction), which set tw-220's worst setup path (-10.0 ps at sign-off), its port skew (44.7 ps) and its input hold; the ECO's clock step feeds the input capture leaves from one level up and puts the early output and scan-end registers behind a clock buffer: port skew 20.4 ps, hold and setup met. The tree's lateness at its cause (its entry set on placement parasitics while global routing detours its trunk) is left open | runs/hist-220.rst, runs/tw-220.rst, runs/eco-220.rst |
 | tie fanout, wire-limited clock nets | tie cells repaired after global placement (43 slew violations gone), far clock loads buffered | runs/slice-220.rst |
-| block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% on sbox-220's routed layout against 2.1%, after the double-counted register-file power was found | scripts/README.rst, runs/sbox-220.rst |
-| estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps; the flow's final extraction has no cut resistances and reads setup 8.1 ps better than sign-off on tw-220 (-1.9 against -10.0 ps); not corrected | runs/rc-correlation-220.rst, runs/tw-220.rst |
-| routed-database ECO | clock step on the extraction (port registers 44.4 to 18.8 ps from the mean, predicted), repair to +10.7 ps setup and +8.1 ps hold on its estimate, 213 nets to reroute; the detailed router reads about 1,100 markers after its first pass over the whole die and stops at scan-input pins of `stage[5]` flops without access point (DRT-1231), also with the swapped cells locked. The unchanged database read back by the router shows 564 spacing markers, all on clock nets with the tree's double-spacing rule, and 0 with the rule taken off; the ECO now takes it off before routing, not yet run whole | runs/eco-220.rst |
-| hold buffers | 8,279 of 9,109 on scan hops between clock leaves; chains restitched after the tree | runs/hold-220.rst, runs/restitch-220.rst |
+| block share of the IR drop | own check `check-ir-drop` passes at 1.92% and 1.81% against 2.1% | scripts/README.rst, runs/sbox-220.rst |
+| estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps; the base run's final extraction has no cut resistances and read setup 8.1 ps better than sign-off on tw-220; the second ECO round and its final report extract with them and read setup within 0.01 ps of sign-off | runs/rc-correlation-220.rst, runs/tw-220.rst, runs/eco-220.rst |
+| routed-database ECO | round 1: clock step, 17 repair buffers, 54 resized, 73 hold buffers, 213 nets rerouted; with the tree's non-default rule taken off, its routing ends with 22 markers between new nets and unchanged neighbours. Round 2: 1 threshold-voltage swap and 4 hold buffers on an extraction with cut resistances, 301 nets rerouted around the markers, 0 markers | runs/eco-220.rst |
+| hold buffers | 8,279 of 9,109 on scan hops between clock leaves in grid-220; chains restitched after the tree, 1,207 hold buffers in tw-220-eco2 | runs/hold-220.rst, runs/restitch-220.rst |
