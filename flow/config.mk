@@ -110,12 +110,25 @@ $(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl $(
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl
 
 # Rerun a stage when its settings change
-# Each stamp holds the settings that its stage is the first to read, and is
-# rewritten only when they differ.
-stage_stamp = $(shell $(FLOW_DIR)/stage_stamp.sh $(flow_results)/stamps/$(1) '$(strip $(2))')
-$(flow_results)/1_1_yosys_canonicalize.rtlil: $(call stage_stamp,synth,$(ABC_CLOCK_PERIOD_IN_PS) $(CORNER) $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(SYNTH_HIERARCHICAL) $(SYNTH_MINIMUM_KEEP_SIZE) $(DONT_USE_CELLS))
-$(flow_results)/2_1_floorplan.odb: $(call stage_stamp,floorplan,$(CORE_AREA) / $(DIE_AREA) / $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) / $(CORNERS))
-$(flow_results)/2_2_floorplan_macro.odb: $(call stage_stamp,macro,$(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y))
-$(flow_results)/3_3_place_gp.odb: $(call stage_stamp,global_place,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(NUM_CORES))
-$(flow_results)/4_1_cts.odb: $(call stage_stamp,cts,$(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
-$(flow_results)/5_2_route.odb: $(call stage_stamp,detail_route,$(NUM_CORES) $(DETAILED_ROUTE_END_ITERATION))
+# Each stamp holds the settings that its stage is the first to read. Reading
+# the configuration only compares them (flow/stage_stamp.sh); where they
+# differ, the stage's result gets a phony prerequisite whose recipe records
+# the new settings, so that a dry run or a make that builds nothing changes
+# no stamp.
+stamp_settings_synth = $(ABC_CLOCK_PERIOD_IN_PS) $(CORNER) $(ASAP7_USE_VT) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(SYNTH_HIERARCHICAL) $(SYNTH_MINIMUM_KEEP_SIZE) $(DONT_USE_CELLS)
+stamp_settings_floorplan = $(CORE_AREA) / $(DIE_AREA) / $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) / $(CORNERS)
+stamp_settings_macro = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+stamp_settings_global_place = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(NUM_CORES)
+stamp_settings_cts = $(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+stamp_settings_detail_route = $(NUM_CORES) $(DETAILED_ROUTE_END_ITERATION)
+stamp_stages = synth floorplan macro global_place cts detail_route
+stage_stamp = $(shell $(FLOW_DIR)/stage_stamp.sh $(flow_results)/stamps/$(1) '$(strip $(stamp_settings_$(1)))')
+.PHONY: $(addprefix stage_stamp_changed_,$(stamp_stages))
+$(addprefix stage_stamp_changed_,$(stamp_stages)): stage_stamp_changed_%:
+	@$(FLOW_DIR)/stage_stamp.sh --write $(flow_results)/stamps/$* '$(strip $(stamp_settings_$*))'
+$(flow_results)/1_1_yosys_canonicalize.rtlil: $(call stage_stamp,synth)
+$(flow_results)/2_1_floorplan.odb: $(call stage_stamp,floorplan)
+$(flow_results)/2_2_floorplan_macro.odb: $(call stage_stamp,macro)
+$(flow_results)/3_3_place_gp.odb: $(call stage_stamp,global_place)
+$(flow_results)/4_1_cts.odb: $(call stage_stamp,cts)
+$(flow_results)/5_2_route.odb: $(call stage_stamp,detail_route)

@@ -133,3 +133,28 @@ The second launch also reran synthesis: two generated coefficient files had
 been rewritten with the same content by ``make vectors`` before the first
 record of dates existed, so their new dates were the first ones seen. From
 the first record on, such a rewrite no longer reruns a stage.
+
+Later weakness, found in the session of 2026-12-25 and mended then: the
+stamps were rewritten while make read ``flow/config.mk``, so any make with
+other settings, a dry run (``-n``, ``-q``) included, changed them. A
+``make -q`` against the ORFS makefile without the project's
+``DONT_USE_CELLS`` rewrote the synthesis stamp, and the next ``make eco``
+started synthesis again; it was stopped, and the stamp was given back the
+epoch date (the script's date for a first stamp) and the synthesis front
+end's RTLIL, rewritten from unchanged inputs, its earlier date. Reading the
+configuration now only compares: a stamp that differs gives the stage's
+result a phony prerequisite whose recipe records the new settings. Seen on
+tw-220's build with ORFS's own makefile called directly (``-n``, its
+results as targets):
+
+.. code-block:: text
+
+   NUM_CORES=8   nothing to do
+   NUM_CORES=4   stage_stamp: settings of global_place differ from the stamp
+                 stage_stamp: settings of detail_route differ from the stamp
+                 do-3_3_place_gp ... do-5_2_route, each stamp's --write recipe
+   stamps        contents and dates unchanged after both dry runs
+
+A dry run of the project's own targets (``make -n final``) shows nothing of
+the flow: the ORFS call reaches make through a variable, which ``-n`` does
+not follow.
