@@ -12,3 +12,4 @@ antenna path, hardened in the ASAP7 PDK and run on one 1228.8 MHz clock.
    integration
    design_review
    verification
+   release

@@ -194,3 +194,5 @@ Records of analyses on run grid-220's databases, which run no flow stage:
 `rc-correlation-220.rst <rc-correlation-220.rst>`_ (estimate against
 extraction), `hold-220.rst <hold-220.rst>`_ (hold buffers by class) and
 `eco-220.rst <eco-220.rst>`_ (the routed-database ECO).
+`release-1.0.rst <release-1.0.rst>`_ records release 1.0: ``make signoff``
+in a fresh clone, compared with tw-220-eco2, and the release run.

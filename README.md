@@ -8,16 +8,19 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: SIGNOFF PASS.** Run tw-220-eco2 (main's RTL of commit f297752;
-run tw-220's routed layout after the two rounds of the routed-database ECO,
-`make eco`, flow of commit bdd4dac) went through a whole `signoff run
---record`: 29 groups pass, the rest have nothing to judge (no antenna rules
-in the kit, no frozen database, no hardened sub-block, no fault plants), at
-SS, TT and FF in the func and shift modes. One row stays in
+**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is run tw-220-eco2 and
+the views written from it (doc/release.rst). Run tw-220-eco2 is run tw-220
+(main's RTL of commit f297752) after the two rounds of the routed-database
+ECO (`make eco`, flow of commit bdd4dac). `signoff run
+signoff/pasilla_chz.toml --release` on its layout says SIGNOFF PASS (30 groups),
+and a `make signoff` in a fresh clone rebuilt the block and its views with
+every sign-off figure equal to the record (runs/release-1.0.rst). Sign-off
+covers SS, TT and FF in the func and shift modes. One row stays in
 `signoff/pending`, a `tool:` row: the sign-off command refuses the project's
 tighter IR limit (the block's 2.1% share of the 2.5%), so it judges the drop
 at 2.5%, and the own check `make check-ir-drop` holds the block to 2.1% and
-passes. The outline is frozen at 224.64 x 112.32 um. See [Results](#results).
+passes. The outline is frozen at 224.64 x 112.32 um. See [Results](#results)
+and [Open items](#open-items).
 
 ![Placement of run tw-220 by unit, with its legend](runs/tw-220-placement.png)
 
@@ -31,6 +34,7 @@ passes. The outline is frozen at 224.64 x 112.32 um. See [Results](#results).
 | `doc/interface.rst` | what is seen at the ports and registers |
 | `doc/design_review.rst` | the review table of the architecture plan |
 | `doc/integration.rst` | notes for the top-level owner |
+| `doc/release.rst` | release notes: figures, view checksums, known limitations |
 | `runs/README.rst` | every implementation run and what it decided |
 
 ## Required tools
@@ -84,11 +88,12 @@ sign-off command's checks for the others). The signed-off layout is
 tw-220-eco2: run tw-220 (main's RTL of commit f297752) and both ECO rounds
 (runs/tw-220.rst, runs/eco-220.rst), flow of commit bdd4dac. Its whole
 `signoff run --record` says SIGNOFF PASS (runs/signoff.csv), and the own
-checks (`make own-checks`) all pass on it. `signoff run --release` on the
-same layout also says SIGNOFF PASS (30 groups, the record among them). Not
-yet done: `make signoff` from a fresh clone (the base stages were built in
-earlier sessions from the same committed files; the ECO rounds were rebuilt
-in this one and repeated byte for byte), the release notes and release 1.0.
+checks (`make own-checks`) all pass on it. The release run, `signoff run
+--release` on the same layout, says SIGNOFF PASS
+(30 groups pass, lock and record among them; runs/release-1.0.rst). The figures below are the
+release run's; they equal the record's. `make signoff` in a fresh clone
+(eight threads) rebuilt the layout and views and gave the same 92 sign-off
+figures, apart from a simulation's run time (runs/release-1.0.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -143,3 +148,36 @@ What the closure did, each in its run record:
 | estimate correlation | per-layer values fitted; worst-100 gap at global route 49.2 to 21.0 ps; the base run's final extraction has no cut resistances and read setup 8.1 ps better than sign-off on tw-220; the second ECO round and its final report extract with them and read setup within 0.01 ps of sign-off | runs/rc-correlation-220.rst, runs/tw-220.rst, runs/eco-220.rst |
 | routed-database ECO | round 1: clock step, 17 repair buffers, 54 resized, 73 hold buffers, 213 nets rerouted; with the tree's non-default rule taken off, its routing ends with 22 markers between new nets and unchanged neighbours. Round 2: 1 threshold-voltage swap and 4 hold buffers on an extraction with cut resistances, 301 nets rerouted around the markers, 0 markers | runs/eco-220.rst |
 | hold buffers | 8,279 of 9,109 on scan hops between clock leaves in grid-220; chains restitched after the tree, 1,207 hold buffers in tw-220-eco2 | runs/hold-220.rst, runs/restitch-220.rst |
+
+## Hand-off views
+
+```
+make views        # build/views: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC func/shift
+make trial-top    # eight instances on the views, ports timed against the budgets
+```
+
+`make views` runs the flow and both ECO rounds first, where they are not up
+to date. The LEF, Liberty and SDC views are committed in `views/`; sign-off's
+`rebuilt` check fails where a committed view differs from the one just built.
+The GDS, netlist and SPEF are built only; doc/release.rst lists the release
+run's checksums. doc/integration.rst says how to place, connect and time the
+block.
+
+## Open items
+
+- IR limit of the block's share: `signoff/pending` row `pasilla_chz:ir`
+  (`tool:`); the sign-off command refuses `[limits] ir_drop_pct = 2.1`, and
+  the own check `make check-ir-drop` stands in (1.92% and 1.81%).
+- Register clock tree lateness at its cause (design review, row 27): the
+  latest registers arrive about 110 ps after the mean at SS; the ECO fixed
+  only what it set (port skew, input hold, setup).
+- The base run's final report extracts without cut resistances (design
+  review, row 29); the second ECO round and its final report do.
+- The second ECO round's stop after four marker rounds (FLW-0972) has not
+  been seen to fail.
+- Net names that Yosys derives from the RTL file's absolute path make the
+  DEF, netlist and SPEF of builds in different folders differ in those
+  names.
+- Limitations of the design itself (filter droop and stopband of the
+  96-tap prototype, typical-only register-file views, assumed register-file
+  power): doc/release.rst.
