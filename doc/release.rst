@@ -4,22 +4,21 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Pasilla-CHZ is the layout of run tw-220-eco2 and the views
-written from it, at the commit that adds these notes. Its build inputs
-(RTL, constraints, flow, scripts, sign-off configuration and committed views)
-are those of commit 6375d04; the release commit adds only documents and run
-records. Run tw-220-eco2 is run tw-220 (RTL of commit f297752) after both
-rounds of the routed-database ECO (``make eco``, ``flow/eco.tcl`` and
-``flow/eco2.tcl``).
+Release 1.0 of Pasilla-CHZ is commit 3f457f7 (tag ``v1.0``): the layout of
+run tw-220-eco2 and the views written from it. Its build inputs (RTL,
+constraints, flow, scripts, sign-off configuration and committed views) are
+those of commit 6375d04; commit 3f457f7 added only documents and run
+records, and the commit after it only the release commit's name. Run
+tw-220-eco2 is run tw-220 (RTL of commit f297752) after both rounds of the
+routed-database ECO (``make eco``, ``flow/eco.tcl`` and ``flow/eco2.tcl``).
 
 The release run is ``signoff run signoff/pasilla_chz.toml --release`` on that
-layout, on a working tree whose build inputs equal commit 6375d04's (it
-ran before the documents were committed, and its report lists the checksum
-of every input it read, each equal to the record run's). It says SIGNOFF
-PASS: 30 groups pass (lock and record among them) and frozen, antenna,
-levels and faults have nothing to judge. Its figures, below, equal the
-record run's (``runs/signoff.csv``) apart from a simulation's run time
-(runs/release-1.0.rst).
+layout in a clean checkout of commit 3f457f7. It says SIGNOFF PASS: 30
+groups pass (lock and record among them), and frozen, antenna, levels and
+faults have nothing to judge. Its report lists the SHA-256 of each of the 48
+inputs that it read, each equal to the record run's, and its figures, below,
+equal the record run's (``runs/signoff.csv``) apart from a simulation's run
+time (runs/release-1.0.rst).
 
 Figures
 ~~~~~~~

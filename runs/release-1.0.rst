@@ -87,33 +87,41 @@ Results
 Release run
 -----------
 
-``signoff run signoff/pasilla_chz.toml --release -j 6`` with its own output
-folder, on main's build of tw-220-eco2, in a working tree whose build inputs
-equal commit 6375d04's (only the release notes and these records were not
-yet committed). It took 16 min 2 s, beside the start of a second fresh
-clone's flow.
+``signoff run signoff/pasilla_chz.toml --release`` with its own output
+folder, on main's build of tw-220-eco2, twice:
+
+1. with ``-j 6`` in a working tree whose build inputs equal commit
+   6375d04's (only the release notes and these records were not yet
+   committed): SIGNOFF PASS in 16 min 2 s;
+2. with ``-j 4`` in main's checkout at the release commit 3f457f7, with
+   nothing uncommitted:
+   SIGNOFF PASS in 24 min 5 s, beside a second fresh clone's flow at eight
+   threads and a DRC draw.
+
+The second run's groups, in part:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  rebuilt      6 of 6 items passed, 0 s
-   PASS  slack        36 of 36 items passed, 331 s
-   PASS  clocks       10 of 10 items passed, 502 s
-   PASS  ir           2 of 2 items passed, 913 s
+   PASS  slack        36 of 36 items passed, 440 s
+   PASS  clocks       10 of 10 items passed, 904 s
+   PASS  ir           2 of 2 items passed, 1055 s
            note: nothing fails under the pending row pasilla_chz:ir in signoff 1.6d: remove the row if its fault is mended
-   PASS  gatesim      22 of 22 items passed, 925 s
-   PASS  drc          3 of 3 items passed, 926 s
+   PASS  gatesim      22 of 22 items passed, 1279 s
+   PASS  drc          3 of 3 items passed, 1384 s
            note: the deck ran on 56 of the die's 276 windows; --seed draws others
-   PASS  mutants      2 of 2 items passed, 958 s
+   PASS  mutants      2 of 2 items passed, 1430 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS pasilla_chz: 30 passed; not applicable: frozen, antenna, levels, faults
 
-(An excerpt; the other 21 groups pass too.) Its ``report.json`` says
-``release`` true, nothing not run, and lists the same SHA-256 for each of
-its inputs (the synthesized netlist, the final database and GDS of variant
-``eco2``, the built views, the SDC, the RTL and the rest) as the record run
-of tw-220-eco2. Its 92 figures equal the record run's, apart from the RTL
-simulation's run time (2.26 s against 2.89 s).
+(An excerpt; the other groups pass too.) Each run's ``report.json`` says
+``release`` true and nothing not run, and lists the same SHA-256 for each of
+its 48 inputs (the synthesized netlist, the final database and GDS of
+variant ``eco2``, the built views, the SDC, the RTL and the rest) as the
+record run of tw-220-eco2. The 92 figures of each equal the record run's,
+apart from the RTL simulation's run time (2.26 s and 2.28 s against
+2.89 s).
 
 The pending row ``pasilla_chz:ir`` stays: sign-off reads 1.976% against its
 own 2.5%, and the row is there because the command refuses the block's 2.1%

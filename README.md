@@ -8,8 +8,8 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block with eight register-file
 macros.
 
-**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is run tw-220-eco2 and
-the views written from it (doc/release.rst). Run tw-220-eco2 is run tw-220
+**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is commit 3f457f7 (tag
+`v1.0`): run tw-220-eco2 and the views written from it (doc/release.rst). Run tw-220-eco2 is run tw-220
 (main's RTL of commit f297752) after the two rounds of the routed-database
 ECO (`make eco`, flow of commit bdd4dac). `signoff run
 signoff/pasilla_chz.toml --release` on its layout says SIGNOFF PASS (30 groups),
@@ -89,8 +89,8 @@ tw-220-eco2: run tw-220 (main's RTL of commit f297752) and both ECO rounds
 (runs/tw-220.rst, runs/eco-220.rst), flow of commit bdd4dac. Its whole
 `signoff run --record` says SIGNOFF PASS (runs/signoff.csv), and the own
 checks (`make own-checks`) all pass on it. The release run, `signoff run
---release` on the same layout, says SIGNOFF PASS
-(30 groups pass, lock and record among them; runs/release-1.0.rst). The figures below are the
+--release` on the same layout at the release commit 3f457f7, says SIGNOFF
+PASS (30 groups pass, lock and record among them; runs/release-1.0.rst). The figures below are the
 release run's; they equal the record's. `make signoff` in a fresh clone
 (eight threads) rebuilt the layout and views and gave the same 92 sign-off
 figures, apart from a simulation's run time (runs/release-1.0.rst).
