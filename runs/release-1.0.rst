@@ -123,6 +123,12 @@ record run of tw-220-eco2. The 92 figures of each equal the record run's,
 apart from the RTL simulation's run time (2.26 s and 2.28 s against
 2.89 s).
 
+Sign-off's DRC runs the deck on 56 of the die's 276 windows, drawn by a
+seed. Four other draws on the same layout, ``signoff run --only drc --seed
+N`` for N = 2 to 5 (four threads, each with its own output folder), each
+passed 3 of 3 items; the draws may overlap, and no run covered all 276
+windows.
+
 The pending row ``pasilla_chz:ir`` stays: sign-off reads 1.976% against its
 own 2.5%, and the row is there because the command refuses the block's 2.1%
 share as a project limit (``signoff validate`` on a copy of the
