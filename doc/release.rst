@@ -8,7 +8,8 @@ Release 1.0 of Pasilla-CHZ is commit 3f457f7 (tag ``v1.0``): the layout of
 run tw-220-eco2 and the views written from it. Its build inputs (RTL,
 constraints, flow, scripts, sign-off configuration and committed views) are
 those of commit 6375d04; commit 3f457f7 added only documents and run
-records, and the commit after it only the release commit's name. Run
+records, and the commits after it only the release's name and run
+records. Run
 tw-220-eco2 is run tw-220 (RTL of commit f297752) after both rounds of the
 routed-database ECO (``make eco``, ``flow/eco.tcl`` and ``flow/eco2.tcl``).
 
@@ -116,16 +117,17 @@ Rebuilding from a clean clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs the flow, both ECO rounds, the views, a whole
-``signoff run`` and the own checks. In a fresh clone at eight flow threads it
+``signoff run`` and the own checks. In a fresh clone of commit 6375d04 it
+took 13,431 s (3 h 44 min) in one call at eight flow threads, with other runs
+beside it part of the time. Its sign-off run said SIGNOFF PASS with the
+record check within 2% on all 18 figures, its 92 figures equalled the
+release figures apart from a simulation's run time, and its LEF, Liberty and
+SDC views equalled the committed ones byte for byte. An earlier fresh clone
 took 11,920 s for ``make final`` (commit 21a9135, whose base-flow inputs equal
 this release's; 2,460 s of it with the detailed routing stopped while another
 routing ran) and 6,149 s for ``make signoff`` after a fast-forward to commit
-6375d04: about 4 h 20 min without the stop. Its sign-off run said SIGNOFF
-PASS with the record check within 2% on all 18 figures, and its 92 figures
-equalled the release figures apart from a simulation's run time. Its LEF,
-Liberty and SDC views equalled the committed ones byte for byte
-(runs/release-1.0.rst). Detailed routing takes about 31 GB; allow 40 GB of
-memory.
+6375d04, with the same results (runs/release-1.0.rst). Detailed routing
+takes about 31 GB; allow 40 GB of memory.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

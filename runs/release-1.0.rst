@@ -84,6 +84,25 @@ Results
   2.000:1 and 58.2%, clock slew 63.4 ps, IR 1.92% and 1.81%, register-file
   clock lead 33.6 ps at FF and 57.5 ps at SS).
 
+Second fresh clone, one call
+----------------------------
+
+A second clone of commit 6375d04 (the release's build inputs), with
+``build`` linked to an empty folder, ran ``make signoff`` in one call at
+eight flow threads: 13,431 s (3 h 44 min), from 18:38 to 22:22 UTC, with the
+release runs, a CI rehearsal and the DRC draws beside it part of the time.
+Its base stages took 7,709 s by the flow's table (detailed routing 5,352 s,
+29.9 GB at its peak; global routing 794 s; clock tree 405 s; global
+placement 294 s), and the ECO rounds, views, sign-off run and own checks
+the rest.
+
+Its ``signoff run`` said SIGNOFF PASS (29 groups, record 18 of 18, rebuilt 6
+of 6), its 92 figures equal the record run's apart from the RTL simulation's
+run time (2.09 s against 2.89 s), its LEF, Liberty and SDC views equal the
+committed ones byte for byte, its final DEF, netlist and SPEF equal main's
+once the checkout path (and the SPEF's date line) is replaced, and every own
+check passes with the same figures.
+
 Release run
 -----------
 

@@ -91,9 +91,10 @@ tw-220-eco2: run tw-220 (main's RTL of commit f297752) and both ECO rounds
 checks (`make own-checks`) all pass on it. The release run, `signoff run
 --release` on the same layout at the release commit 3f457f7, says SIGNOFF
 PASS (30 groups pass, lock and record among them; runs/release-1.0.rst). The figures below are the
-release run's; they equal the record's. `make signoff` in a fresh clone
-(eight threads) rebuilt the layout and views and gave the same 92 sign-off
-figures, apart from a simulation's run time (runs/release-1.0.rst).
+release run's; they equal the record's. `make signoff` in a fresh clone, in
+one call of 13,431 s at eight threads, rebuilt the layout and views and gave
+the same 92 sign-off figures, apart from a simulation's run time
+(runs/release-1.0.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
