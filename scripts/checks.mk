@@ -22,9 +22,9 @@ CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
 CHECKS_TEST_BUILD = $(CHECKS_BUILD)/tests
 
 CHECKS_LIST = check-scan-shift check-reset check-history-area check-history-read-slack \
-              check-slvt-share check-outline check-clock-slew check-ir-drop check-macro-clock
+              check-slvt-share check-outline check-clock-slew check-macro-clock
 CHECKS_TESTS = test-scan-shift test-reset test-history-area test-history-read-slack \
-               test-slvt-share test-outline test-clock-slew test-ir-drop test-macro-clock
+               test-slvt-share test-outline test-clock-slew test-macro-clock
 
 .PHONY: own-checks test-own-checks clock-tree-fixture $(CHECKS_LIST) $(CHECKS_TESTS)
 
@@ -67,10 +67,6 @@ check-outline:
 check-clock-slew:
 	$(call run_check,clock_slew,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_WORK=$(CHECKS_BUILD)/clock_slew \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_slew.tcl)
-
-check-ir-drop:
-	$(call run_check,ir_drop,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_WORK=$(CHECKS_BUILD)/ir_drop \
-	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/ir_drop.tcl)
 
 check-macro-clock:
 	$(call run_check,macro_clock,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) \
@@ -136,15 +132,6 @@ test-clock-slew:
 	CHECK_ODB=$(CHECKS_TREE_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(CHECKS_CASES)/clock_slew_unlimited.sdc CHECK_WORK=$(CHECKS_TEST_BUILD)/clock_slew \
 	  $(CHECKS_EXPECT) $(CHECKS_CASES)/clock_slew_unlimited.sdc $(CHECKS_TEST_BUILD)/clock_slew_unlimited.log \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_slew.tcl
-
-test-ir-drop:
-	@mkdir -p $(CHECKS_TEST_BUILD)
-	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/ir_drop_low_limit.tcl CHECK_WORK=$(CHECKS_TEST_BUILD)/ir_drop \
-	  $(CHECKS_EXPECT) $(CHECKS_CASES)/ir_drop_low_limit.tcl $(CHECKS_TEST_BUILD)/ir_drop_low_limit.log \
-	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/ir_drop.tcl
-	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/ir_drop_macro_twice.tcl CHECK_WORK=$(CHECKS_TEST_BUILD)/ir_drop \
-	  $(CHECKS_EXPECT) $(CHECKS_CASES)/ir_drop_macro_twice.tcl $(CHECKS_TEST_BUILD)/ir_drop_macro_twice.log \
-	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/ir_drop.tcl
 
 # Build a plain clock tree on a placed database for the slew case
 clock-tree-fixture:

@@ -19,6 +19,22 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# Power at the workload, judged over its steady window: from the clock edge
+# that ends cycle 92 of the workload run, the boundary of frame 0 at which
+# the configuration packet (its tlast beat in cycle 89) becomes active, to
+# the edge that ends cycle 3452, which takes the last sample beat (frame
+# 105's boundary): 3,360 cycles, edges at (cycle + 1.5) x 0.8138 ns
+# (specification, Power). The run's last 1,115 cycles, idle input and
+# drain, are left out.
+[power]
+from_ns = 76.09
+to_ns = 2810.46
+
+# Release 1.1: at most 100 mW at the workload, typical corner
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
 # Clock port, driven like the data inputs
 [[timing.port]]
 name = "clk"
