@@ -12,6 +12,11 @@ CHECKS_SPEF ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 CHECKS_TREE_ODB ?= $(CHECKS_ODB)
 CHECKS_BUILD ?= $(CHECKS_PROJECT)/build/checks
 CHECKS_THREADS ?= 3
+CHECKS_ACTIVITY ?= $(CHECKS_PROJECT)/build/signoff/pasilla_chz/activity/activity.tcl
+CHECKS_POWER_WORK ?= $(CHECKS_BUILD)/power_table
+CHECKS_POWER_LABEL ?= workload
+CHECKS_POWER_WINDOW ?= $(CHECKS_PROJECT)/signoff/pasilla_chz.toml
+CHECKS_POWER_COMPARE ?=
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -26,7 +31,7 @@ CHECKS_LIST = check-scan-shift check-reset check-history-area check-history-read
 CHECKS_TESTS = test-scan-shift test-reset test-history-area test-history-read-slack \
                test-slvt-share test-outline test-clock-slew test-macro-clock
 
-.PHONY: own-checks test-own-checks clock-tree-fixture $(CHECKS_LIST) $(CHECKS_TESTS)
+.PHONY: own-checks test-own-checks clock-tree-fixture power-table test-power-table $(CHECKS_LIST) $(CHECKS_TESTS)
 
 # Run a check with its log
 # A tool that stops without a verdict still fails the target.
@@ -144,3 +149,21 @@ test-macro-clock:
 	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_EXPECT) \
 	  $(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_TEST_BUILD)/macro_clock_on_leaf.log \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl
+
+# Power by unit, class and clock gate at TT with sign-off's workload activity
+# CHECKS_POWER_COMPARE names the work folder of an earlier table whose
+# totals go beside these. CHECKS_POWER_WINDOW gives the cycle count of
+# sign-off's power window; leave it empty for an activity over another span.
+power-table:
+	$(call run_check,power_table_measure,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_ACTIVITY=$(CHECKS_ACTIVITY) \
+	  CHECK_WORK=$(CHECKS_POWER_WORK) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/power_table.tcl)
+	$(call run_check,power_table,$(PYTHON) $(CHECKS_PROJECT)/scripts/power_table.py --work $(CHECKS_POWER_WORK) \
+	  --limits $(CHECKS_PROJECT)/signoff/pasilla_chz.limits.toml $(if $(CHECKS_POWER_WINDOW),--window $(CHECKS_POWER_WINDOW)) \
+	  --label $(CHECKS_POWER_LABEL) $(if $(CHECKS_POWER_COMPARE),--compare $(CHECKS_POWER_COMPARE)))
+
+test-power-table:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_ACTIVITY=$(CHECKS_CASES)/power_table_truncated.tcl \
+	  CHECK_WORK=$(CHECKS_TEST_BUILD)/power_table $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/power_table_truncated.tcl $(CHECKS_TEST_BUILD)/power_table_truncated.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/power_table.tcl
