@@ -18,6 +18,7 @@
   "rtl/fraction_multiplier.v",
   "rtl/input_capture.v",
   "rtl/output_merge.v",
+  "rtl/ram_clock_gate.v",
   "rtl/reset_leaf.v",
   "rtl/reset_tree.v",
   "rtl/sample_buffer.v",

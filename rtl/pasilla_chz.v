@@ -164,6 +164,7 @@ module pasilla_chz #(
     for (t = 0; t < TAPS; t = t + 1) begin : tap_ram
       tap_ram u_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .read_enable(ram_read_enable[t]),
         .read_address(ram_read_address[5*t +: 5]),
         .read_data(ram_read_data[46*t +: 46]),

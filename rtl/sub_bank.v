@@ -69,6 +69,7 @@ module sub_bank (
     for (slot_index = 0; slot_index < 2; slot_index = slot_index + 1) begin : sub_ram
       sub_ram u_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .read_enable(read_enable[slot_index]),
         .read_address(read_address[6*slot_index +: 6]),
         .read_data(read_data[64*slot_index +: 64]),

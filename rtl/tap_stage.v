@@ -202,7 +202,11 @@ module tap_stage #(
     end else begin : inner
       reg [22:0] partial_read;
 
-      assign read_enable = slot_valid;
+      // Read each word once per slot pair
+      // The Q slot follows its I slot with the same address, and the
+      // register file holds the word read for the I slot, so the Q slot
+      // takes its half without a read of its own.
+      assign read_enable = slot_valid & ~slot_quadrature;
       assign read_address = {slot_parity, slot_branch};
 
       always @(posedge stage_clock) begin
