@@ -435,8 +435,9 @@ and the cycles of every later output beat depend only on the input from the
 end of the reset on. ``m_axis_tdata`` is undefined in cycles in which
 ``m_axis_tvalid`` is low.
 
-Every clock-gate enable includes the internal reset, so gated registers see
-the reset while their unit is idle. The minimum reset length is 64 cycles of
+Every clock-gate enable in front of flip-flops includes the internal reset,
+so gated registers see the reset while their unit is idle. The register
+files' gates do not, because the register files are not reset. The minimum reset length is 64 cycles of
 ``rst_n`` low, which covers the four-cycle reset tree and the deepest pipeline
 that the reset clears. The macros are not cleared; the fill counts make every
 unit ignore words written before the reset.
@@ -449,7 +450,14 @@ into one of eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifted at
 200 MHz with ``scan_en`` = 1. The RTL declares the scan ports and drives
 ``scan_out`` low. ``scan_en`` must be 0 in functional operation. Clock gating uses the ASAP7 integrated clock gate behind the
 ``clock_gate`` wrapper, with ``scan_en`` on its test enable, at unit level on
-the units' valid or enable signals.
+the units' valid or enable signals. Each word of the Farrow history register
+file has a gate of its own, open on the cycles that write the word. Each
+register file's ``rclk`` and ``wclk`` have a gate of their own
+(``ram_clock_gate``, the kit's ICGx4), enabled by the register file's read
+and write enable, so a port is clocked only on the cycles that use it. A tap
+stage reads each word of the register file above it once per slot pair, on
+the I slot. The Q slot takes the upper half of the same word, which the
+register file holds while its read clock is stopped.
 
 Pipeline and latency
 --------------------
@@ -574,11 +582,20 @@ straps, which are the block's supply pins. The drops of the SoC grid and of
 the block's grid add, so the 2.5% is shared between the two levels. The
 block's grid may drop at most 2.1% (14.7 mV at 0.7 V) from its M9 pins, taken
 as ideal supplies, and the SoC grid at most 0.4% (2.8 mV) from its supply to
-every M9 pin of each instance. The signed-off layout (run tw-220-eco2)
-measured 1.98% on VDD and 1.87% on VSS at sign-off, and 1.92% and 1.81% by
-the project's own check against the 2.1% share. The sign-off command still judges the block at the locked 2.5%, because
-it refuses a project value for a limit that the locked file already sets. SLVT cells are limited to 32% of
+every M9 pin of each instance. Sign-off judges the block's grid at its
+2.1% share. SLVT cells are limited to 32% of
 the cells; the signed-off layout has 22.36%.
+
+The block's power is judged at TT on the workload run of the testbench, over
+its steady window. The window opens at the clock edge that ends cycle 92,
+the boundary of frame 0, at which the configuration packet (its ``tlast``
+beat in cycle 89) becomes the active copy. It closes at the edge that ends
+cycle 3452, which takes the last sample beat and completes frame 105. With
+the edge that ends cycle ``c`` at (``c`` + 1.5) x 0.8138 ns in the
+testbench, that is 76.09 ns to 2810.46 ns, 3,360 cycles of sustained input.
+The 1,115 cycles of the run after it, idle input and drain, are left out, so
+stopped clocks in idle units count no savings. The block must draw at most
+100 mW in that window (release 1.1). Release 1.0 drew 125.19 mW there.
 
 .. list-table:: Power grid (``flow/pdn.tcl``)
    :header-rows: 1

@@ -41,7 +41,7 @@ module farrow_stage (
   // Keep the channel state
   // The accumulators and pointers have no reset because the router marks
   // every channel fresh after reset, and a fresh beat loads both before use.
-  reg [23:0] accumulator [0:15];
+  wire [23:0] accumulator [0:15];
   reg [1:0]  oldest [0:15];
 
   // Place the three history words of the channel
@@ -109,10 +109,36 @@ module farrow_stage (
       beat_phase_next <= phase_next;
       oldest[beat_channel] <= beat_oldest;
     end
-    if (slot_second) begin
-      accumulator[beat_channel] <= beat_phase_next;
-    end
   end
+
+  // Clock each channel's accumulator only when it is written
+  // A channel's accumulator is written once per beat of that channel, while
+  // the stage's own gate is open on nearly every cycle. The hold
+  // multiplexer stays, so a gate opened by the reset changes nothing.
+  genvar channel;
+
+  generate
+    for (channel = 0; channel < 16; channel = channel + 1) begin : channel_phase
+      wire write_phase = slot_second && beat_channel == channel;
+      wire phase_clock;
+      reg  [23:0] stored;
+
+      clock_gate u_cg (
+        .clk(gated_clock),
+        .enable(write_phase | reset),
+        .scan_en(scan_en),
+        .gated_clock(phase_clock)
+      );
+
+      always @(posedge phase_clock) begin
+        if (write_phase) begin
+          stored <= beat_phase_next;
+        end
+      end
+
+      assign accumulator[channel] = stored;
+    end
+  endgenerate
 
   // Hold the beat for its history cycles
   reg [3:0]  history_channel;
@@ -151,6 +177,8 @@ module farrow_stage (
 
   farrow_history u_history (
     .clk(gated_clock),
+    .reset(reset),
+    .scan_en(scan_en),
     .read_address0(beat_address0),
     .read_address1(beat_address1),
     .read_address2(beat_address2),
