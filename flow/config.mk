@@ -14,7 +14,10 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/pasilla_chz.sdc
 export NUM_CORES = 8
 
 # Synthesis
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+# Yosys names some nets after the source file's path, so the files are
+# given relative to the project, where the flow runs, to keep the netlist
+# the same in every checkout folder.
+export VERILOG_FILES ?= $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
 export SDC_FILE = $(FLOW_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 813.8
 export CORNER = WC
