@@ -19,7 +19,8 @@ all: lint history multiplier farrow faulty
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module channel_router $(ROOT)/rtl/channel_router.v
-	$(VERILATOR) --lint-only -Wall --top-module farrow_history $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v
+	$(VERILATOR) --lint-only -Wall --top-module farrow_history $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v \
+	  $(ROOT)/rtl/clock_gate.v $(CELLS)
 	$(VERILATOR) --lint-only -Wall --top-module fraction_multiplier $(ROOT)/rtl/fraction_multiplier.v
 	$(VERILATOR) --lint-only -Wall --top-module farrow_stage $(ROOT)/rtl/farrow_stage.v \
 	  $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v $(ROOT)/rtl/fraction_multiplier.v $(ROOT)/rtl/clock_gate.v $(CELLS)
@@ -27,7 +28,7 @@ lint:
 history:
 	mkdir -p $(BUILD)/history
 	$(VERILATOR) $(TB_FLAGS) --top-module history_tb -Mdir $(BUILD)/history \
-	  history_tb.v $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v
+	  history_tb.v $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v $(ROOT)/rtl/clock_gate.v $(CELLS)
 	$(PYTHON) history_test.py --sim $(BUILD)/history/Vhistory_tb --work $(BUILD)/history --seed $(SEED)
 
 farrow:

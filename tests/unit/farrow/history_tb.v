@@ -4,7 +4,9 @@
 
 module history_tb;
 
-  reg clk = 1'b0;
+  // Start high, so that the word gates take their first enables on a
+  // falling edge before the first rising edge, as in the stage
+  reg clk = 1'b1;
   always #0.5 clk = ~clk;
 
   // Stimulus, one line a cycle
@@ -22,6 +24,8 @@ module history_tb;
 
   farrow_history u_history (
     .clk(clk),
+    .reset(1'b0),
+    .scan_en(1'b0),
     .read_address0(line[5:0]),
     .read_address1(line[11:6]),
     .read_address2(line[17:12]),
