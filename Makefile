@@ -28,11 +28,12 @@ check-vectors:
 	git diff --exit-code -- rtl/tap_coefficients.v rtl/sub_coefficients.v model/coefficients.py tests/cases
 
 # Unit tests of the RTL engineers
+# BUILD=DIR puts each unit's results in a folder of its own below DIR
 unit:
-	$(MAKE) -C tests/unit/front
-	$(MAKE) -C tests/unit/fft16
-	$(MAKE) -C tests/unit/farrow
-	$(MAKE) -C tests/unit/subbank
+	$(MAKE) -C tests/unit/front $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-front)
+	$(MAKE) -C tests/unit/fft16 $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-fft16)
+	$(MAKE) -C tests/unit/farrow $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-farrow)
+	$(MAKE) -C tests/unit/subbank $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-subbank)
 
 # Top-level testbench on the RTL
 bench:
@@ -41,9 +42,10 @@ bench:
 lint:
 	verilator --lint-only -Wall --top-module pasilla_chz rtl/*.v sim/macros/*.v sim/cells/*.v
 
-# Formal equivalence of the Farrow register file with the frozen one
+# Formal equivalence of the Farrow register file and of the gated tap and
+# sub-bank RAMs with their frozen versions
 equiv:
-	$(MAKE) -C tests/formal equiv test-equiv
+	$(MAKE) -C tests/formal equiv test-equiv ram-gates test-ram-gates $(if $(BUILD),BUILD=$(abspath $(BUILD))/formal)
 
 # Own checks of what signoff does not measure
 checks: own-checks

@@ -2,6 +2,8 @@
 
 module farrow_history (
   input  wire        clk,
+  input  wire        reset,
+  input  wire        scan_en,
   input  wire [5:0]  read_address0,
   input  wire [5:0]  read_address1,
   input  wire [5:0]  read_address2,
@@ -16,7 +18,7 @@ module farrow_history (
   input  wire [31:0] write_data1
 );
 
-  reg [31:0] word [0:47];
+  wire [31:0] word [0:47];
 
   // Register each read address as a one-hot word select per byte slice
   // One registered 6-bit address per port drove the selects of all 48 x 32
@@ -114,16 +116,37 @@ module farrow_history (
   end
 
   // Write the words, port 0 first
-  integer index;
+  // Each word has a clock gate of its own, open on the cycles that write it
+  // and in reset. A word is written on about 2% of the cycles, while the
+  // stage's own gate is open on nearly all of them. The hold multiplexer
+  // stays, so a word that its gate lets through in reset keeps its value.
+  genvar index;
 
-  always @(posedge clk) begin
-    for (index = 0; index < 48; index = index + 1) begin
-      if (write_enable0 && write_address0 == index[5:0]) begin
-        word[index] <= write_data0;
-      end else if (write_enable1 && write_address1 == index[5:0]) begin
-        word[index] <= write_data1;
+  generate
+    for (index = 0; index < 48; index = index + 1) begin : word_write
+      wire write_port0 = write_enable0 && write_address0 == index;
+      wire write_port1 = write_enable1 && write_address1 == index;
+      wire word_clock;
+
+      clock_gate u_cg (
+        .clk(clk),
+        .enable(write_port0 | write_port1 | reset),
+        .scan_en(scan_en),
+        .gated_clock(word_clock)
+      );
+
+      reg [31:0] stored;
+
+      always @(posedge word_clock) begin
+        if (write_port0) begin
+          stored <= write_data0;
+        end else if (write_port1) begin
+          stored <= write_data1;
+        end
       end
+
+      assign word[index] = stored;
     end
-  end
+  endgenerate
 
 endmodule

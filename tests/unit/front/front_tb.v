@@ -150,6 +150,7 @@ module front_tb;
     for (t = 0; t < TAPS; t = t + 1) begin : tap_ram
       tap_ram u_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .read_enable(ram_read_enable[t]),
         .read_address(ram_read_address[5*t +: 5]),
         .read_data(ram_read_data[46*t +: 46]),
@@ -189,6 +190,63 @@ module front_tb;
     rule_reset_1 <= reset[2] === 1'b1;
     rule_cycle = rule_cycle + 1;
   end
+
+  // Check the word that each slot of a stage reads
+  // Stage t reads tap_ram[t+1] on its I slot alone, and its Q slot takes the
+  // upper half of the word that the macro still holds. At each Q edge the
+  // macro must have been read one edge before at the same address, with no
+  // write to that address at that edge. At the edge after any slot, the read
+  // data must equal the word that the slot's address held before the slot's
+  // edge, which is what a read on every slot would return.
+  integer pair_slots = 0;
+  integer pair_cycle = 0;
+
+  always @(posedge clk) begin
+    pair_cycle = pair_cycle + 1;
+  end
+
+  generate
+    for (t = 0; t < TAPS - 1; t = t + 1) begin : pair_check
+      wire [4:0]  address = ram_read_address[5*(t+1) +: 5];
+      wire [45:0] word = tap_ram[t+1].u_ram.u_macro.memory[address];
+      reg         read_1 = 1'b0;
+      reg  [4:0]  address_1 = 5'd0;
+      reg         written_1 = 1'b0;
+      reg         due = 1'b0;
+      reg  [45:0] expected = 46'd0;
+
+      // Check the Q slot against its I slot's edge
+      always @(posedge clk) begin
+        if (chain_valid[t] === 1'b1 && chain_quadrature[t] === 1'b1) begin
+          if (read_1 !== 1'b1 || address_1 !== address) begin
+            $display("FAIL cycle %0d: stage %0d Q slot at address %h, the I slot's edge read %0d at %h",
+                     pair_cycle, t, address, read_1, address_1);
+            $fatal(1, "front_tb: Q slot word not read on its I slot");
+          end
+          if (written_1) begin
+            $display("FAIL cycle %0d: stage %0d Q slot at address %h, written at the I slot's edge",
+                     pair_cycle, t, address);
+            $fatal(1, "front_tb: Q slot word written after its read");
+          end
+          pair_slots = pair_slots + 1;
+        end
+
+        // Compare the data that the last slot takes now
+        if (due && ram_read_data[46*(t+1) +: 46] !== expected) begin
+          $display("FAIL cycle %0d: stage %0d read %h, its slot's word was %h",
+                   pair_cycle, t, ram_read_data[46*(t+1) +: 46], expected);
+          $fatal(1, "front_tb: slot read data differs from its word");
+        end
+
+        // Record this edge before its writes land
+        read_1 <= ram_read_enable[t+1] === 1'b1;
+        address_1 <= address;
+        written_1 <= ram_write_enable[t+1] === 1'b1 && ram_write_address[5*(t+1) +: 5] === address;
+        due <= chain_valid[t] === 1'b1;
+        expected <= word;
+      end
+    end
+  endgenerate
 
   // Stimulus
   // Every input changes just after a rising edge, as if driven by a flop,
@@ -299,8 +357,10 @@ module front_tb;
     label = label + 1;
     if (label >= cycles) begin
       $fclose(log);
-      $display("front_tb: done, %0d stage slots checked against the slot rule", rule_slots);
+      $display("front_tb: done, %0d stage slots checked against the slot rule, %0d Q slots against their I slots",
+               rule_slots, pair_slots);
       if (rule_slots == 0) $fatal(1, "front_tb: no slot reached the slot rule check");
+      if (pair_slots == 0) $fatal(1, "front_tb: no Q slot reached the read check");
       $finish;
     end
 

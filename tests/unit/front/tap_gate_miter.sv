@@ -39,6 +39,33 @@ module tap_slot_rule #(
 
 endmodule
 
+// Pair rule of the sample buffer
+// A Q slot has the branch and parity of the I slot before it. CHECK set
+// asserts the rule on the sample buffer instead of assuming it.
+module tap_pair_rule #(
+  parameter CHECK = 0
+) (
+  input       clk,
+  input       slot_valid,
+  input       slot_quadrature,
+  input [4:0] slot_address
+);
+
+  reg [4:0] address_1 = 5'd0;
+
+  always @(posedge clk) begin
+    address_1 <= slot_address;
+  end
+
+  wire broken = slot_valid && slot_quadrature && slot_address != address_1;
+
+  always @(*) begin
+    if (CHECK) assert (!broken);
+    else assume (!broken);
+  end
+
+endmodule
+
 // Sample buffer against the slot rule, for any input
 module tap_slot_rule_check (
   input        clk,
@@ -53,14 +80,23 @@ module tap_slot_rule_check (
     .inputs({reset, sample_valid, sample_data, frame_done})
   );
 
-  wire slot_valid;
-  wire slot_quadrature;
+  wire       slot_valid;
+  wire       slot_quadrature;
+  wire [3:0] slot_branch;
+  wire       slot_parity;
 
   sample_buffer u_samples (
     .clk(clk), .reset(reset), .scan_en(1'b0),
     .sample_valid(sample_valid), .sample_data(sample_data), .frame_done(frame_done),
-    .slot_valid(slot_valid), .slot_branch(), .slot_quadrature(slot_quadrature), .slot_parity(), .slot_fill(),
-    .slot_sample(), .frame_start()
+    .slot_valid(slot_valid), .slot_branch(slot_branch), .slot_quadrature(slot_quadrature),
+    .slot_parity(slot_parity), .slot_fill(), .slot_sample(), .frame_start()
+  );
+
+  tap_pair_rule #(.CHECK(1)) u_pair (
+    .clk(clk),
+    .slot_valid(slot_valid),
+    .slot_quadrature(slot_quadrature),
+    .slot_address({slot_parity, slot_branch})
   );
 
   tap_slot_rule #(.CHECK(1)) u_rule (
@@ -89,8 +125,11 @@ endmodule
 
 // Compare two stages
 // The valid strobes must agree in every cycle, and the fields that they
-// qualify whenever they are high.
-module tap_compare (
+// qualify whenever they are high. READS cleared lets stage a read on a
+// subset of stage b's cycles, at the same address.
+module tap_compare #(
+  parameter READS = 1
+) (
   input        next_valid_a,
   input        next_valid_b,
   input [22:0] next_fields_a,
@@ -107,7 +146,8 @@ module tap_compare (
 
   always @(*) begin
     assert (next_valid_a == next_valid_b);
-    assert (read_enable_a == read_enable_b);
+    if (READS) assert (read_enable_a == read_enable_b);
+    else if (read_enable_a) assert (read_enable_b);
     assert (write_enable_a == write_enable_b);
     if (next_valid_a) assert (next_fields_a == next_fields_b);
     if (read_enable_a) assert (read_address_a == read_address_b);
@@ -183,11 +223,15 @@ module tap_gate_mutant_miter #(
 
 endmodule
 
-// Stage 3 against the copy whose RAM reads in every cycle
+// Stage 3 against release 1.0's, which reads its RAM on every slot
 // memory_word stands for the addressed word of tap_ram[4] at each edge,
-// which stage 4 may rewrite at any time. Both copies read the same address
-// whenever the original reads.
-module tap_read_enable_miter (
+// which stage 4 may rewrite at any edge but the I slot's edge of a pair.
+// Stage 3 reads on the I slot alone and takes the Q half from the word that
+// the RAM still holds; the frozen stage reads on both slots. HELD cleared
+// lets stage 4 write at the I slot's edge too.
+module tap_read_enable_miter #(
+  parameter HELD = 1
+) (
   input        clk,
   input        reset,
   input        slot_valid,
@@ -211,6 +255,24 @@ module tap_read_enable_miter (
     .slot_quadrature(slot_quadrature)
   );
 
+  tap_pair_rule u_pair (
+    .clk(clk),
+    .slot_valid(slot_valid),
+    .slot_quadrature(slot_quadrature),
+    .slot_address({slot_parity, slot_branch})
+  );
+
+  // Hold the word over the edge that reads a pair's I slot
+  reg [45:0] word_1 = 46'd0;
+
+  always @(posedge clk) begin
+    word_1 <= memory_word;
+  end
+
+  always @(*) begin
+    if (HELD && slot_valid && slot_quadrature) assume (memory_word == word_1);
+  end
+
   wire        next_valid_a, next_valid_b;
   wire [22:0] next_fields_a, next_fields_b;
   wire        read_enable_a, read_enable_b;
@@ -220,10 +282,10 @@ module tap_read_enable_miter (
   reg  [45:0] read_data_a = 46'd0;
   reg  [45:0] read_data_b = 46'd0;
 
-  // Read on enabled edges, and on every edge
+  // Read on each stage's enabled edges
   always @(posedge clk) begin
     if (read_enable_a) read_data_a <= memory_word;
-    read_data_b <= memory_word;
+    if (read_enable_b) read_data_b <= memory_word;
   end
 
   tap_stage #(.TAP(3), .TAPS(6)) u_gold (
@@ -237,7 +299,7 @@ module tap_read_enable_miter (
     .write_enable(write_enable_a), .write_address(write_fields_a[50:46]), .write_data(write_fields_a[45:0])
   );
 
-  tap_stage #(.TAP(3), .TAPS(6)) u_mutant (
+  tap_stage_frozen #(.TAP(3), .TAPS(6)) u_frozen (
     .clk(clk), .reset(reset), .scan_en(1'b0),
     .slot_valid(slot_valid), .slot_branch(slot_branch), .slot_quadrature(slot_quadrature),
     .slot_parity(slot_parity), .slot_fill(slot_fill), .slot_sample(slot_sample),
@@ -248,7 +310,7 @@ module tap_read_enable_miter (
     .write_enable(write_enable_b), .write_address(write_fields_b[50:46]), .write_data(write_fields_b[45:0])
   );
 
-  tap_compare u_compare (
+  tap_compare #(.READS(0)) u_compare (
     .next_valid_a(next_valid_a), .next_valid_b(next_valid_b),
     .next_fields_a(next_fields_a), .next_fields_b(next_fields_b),
     .read_enable_a(read_enable_a), .read_enable_b(read_enable_b),

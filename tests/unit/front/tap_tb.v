@@ -85,15 +85,26 @@ module tap_tb;
   integer     gap;
   reg  [15:0] value;
 
-  // Answer reads one cycle later, as the macro does
+  // Answer reads one cycle later and hold the word otherwise, as the macro does
+  // Each slot expects the word that its address holds at its edge. The stage
+  // above rewrites a word after the Q slot of its pair, so a slot that takes
+  // a word not read at its own pair's I edge fails.
+  reg  [45:0] memory [0:31];
+  integer     address;
+
+  initial begin
+    for (address = 0; address < 32; address = address + 1) begin
+      memory[address] = {$random, $random};
+    end
+  end
+
   always @(posedge clk) begin
     if (read_enable) begin
-      word = {$random, $random};
-      read_data <= word;
-    end else begin
-      read_data <= {46{1'bx}};
+      read_data <= memory[read_address];
     end
     if (slot_valid) begin
+      word = memory[{slot_parity, slot_branch}];
+      if (slot_quadrature) memory[{slot_parity, slot_branch}] = {$random, $random};
       above = (TAP == TAPS - 1 || !slot_fill) ? 23'd0 : (slot_quadrature ? word[45:23] : word[22:0]);
       product = coefficient * $signed(slot_sample);
       total = (product >>> 11) + $signed(above);

@@ -12,9 +12,9 @@ RTL_DIR ?= $(ROOT)/rtl
 
 TB_FLAGS := --binary --timing -j $(THREADS)
 
-CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
+CELLS := $(ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v $(ROOT)/sim/cells/ICGx4_ASAP7_75t_R.v
 MACROS := $(ROOT)/sim/macros/fakeregfile_64x64.v
-SUBBANK := $(addprefix $(RTL_DIR)/,sub_bank.v sub_filter.v sub_ram.v sub_coefficients.v fft8.v fft8_twiddle.v clock_gate.v)
+SUBBANK := $(addprefix $(RTL_DIR)/,sub_bank.v sub_filter.v sub_ram.v sub_coefficients.v fft8.v fft8_twiddle.v clock_gate.v ram_clock_gate.v)
 MERGE := $(addprefix $(RTL_DIR)/,output_merge.v clock_gate.v)
 
 .PHONY: all lint subbank merge faulty filter-low-bit
