@@ -1,9 +1,6 @@
 # Clock tree completion
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set early 36e-12
-set early_limit 30e-12
 source /opt/signoff/sdc.tcl
 
 # Buffer the clock port at its pin
@@ -35,173 +32,6 @@ dict for {corner seconds} $mean_arrival {
   utl::info FLW 942 [format "mean register clock arrival at %s: %.1f ps" $corner [expr {$seconds * 1e12}]]
 }
 
-# Collect the ungated tree nets with their arrival at every corner
-# The register files take the free-running clock, so the walk from each
-# macro's own clock net passes clock buffers only and stops at clock gates.
-proc tree_nets {root clock_name} {
-  set found {}
-  set queue [list $root]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set pin [sta::find_pin [$driver getName /]]
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if {[dict exists $arrivals $clock_name]} {
-        lassign [$driver getAvgXY] ok x y
-        lappend found [list $net [dict get $arrivals $clock_name] $x $y]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Pick the tree net that arrives closest before each corner's limit
-# Every picosecond too early costs setup on paths into the macro, and every
-# micrometre of wire adds delay, so both count against a candidate.
-proc nearest_source {candidates x y limits} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best {}
-  foreach candidate $candidates {
-    lassign $candidate net arrivals net_x net_y
-    set margin 1.0
-    dict for {corner limit} $limits {
-      if {![dict exists $arrivals $corner]} {
-        set margin -1.0
-        break
-      }
-      set margin [expr {min($margin, $limit - [dict get $arrivals $corner])}]
-    }
-    if {$margin < 0} {
-      continue
-    }
-    set cost [expr {$margin * 1e12 + (abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $net $cost]
-    }
-  }
-  return [lindex $best 0]
-}
-
-proc pin_arrivals {pin_name clock_name} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin $pin_name]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals $clock_name]} {
-    utl::error FLW 946 "$pin_name has no clock arrival"
-  }
-  return [dict get $arrivals $clock_name]
-}
-
-# Hang each register file on a buffer of its own
-# The buffer's input goes on the nearest tree net that clocks the macro at
-# least 36 ps before the mean register arrival at every corner, which keeps
-# the macro inputs' 50 ps hold off the data path's critical margin. The aim
-# is 6 ps above the specification's 30 ps, because the picked arrival missed
-# it by 0.9 ps at FF in run grid-220. The first pick assumes 12 ps for the
-# buffer and its load. Later rounds use the delay measured from the tree net
-# to the macro pin.
-set dbu [$block getDbUnitsPerMicron]
-set buffers {}
-foreach macro_name [dict keys $::macro_clock_nets] {
-  set macro [$block findInst $macro_name]
-  lassign [[$macro findITerm rclk] getAvgXY] found pin_x pin_y
-  set candidates [tree_nets [$block findNet [dict get $::macro_clock_nets $macro_name]] $clock_name]
-  set limits [dict map {corner seconds} $mean_arrival {expr {$seconds - $early - 12e-12}}]
-  set source_net [nearest_source $candidates $pin_x $pin_y $limits]
-  if {$source_net eq ""} {
-    utl::error FLW 943 "no tree net clocks $macro_name early enough"
-  }
-  set name [string map {/ _ \\ "" \[ _ \] _} $macro_name]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
-  # The buffer stands 2.5 um out from the macro's pin edge: the west edge
-  # unmirrored, the east edge for a mirrored (MY) macro.
-  set macro_box [$macro getBBox]
-  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    $buffer setLocation [expr {[$macro_box xMax] + round(2.5 * $dbu) - [$buffer_master getWidth]}] $pin_y
-  } else {
-    $buffer setLocation [expr {[$macro_box xMin] - round(2.5 * $dbu)}] $pin_y
-  }
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $source_net
-  set macro_net [odb::dbNet_create $block clknet_$name]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach pin {rclk wclk} {
-    [$macro findITerm $pin] connect $macro_net
-  }
-  dict set buffers $macro_name [list $buffer $candidates $pin_x $pin_y]
-}
-detailed_placement
-estimate_parasitics -placement
-
-for {set round 1} {$round <= 3} {incr round} {
-  set moved 0
-  dict for {macro_name entry} $buffers {
-    lassign $entry buffer candidates pin_x pin_y
-    set input [$buffer findITerm A]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      set source_pin [[lindex [[$input getNet] getBTerms] 0] getName]
-    } else {
-      set source_pin [$driver getName /]
-    }
-    set source_arrivals [pin_arrivals $source_pin $clock_name]
-    set macro_arrivals [pin_arrivals "$macro_name/rclk" $clock_name]
-    set short 0
-    set limits {}
-    dict for {corner seconds} $macro_arrivals {
-      set lead [expr {[dict get $mean_arrival $corner] - $seconds}]
-      if {$lead < $early} {
-        set short 1
-      }
-      set delay [expr {$seconds - [dict get $source_arrivals $corner]}]
-      dict set limits $corner [expr {[dict get $mean_arrival $corner] - $early - $delay - 2e-12}]
-    }
-    if {!$short} {
-      continue
-    }
-    set source_net [nearest_source $candidates $pin_x $pin_y $limits]
-    if {$source_net eq ""} {
-      utl::warn FLW 948 "no tree net clocks $macro_name early enough"
-      continue
-    }
-    $input disconnect
-    $input connect $source_net
-    incr moved
-  }
-  if {!$moved} {
-    break
-  }
-  estimate_parasitics -placement
-}
-
-# Report macro clock arrival against the registers
-dict for {macro_name entry} $buffers {
-  set source_name [[[[lindex $entry 0] findITerm A] getNet] getName]
-  dict for {corner seconds} [pin_arrivals "$macro_name/rclk" $clock_name] {
-    set lead [expr {([dict get $mean_arrival $corner] - $seconds) * 1e12}]
-    utl::info FLW 945 [format "%s clocked %.1f ps before the registers at %s, from %s" $macro_name $lead $corner $source_name]
-    if {$lead < $early_limit * 1e12} {
-      utl::warn FLW 947 [format "%s is clocked only %.1f ps early at %s" $macro_name $lead $corner]
-    }
-  }
-}
-
 # Repair the clock nets
 repair_clock_nets
 estimate_parasitics -placement
@@ -209,41 +39,50 @@ estimate_parasitics -placement
 # Upsize clock drivers over 80% of the clock-path limit
 # The SDC limits clock transitions to 80 ps, and extraction reads clock
 # slews above the placement estimate, so each driver is held to 64 ps at SS.
+# This runs again once the register-file clock gates are on their tree nets.
 set clock_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-for {set round 1} {$round <= 3} {incr round} {
-  set upsized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [sta::find_pin [$iterm getName /]] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set master_name [[[$driver getInst] getMaster] getName]
-    set size [lsearch -exact $clock_sizes $master_name]
-    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      set slew [get_property [sta::find_pin [$iterm getName /]] slew_max]
-      if {[string is double -strict $slew]} {
-        set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc upsize_clock_drivers {sizes} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set upsized 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set size [lsearch -exact $sizes [[[$driver getInst] getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        continue
+      }
+      set worst [worst_load_slew $net]
+      if {$worst > 64.0} {
+        set master_name [lindex $sizes [expr {$size + 1}]]
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $master_name]
+        utl::info FLW 949 [format "upsized %s to %s for %.1f ps on %s" [[$driver getInst] getName] $master_name $worst [$net getName]]
+        incr upsized
       }
     }
-    if {$worst > 64.0} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
-      utl::info FLW 949 [format "upsized %s to %s for %.1f ps on %s" [[$driver getInst] getName] [lindex $clock_sizes [expr {$size + 1}]] $worst [$net getName]]
-      incr upsized
+    if {!$upsized} {
+      break
     }
+    detailed_placement
+    estimate_parasitics -placement
   }
-  if {!$upsized} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
 }
+upsize_clock_drivers $clock_sizes
 
 # Buffer the far loads of clock nets that sizing cannot hold
 # A net still over 64 ps with a BUFx24 or a clock gate as its driver is
@@ -275,6 +114,9 @@ foreach net [$block getNets] {
   set driver_master [[$driver getInst] getMaster]
   set size [lsearch -exact $clock_sizes [$driver_master getName]]
   if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+    continue
+  }
+  if {[dict exists $::ram_clock_gates [[$driver getInst] getName]]} {
     continue
   }
   set worst 0.0
@@ -349,6 +191,339 @@ estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
 source $::env(FLOW_DIR)/register_tree.tcl
 estimate_parasitics -placement
+
+# Register-file clock gates
+# Each macro pin is clocked through its own gate beside the pin, and both
+# gates of a macro hang on a clock buffer of their own. Hung straight on
+# the tree (tried on tw-220's placement with the gates added), the gates
+# needed tree nets 40 to 150 um away, and their wires and 11 fF of clock
+# pins took the tree drivers to 100 to 175 ps of slew at SS even as BUFx24,
+# and moved the nets' other loads with every pick. The buffer stands
+# midway between the gates and the tree net, and its input goes on the tree
+# net that clocks the macro pins at least 36 ps before the mean register
+# arrival at every corner, and no more than 50 ps at the corner with the
+# least lead. The aim is 6 ps above the specification's 30 ps, because the
+# picked arrival missed it by 0.9 ps at FF in run grid-220. The lead at the
+# other corner follows at about the ratio of the corners' tree delays;
+# every picosecond of lead beyond the aim costs setup on paths into the
+# macro.
+set early 36e-12
+set early_limit 30e-12
+set late_limit 50e-12
+set gate_sizes {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+proc pin_arrivals {pin_name clock_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock_name]} {
+    utl::error FLW 946 "$pin_name has no clock arrival"
+  }
+  return [dict get $arrivals $clock_name]
+}
+
+# Collect the ungated tree nets
+# The walk from the gates' own clock net passes clock buffers only and
+# stops at the design's other clock gates.
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Find the pin of a net nearest to a point, other than the given buffer's
+# The buffer joins a tree net's wire near that pin, so the pin's arrival
+# stands for the tree's arrival at the buffer, and its distance for the
+# wire from there to the gates.
+proc nearest_pin {net x y skip} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list [$iterm getName /] $distance $pin_x $pin_y]
+    }
+  }
+  return $nearest
+}
+
+# Predict a macro's lead on each candidate net, and pick the nearest above the aim
+# The delay from a tree net to the macro pins is the one measured on the
+# macro's present net, corrected for the length of the new wire at 0.07% of
+# the mean register arrival per micrometre (about 0.17 ps/um at FF and
+# 0.3 ps/um at SS, read from gates hung 57 and 63 um from their nets).
+# Every picosecond beyond the aim, every micrometre of wire and every other
+# register file already on a net count against it.
+proc pick_source {candidates buffer x y delays distance mean_arrival aim clock_name} {
+  set best {}
+  foreach net $candidates {
+    lassign [nearest_pin $net $x $y $buffer] pin_name new_distance pin_x pin_y
+    if {$pin_name eq ""} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+    if {![dict exists $arrivals $clock_name]} {
+      continue
+    }
+    set least 1.0
+    dict for {corner mean} $mean_arrival {
+      set delay [expr {[dict get $delays $corner] + 7e-4 * $mean * ($new_distance - $distance)}]
+      set least [expr {min($least, $mean - [dict get $arrivals $clock_name $corner] - $delay)}]
+    }
+    if {$least < $aim} {
+      continue
+    }
+    set shared 0
+    foreach iterm [$net getITerms] {
+      if {[string match clkbuf_ram_* [[$iterm getInst] getName]] && [$iterm getInst] ne $buffer} {
+        incr shared
+      }
+    }
+    set cost [expr {($least - $aim) * 1e12 + $new_distance + 10.0 * $shared}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $pin_x $pin_y]
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [list [lindex $best 0] [lindex $best 2] [lindex $best 3]]
+}
+
+# Size each gate for the slew at its macro pin
+# The 25 fF pin gave ICGx1 329 ps at SS, and ICGx4 reads about 95 ps from
+# the Liberty table, so each gate steps up the list until its output and
+# the macro pin stay within 64 ps at SS. The gates are legalised once at the
+# end.
+proc size_gates {gates sizes} {
+  set resized 0
+  for {set round 1} {$round <= [llength $sizes]} {incr round} {
+    set changed 0
+    foreach gate $gates {
+      set size [lsearch -exact $sizes [[$gate getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        continue
+      }
+      set worst [worst_load_slew [[$gate findITerm GCLK] getNet]]
+      if {$worst > 64.0} {
+        set master_name [lindex $sizes [expr {$size + 1}]]
+        $gate swapMaster [[ord::get_db] findMaster $master_name]
+        utl::info FLW 964 [format "resized %s to %s for %.1f ps" [$gate getName] $master_name $worst]
+        incr changed
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    incr resized $changed
+    estimate_parasitics -placement
+  }
+  if {$resized} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Place each gate beside its macro pin
+# The gate stands 2.5 um out from the macro's pin edge: the west edge
+# unmirrored, the east edge for a mirrored (MY) macro. The write gate goes
+# one row lower, since the two pins are 0.1 um apart. Each macro's buffer
+# starts beside its gates and drives both gates' CLK.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_gates {}
+dict for {gate_name entry} $::ram_clock_gates {
+  lassign $entry macro_name pin_name root_name
+  set gate [$block findInst $gate_name]
+  set macro [$block findInst $macro_name]
+  lassign [[$macro findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set macro_box [$macro getBBox]
+  set y [expr {$pin_name eq "wclk" ? $pin_y - $row_height : $pin_y}]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    $gate setLocation [expr {[$macro_box xMax] + round(2.5 * $dbu) - [[$gate getMaster] getWidth]}] $y
+  } else {
+    $gate setLocation [expr {[$macro_box xMin] - round(2.5 * $dbu)}] $y
+  }
+  $gate setPlacementStatus PLACED
+  dict lappend macro_gates $macro_name $gate
+}
+set gates [concat {*}[dict values $macro_gates]]
+set buffers {}
+dict for {macro_name pair} $macro_gates {
+  set name ram_[string map {/ _ \\ "" \[ _ \] _} $macro_name]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach gate $pair {
+    [$gate findITerm CLK] connect $net
+  }
+  lassign [[[lindex $pair 0] findITerm CLK] getAvgXY] found x y
+  $buffer setLocation $x [expr {$y - $row_height}]
+  $buffer setPlacementStatus PLACED
+  dict set buffers $macro_name [list $buffer $x $y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Rank measured leads: in the aim's window first, then at least 30 ps, then over the bound
+proc best_measured {measured aim limit bound} {
+  set best {}
+  dict for {net_name least} $measured {
+    if {$least >= $aim && $least <= $bound} {
+      set rank [list 0 [expr {$least - $aim}]]
+    } elseif {$least >= $limit && $least < $aim} {
+      set rank [list 1 [expr {$aim - $least}]]
+    } elseif {$least > $bound} {
+      set rank [list 2 [expr {$least - $bound}]]
+    } else {
+      set rank [list 3 [expr {$limit - $least}]]
+    }
+    if {$best eq "" || [lindex $rank 0] < [lindex $best 1 0] ||
+        ([lindex $rank 0] == [lindex $best 1 0] && [lindex $rank 1] < [lindex $best 1 1])} {
+      set best [list $net_name $rank]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# Hang each macro's buffer on a tree net chosen on its delay
+# The first pick takes the buffer, gate and wire to be 20% of the mean
+# register arrival (the gate alone measured 34 ps at FF and 55 ps at SS).
+# Each later round measures the delay from the tree to each macro pin,
+# moves the macros whose least lead lies outside 36 to 50 ps, and sizes the
+# gates and the clock drivers for slew again. A macro whose pick is a net it
+# was measured on before goes back to the best net it was measured on: on
+# the p11 placement tap_ram[3] otherwise went back and forth between 35.4
+# and 54.4 ps.
+lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
+set candidates {}
+dict for {macro_name pair} $macro_gates {
+  set root_name [lindex [dict get $::ram_clock_gates [[lindex $pair 0] getName]] 2]
+  if {![dict exists $candidates $root_name]} {
+    dict set candidates $root_name [tree_nets [$block findNet $root_name]]
+  }
+}
+set history {}
+for {set round 0} {$round <= 4} {incr round} {
+  set moved 0
+  dict for {macro_name pair} $macro_gates {
+    lassign [dict get $buffers $macro_name] buffer x y
+    set input [$buffer findITerm A]
+    if {$round == 0} {
+      set delays [dict map {corner seconds} $mean_arrival {expr {0.2 * $seconds}}]
+      set distance 0.0
+    } else {
+
+      # Measure the delay from the present net's nearest pin to the later macro pin
+      lassign [nearest_pin [$input getNet] $x $y $buffer] near_pin distance
+      set near_arrivals [pin_arrivals $near_pin $clock_name]
+      set delays {}
+      set least 1.0
+      foreach gate $pair {
+        set pin_name [lindex [dict get $::ram_clock_gates [$gate getName]] 1]
+        dict for {corner seconds} [pin_arrivals $macro_name/$pin_name $clock_name] {
+          set delay [expr {$seconds - [dict get $near_arrivals $corner]}]
+          if {![dict exists $delays $corner] || $delay > [dict get $delays $corner]} {
+            dict set delays $corner $delay
+          }
+          set least [expr {min($least, [dict get $mean_arrival $corner] - $seconds)}]
+        }
+      }
+      dict set history $macro_name [[$input getNet] getName] $least
+      if {$least >= $early && $least <= $late_limit} {
+        continue
+      }
+    }
+    set root_name [lindex [dict get $::ram_clock_gates [[lindex $pair 0] getName]] 2]
+    lassign [pick_source [dict get $candidates $root_name] $buffer $x $y $delays $distance $mean_arrival $early $clock_name] \
+      source_net source_x source_y
+    if {$source_net eq ""} {
+      utl::warn FLW 948 "no tree net clocks $macro_name early enough"
+      continue
+    }
+    if {[dict exists $history $macro_name [$source_net getName]]} {
+      set source_net [$block findNet [best_measured [dict get $history $macro_name] $early $early_limit $late_limit]]
+      lassign [nearest_pin $source_net $x $y $buffer] near_pin near_distance source_x source_y
+    }
+    set old_net [$input getNet]
+    if {$source_net eq $old_net} {
+      continue
+    }
+    if {$old_net eq "NULL"} {
+      utl::info FLW 944 [format "round %d: %s on %s" $round $macro_name [$source_net getName]]
+    } else {
+      utl::info FLW 944 [format "round %d: %s at %.1f ps moves from %s to %s" $round $macro_name \
+        [expr {$least * 1e12}] [$old_net getName] [$source_net getName]]
+      $input disconnect
+    }
+    $input connect $source_net
+    $buffer setLocation [expr {round(($x + $source_x) / 2.0)}] [expr {round(($y + $source_y) / 2.0)}]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  size_gates $gates $gate_sizes
+  upsize_clock_drivers $clock_sizes
+  lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
+}
+
+# Report the register-file clock lead and slew
+lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
+dict for {corner seconds} $mean_arrival {
+  utl::info FLW 942 [format "mean register clock arrival at %s: %.1f ps" $corner [expr {$seconds * 1e12}]]
+}
+foreach gate $gates {
+  lassign [dict get $::ram_clock_gates [$gate getName]] macro_name pin_name root_name
+  set buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
+  set source_name "[[$buffer getInst] getName] on [[[[$buffer getInst] findITerm A] getNet] getName]"
+  set leads {}
+  dict for {corner seconds} [pin_arrivals $macro_name/$pin_name $clock_name] {
+    set lead [expr {([dict get $mean_arrival $corner] - $seconds) * 1e12}]
+    lappend leads $lead
+    utl::info FLW 945 [format "%s/%s clocked %.1f ps before the registers at %s, through %s from %s" \
+      $macro_name $pin_name $lead $corner [[$gate getMaster] getName] $source_name]
+  }
+  set least [tcl::mathfunc::min {*}$leads]
+  if {$least < $early_limit * 1e12} {
+    utl::warn FLW 947 [format "%s/%s is clocked only %.1f ps early" $macro_name $pin_name $least]
+  } elseif {$least > $late_limit * 1e12} {
+    utl::warn FLW 966 [format "%s/%s is clocked %.1f ps early, over the %.0f ps bound" $macro_name $pin_name $least [expr {$late_limit * 1e12}]]
+  }
+  set clock_slew [get_property [sta::find_pin [$gate getName]/CLK] slew_max]
+  set gated_slew [worst_load_slew [[$gate findITerm GCLK] getNet]]
+  utl::info FLW 965 [format "%s slew %.1f ps at CLK, %.1f ps at GCLK and %s" [$gate getName] $clock_slew $gated_slew $pin_name]
+  if {max($clock_slew, $gated_slew) > 64.0} {
+    utl::warn FLW 967 [format "%s is over 64 ps of slew" [$gate getName]]
+  }
+}
 
 # Read the constraints again on the built tree
 # Port budgets then count from the register nearest the mean arrival.

@@ -5,19 +5,29 @@
 # and above at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# Take the register file clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well
-# before the flops. Each macro goes back on a buffer of its own after the
-# tree, at an arrival chosen for its hold margin.
-set ::macro_clock_nets {}
+# Take the register files' clock gates off the tree
+# Each register file pin has a clock gate of its own (rclk on the read gate,
+# wclk on the write gate). The tree builder would put the gates on its
+# macro tree with the design's other clock gates, clocked well before the
+# flops. Each gate's CLK comes off the tree here and goes back on a tree net
+# after it, chosen for the macro pin's lead; the gated nets stay as the
+# netlist has them.
+set ::ram_clock_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    dict set ::macro_clock_nets [$inst getName] [[$iterm getNet] getName]
-    $iterm disconnect
+    set gated_net [[$inst findITerm $pin] getNet]
+    set driver [$gated_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 940 "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    dict set ::ram_clock_gates [$gate getName] [list [$inst getName] $pin [[$clock_pin getNet] getName]]
+    $gated_net setSigType CLOCK
+    $clock_pin disconnect
   }
 }
-utl::info FLW 941 "took [dict size $::macro_clock_nets] register files off the clock tree"
+utl::info FLW 941 "took [dict size $::ram_clock_gates] register-file clock gates off the clock tree"

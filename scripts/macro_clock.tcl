@@ -1,12 +1,12 @@
 # Register-file clock lead on the final layout
 
 # The specification (Clocking) clocks every register file at least 30 ps
-# before the mean register clock arrival at the fast corner, which covers the
-# macros' 50 ps hold requirement. The clock tree step places each macro's
-# clock buffer for that on its estimate; this check measures both clock pins
-# of every macro on the final extraction, at FF for the limit and at SS for
-# the record, each arrival midway between early and late as the SDC's
-# at_mean_arrival takes it.
+# before the mean register clock arrival, which covers the macros' 50 ps
+# hold requirement. Each clock pin has a clock gate of its own, and the
+# clock tree step hangs each macro's two gates on a tree net for that on its
+# estimate; this check measures both clock pins of every macro through their
+# gates on the final extraction, at FF and at SS, each arrival midway between
+# early and late as the SDC's at_mean_arrival takes it.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set limit_ps 30.0
@@ -76,6 +76,17 @@ foreach corner {FF SS} {
         incr failures
         continue
       }
+
+      # Find the pin's own clock gate
+      set driver [[[$inst findITerm $pin_name] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        puts "FAIL: [$inst getName]/$pin_name is not driven by a clock gate"
+        incr failures
+        set gate_name "no gate"
+      } else {
+        set gate [$driver getInst]
+        set gate_name "[$gate getName] ([[$gate getMaster] getName]) from [[[$gate findITerm CLK] getNet] getName]"
+      }
       set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
       if {![dict exists $found $clock_name]} {
         puts "FAIL: [$inst getName]/$pin_name has no clock arrival at $corner"
@@ -85,11 +96,11 @@ foreach corner {FF SS} {
       set arrival [lindex [dict values [dict get $found $clock_name]] 0]
       set lead [expr {($mean - $arrival) * 1e12}]
       set worst_lead [expr {min($worst_lead, $lead)}]
-      puts [format "macro_clock: %s/%s at %s clocked %.1f ps before the mean register arrival (%.1f ps)" \
-              [$inst getName] $pin_name $corner $lead [expr {$mean * 1e12}]]
-      if {$corner eq "FF" && $lead < $limit_ps} {
-        puts [format "FAIL: %s/%s is clocked only %.1f ps before the mean at FF, against %.1f ps" \
-                [$inst getName] $pin_name $lead $limit_ps]
+      puts [format "macro_clock: %s/%s at %s clocked %.1f ps before the mean register arrival (%.1f ps), through %s" \
+              [$inst getName] $pin_name $corner $lead [expr {$mean * 1e12}] $gate_name]
+      if {$lead < $limit_ps} {
+        puts [format "FAIL: %s/%s is clocked only %.1f ps before the mean at %s, against %.1f ps" \
+                [$inst getName] $pin_name $lead $corner $limit_ps]
         incr failures
       }
     }
