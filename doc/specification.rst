@@ -557,18 +557,24 @@ Clocking
 
 ``clk`` is the only clock: 0.8138 ns in the functional mode and 5.0 ns in the
 scan shift mode, on the same port. The tree is built from BUFx12-class buffers
-on M5 and above. The macro clock pins (about 25 fF each, fifty times a
-flip-flop's) are taken off the tree before clock tree synthesis and put back
-afterwards, each macro's two pins on a buffer of its own, so that the macros
-are clocked at least 30 ps before the mean register arrival at the fast
-corner, which covers their 50 ps hold requirement. Skew repair and both
-corners are rerun after the reconnection, and the constraints are read again
-with the tree built, so that port budgets count from the mean clock arrival.
+on M5 and above. Each register-file clock pin (about 25 fF, fifty times a
+flip-flop's) is driven by a clock gate of its own, placed 2.5 um out from
+the pin edge. The sixteen gates' clock inputs are taken off the tree before
+clock tree synthesis and put back afterwards, each macro's two gates on a
+BUFx12f of its own, fed from the tree net whose measured delay clocks both
+pins at least 36 ps and at most about 50 ps before the mean register
+arrival at the fast corner. This covers the register files' 50 ps hold
+requirement, and the limit of 30 ps holds at SS as well as at FF. Skew
+repair and both corners are rerun after the reconnection, and the
+constraints are read again with the tree built, so that port budgets count
+from the mean clock arrival.
 
 Clock-path transitions are limited to 80 ps in both modes, a tenth of the
 functional period (``set_max_transition -clock_path`` in the constraints).
 The tree's sinks see about 40 ps at SS. The clock port is buffered at its
-pin, each macro buffer is a BUFx12f, and after the tree is built every
+pin, each macro buffer is a BUFx12f, each register-file gate is sized up the
+ICG range until its output is within 64 ps at SS (ICGx8DC, about 55 ps into
+the pin), and after the tree is built every
 clock driver whose load pins exceed 64 ps at SS on estimated wires is sized
 up, which leaves a fifth of the limit for extraction.
 
