@@ -124,7 +124,7 @@ module farrow_stage (
       reg  [23:0] stored;
 
       clock_gate u_cg (
-        .clk(gated_clock),
+        .clk(clk),
         .enable(write_phase | reset),
         .scan_en(scan_en),
         .gated_clock(phase_clock)
@@ -175,8 +175,13 @@ module farrow_stage (
   wire [31:0] read_data1;
   wire [31:0] read_data2;
 
+  // Clock the history from the free-running clock
+  // Its word gates open only on writes, which come while the stage is busy.
+  // Behind the stage's gate they nested a second gate level, and the tree
+  // then clocked the stage's own gate 447 ps ahead of the stage's registers
+  // (run gate-220 after the tree: -53 ps on its enable).
   farrow_history u_history (
-    .clk(gated_clock),
+    .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .read_address0(beat_address0),
