@@ -17,13 +17,18 @@ set placed_before [eco_lib::placements]
 
 # Repair against the extracted parasitics
 # The margins leave room for the wires of new buffers and changed nets, which
-# have no parasitics until they are routed and extracted. The global router
-# follows every change from here on.
+# have no parasitics until they are routed and extracted. The base run's
+# final report extracts with the cut resistances since eco-221, and this
+# stage then read tw-220's base layout within 0.02 ps of sign-off (setup
+# -10.03 ps at SS, hold -2.40 ps at FF; runs/eco-221.rst), so the setup
+# margin is the second round's 5 ps, down from the 10 ps that covered the
+# 8.1 ps gap of the extraction without them. The global router follows every
+# change from here on.
 global_route -start_incremental
 source $::env(FLOW_DIR)/eco_clock.tcl
 set port_pins [eco_clock::run]
 repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 progress "repair done"
 eco_clock::report "after the clock step and the repair (changed nets without wire parasitics)" [eco_clock::offsets $port_pins]

@@ -2,12 +2,12 @@
 # markers
 
 # The first round (flow/eco.tcl) repairs against the base run's extraction,
-# which has no cut resistances, and routes only the nets that it changed; the
-# router cannot move an unchanged net that it has no guide for. On tw-220 it
-# ended with setup -1.9 ps and hold -0.4 ps at sign-off on one endpoint each,
-# and with 22 markers (shorts, spacing and end-of-line keep-outs between new
-# buffers' nets and unchanged neighbours or the supply rails) that stood from
-# its third detailed-routing pass to its thirtieth.
+# which had no cut resistances in release 1.0, and routes only the nets that
+# it changed; the router cannot move an unchanged net that it has no guide
+# for. On tw-220 it ended with setup -1.9 ps and hold -0.4 ps at sign-off on
+# one endpoint each, and with 22 markers (shorts, spacing and end-of-line
+# keep-outs between new buffers' nets and unchanged neighbours or the supply
+# rails) that stood from its third detailed-routing pass to its thirtieth.
 #
 # This round reads the first round's routed database and an extraction of it
 # with the cut resistances (flow/extract_cut.tcl), repairs setup and hold to
@@ -51,8 +51,12 @@ utl::info FLW 971 "[llength $markers] markers in $::env(ECO2_MARKERS)"
 set access_pins {}
 set rerouted {}
 set drc_report $::env(REPORTS_DIR)/5_5_eco2_drc.rpt
-set max_rounds 4
+
+# ECO2_MAX_ROUNDS lowers the limit only to see the stop fail (make
+# test-eco2-limit); the flow leaves it at 4.
+set max_rounds [expr {[env_var_exists_and_non_empty ECO2_MAX_ROUNDS] ? $::env(ECO2_MAX_ROUNDS) : 4}]
 set route_args [eco_lib::route_args]
+
 for {set round 1} {$round == 1 || [llength $markers] > 0 || $access_pins ne {}} {incr round} {
   if {$round > $max_rounds} {
     utl::error FLW 972 "[llength $markers] markers left after [expr {$round - 1}] rounds"

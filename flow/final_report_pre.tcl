@@ -5,3 +5,6 @@
 # final report (PSM-0021). The values are the extraction rules'.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Extract with the cut resistances, as sign-off does
+source $::env(FLOW_DIR)/final_report_cut.tcl

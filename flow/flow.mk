@@ -97,7 +97,8 @@ flow-eco:
 	$(MAKE) --no-print-directory -C $(FLOW_PROJECT) $(FLOW_ECO2_RESULTS)/6_final.gds
 
 # Scripts that every ECO round reads
-FLOW_ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_lib.tcl parasitics.tcl layer_rc.tcl final_report_pre.tcl)
+FLOW_ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_lib.tcl parasitics.tcl layer_rc.tcl final_report_pre.tcl \
+	final_report_cut.tcl cut_resistance.tcl)
 
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl $(FLOW_ECO_SCRIPTS)
 	mkdir -p $(FLOW_ECO_RESULTS)
@@ -128,9 +129,9 @@ $(FLOW_ECO2_RESULTS)/5_route.odb: $(FLOW_ECO2_RESULTS)/5_4_eco.spef $(FLOW_PROJE
 	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
 	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
 
-$(FLOW_ECO2_RESULTS)/6_final.gds: $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_PROJECT)/flow/final_report_cut.tcl $(FLOW_PROJECT)/flow/final_report_pre.tcl
-	$(ORFS) FLOW_VARIANT=eco2 PRE_FINAL_REPORT_TCL=$(FLOW_PROJECT)/flow/final_report_cut.tcl \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(FLOW_ECO2_RESULTS)/6_final.gds: $(FLOW_ECO2_RESULTS)/5_route.odb $(addprefix $(FLOW_PROJECT)/flow/,final_report_pre.tcl \
+	final_report_cut.tcl cut_resistance.tcl)
+	$(ORFS) FLOW_VARIANT=eco2 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Expect the ECO to stop before routing when its limit is below its size
 # The same repair on the same routed database changed 289 nets of sbox-220
@@ -151,3 +152,25 @@ test-eco-limit:
 	@test ! -e $(FLOW_BUILD)/results/asap7/pasilla_chz/eco-limit/5_route.odb || \
 	  { echo "test-eco-limit: the ECO wrote a database"; exit 1; }
 	@echo "test-eco-limit: the ECO stopped before routing, as expected"
+
+# Expect the second round to stop when its round limit is reached
+# At ECO2_MAX_ROUNDS=0 the round must stop with FLW-0972 before its first
+# routing, with the first round's markers left, and write no database.
+# ECO2_BASE_RESULTS and ECO2_BASE_REPORTS name another run's first round and
+# extraction to try it on.
+ECO2_BASE_RESULTS ?= $(FLOW_BUILD)/results/asap7/pasilla_chz
+ECO2_BASE_REPORTS ?= $(FLOW_BUILD)/reports/asap7/pasilla_chz
+.PHONY: test-eco2-limit
+test-eco2-limit:
+	rm -rf $(FLOW_BUILD)/results/asap7/pasilla_chz/eco2-limit $(FLOW_BUILD)/logs/asap7/pasilla_chz/eco2-limit
+	@if ECO2_MAX_ROUNDS=0 ECO2_SOURCE=$(ECO2_BASE_RESULTS)/eco/5_route.odb ECO2_SPEF=$(ECO2_BASE_RESULTS)/eco2/5_4_eco.spef \
+	  ECO2_MARKERS=$(ECO2_BASE_REPORTS)/eco/5_4_eco_drc.rpt ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
+	  $(ORFS) FLOW_VARIANT=eco2-limit run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2_limit > /dev/null 2>&1; then \
+	  echo "test-eco2-limit: the second round went past its round limit"; exit 1; \
+	fi
+	@grep -q "FLW-0972" $(FLOW_BUILD)/logs/asap7/pasilla_chz/eco2-limit/5_5_eco2_limit.log || \
+	  { echo "test-eco2-limit: the second round failed without FLW-0972"; exit 1; }
+	@test ! -e $(FLOW_BUILD)/results/asap7/pasilla_chz/eco2-limit/5_route.odb || \
+	  { echo "test-eco2-limit: the second round wrote a database"; exit 1; }
+	@grep "FLW-0972" $(FLOW_BUILD)/logs/asap7/pasilla_chz/eco2-limit/5_5_eco2_limit.log
+	@echo "test-eco2-limit: the second round stopped at its round limit, as expected"

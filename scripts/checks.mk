@@ -77,6 +77,15 @@ check-macro-clock:
 	$(call run_check,macro_clock,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl)
 
+# Clock-net spacing against the tree's non-default rule
+# The ECO's routing loses the rule or its tapers, so the nets and tapers of
+# the base layout apply (CHECKS_RULE_ODB).
+CHECKS_RULE_ODB ?= $(dir $(CHECKS_RESULTS))base/6_final.odb
+.PHONY: check-clock-spacing test-clock-spacing
+check-clock-spacing:
+	$(call run_check,clock_spacing,CHECK_ODB=$(CHECKS_ODB) CHECK_RULE_ODB=$(CHECKS_RULE_ODB) CHECK_WORK=$(CHECKS_BUILD)/clock_spacing \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_spacing.tcl)
+
 # Run every check on its bad input, each of which must fail
 test-own-checks:
 	@failed=""; \
@@ -149,6 +158,16 @@ test-macro-clock:
 	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_EXPECT) \
 	  $(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_TEST_BUILD)/macro_clock_on_leaf.log \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl
+
+# The spacing cases run on the base layout, which passes
+test-clock-spacing:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_RULE_ODB) CHECK_CASE=$(CHECKS_CASES)/clock_spacing_wire_moved.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/clock_spacing_wire_moved.tcl $(CHECKS_TEST_BUILD)/clock_spacing_wire_moved.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_spacing.tcl
+	CHECK_ODB=$(CHECKS_RULE_ODB) CHECK_CASE=$(CHECKS_CASES)/clock_spacing_rule_shrunk.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/clock_spacing_rule_shrunk.tcl $(CHECKS_TEST_BUILD)/clock_spacing_rule_shrunk.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_spacing.tcl
 
 # Power by unit, class and clock gate at TT with sign-off's workload activity
 # CHECKS_POWER_COMPARE names the work folder of an earlier table whose
