@@ -179,6 +179,17 @@ estimate.
      - 13,857 um^2, 58.2%
      - `eco-220.rst <eco-220.rst>`_
 
+   * - gate-220
+     - 220.32 x 108.0
+     - global routing; detailed routing started
+     - +0.3 after placement repair; +10.1 after the clock tree step; +10.2 at global route
+     - 0 at global route
+     - +8.0 after the clock tree step (1,158 hold buffers); +4.3 at global route
+     - 0.0991, none at global route
+     - not yet routed
+     - 13,904 um^2, 58.4%
+     - `gate-220.rst <gate-220.rst>`_
+
    * - hist-220
      - 220.32 x 108.0
      - global routing with the second repair
@@ -194,5 +205,8 @@ Records of analyses on run grid-220's databases, which run no flow stage:
 `rc-correlation-220.rst <rc-correlation-220.rst>`_ (estimate against
 extraction), `hold-220.rst <hold-220.rst>`_ (hold buffers by class) and
 `eco-220.rst <eco-220.rst>`_ (the routed-database ECO).
+`power-220.rst <power-220.rst>`_ splits tw-220-eco2's power by unit, class
+and clock gate, and `eco-221.rst <eco-221.rst>`_ answers three findings of
+release 1.0's review on tw-220's layouts.
 `release-1.0.rst <release-1.0.rst>`_ records release 1.0: ``make signoff``
 in a fresh clone, compared with tw-220-eco2, and the release run.

@@ -1,0 +1,41 @@
+Run gate-220
+============
+
+Release 1.1's first run: main's RTL with the register-file clock gates, the
+read once per slot pair, and the Farrow history words and channel
+accumulators behind gates of their own on the free-running clock (commit
+c6d7eaa), the clock step for the gated register-file clocks (d6759ba), and
+synthesis from paths relative to the project (ce31d86). Floorplan, placement
+settings and the rest of the flow are tw-220's. Eight threads, in
+``/var/cache/pasilla-chz/r11/flow``.
+
+.. code-block:: text
+
+   synthesis                 1.9 min, 82,201 cells, 12,097 um^2 with the macros (tw-220: 82,462, 12,066)
+   global placement          4.8 min, overflow 0.0991
+   placement repair (3_4)    worst setup +0.3 ps, TNS 0
+   clock tree step (4_1)     8.7 min, worst setup +10.1 ps, hold +8.0 ps, 1,158 hold buffers
+                             scan hops between clock leaves 9,122 before the restitch, 1,685 after
+                             port registers -19.0 to +29.0 ps from the mean arrival after the tree's move
+                             register-file pins clocked 39.2 to 50.5 ps before the mean at FF, 63.3 to 86.5 ps at SS
+
+An earlier pass of this run clocked the history and accumulator gates from
+the Farrow stage's gated clock. The tree then put the stage's own gate
+447 ps ahead of its registers (137.9 against 565.0 ps at SS, where tw-220
+read 163.5 against 464.9 ps), and the clock tree step ended at -53.0 ps on
+that gate's enable with 2,125 hold buffers. The gates now take the
+free-running clock, which gives them the same edges because the stage is
+busy whenever a word or an accumulator is written (c6d7eaa).
+
+Global routing took 22.8 min, with 26 extra iterations before the overflow
+cleared (tw-220: 11):
+
+.. code-block:: text
+
+   global route              0 overflow, 707,389 um (tw-220: 633,818 um); M2 47.4%, M3 44.8% of their resources
+   after the step's repair   227 hold buffers, RSZ-0062 and RSZ-0064 left
+   second repair (grt_post)  setup +10.2 ps, TNS 0, hold +4.3 ps
+   instance area             13,904 um^2, 58.4%
+
+Setup and hold are met at global route with no overflow, so the run goes on
+to detailed routing from this global route.
