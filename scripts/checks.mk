@@ -86,6 +86,15 @@ check-clock-spacing:
 	$(call run_check,clock_spacing,CHECK_ODB=$(CHECKS_ODB) CHECK_RULE_ODB=$(CHECKS_RULE_ODB) CHECK_WORK=$(CHECKS_BUILD)/clock_spacing \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_spacing.tcl)
 
+# Clock insertion delay, skew and port registers by corner
+# CHECKS_PARASITICS = placement or global_route measures a database without
+# an extraction; left empty, the report reads CHECKS_SPEF where one is set.
+CHECKS_PARASITICS ?=
+.PHONY: clock-tree-report
+clock-tree-report:
+	$(call run_check,clock_tree,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+	  CHECK_WORK=$(CHECKS_BUILD)/clock_tree CHECK_THREADS=$(CHECKS_THREADS) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_tree_report.tcl)
+
 # Run every check on its bad input, each of which must fail
 test-own-checks:
 	@failed=""; \
@@ -157,6 +166,9 @@ test-macro-clock:
 	@mkdir -p $(CHECKS_TEST_BUILD)
 	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_EXPECT) \
 	  $(CHECKS_CASES)/macro_clock_on_leaf.tcl $(CHECKS_TEST_BUILD)/macro_clock_on_leaf.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl
+	CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_CASE=$(CHECKS_CASES)/macro_clock_gate_fed_late.tcl $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/macro_clock_gate_fed_late.tcl $(CHECKS_TEST_BUILD)/macro_clock_gate_fed_late.log \
 	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/macro_clock.tcl
 
 # The spacing cases run on the base layout, which passes
