@@ -39,3 +39,14 @@ cleared (tw-220: 11):
 
 Setup and hold are met at global route with no overflow, so the run goes on
 to detailed routing from this global route.
+
+The clock tree and global route stages of this run did not read the
+committed flow. While they ran, a first version of the register tree step
+of run tree-220 (``flow/register_tree.tcl``, saved at 04:40:37 in the
+working tree, whose logs print FLW-0968 and the FLW-0961 lines with
+"before" and "after") stood in the checkout, and it was changed again
+before it was committed in d163a1b; that version is not kept. gate-220
+therefore cannot be rebuilt from committed files, and it is routed on only
+to measure the power and the sign-off figures of the gated RTL. Run
+gtree-220 starts from gate-220's placement (the same RTL, flow and
+database up to ``3_place.odb``) with the committed tree step of d163a1b.
