@@ -396,12 +396,9 @@ and of the block's grid add. The block's grid may drop 2.1% (14.7 mV at
 0.7 V) from its M9 pins, and the SoC grid 0.4% (2.8 mV) from its supply to
 every M9 pin of each instance. Sign-off measured 1.98% on ``VDD`` and 1.87%
 on ``VSS`` on tw-220-eco2 with ideal supplies on the M9 pins, worst at the
-register files along the north edge; the project's own check, with its own
-activity, read 1.92% and 1.81% against the 2.1% share. For eight instances the SoC grid
-carries about 0.92 W. The sign-off command judges the block at 2.5%, not at
-its 2.1% share, because it refuses a project value for a limit that the
-locked limits already set, so you hold the block to 2.1% from its reported
-figure.
+register files along the north edge, judged at 2.5% then; the locked
+limits now hold the block to its 2.1% share, and sign-off judges it there.
+For eight instances the SoC grid carries about 0.92 W.
 
 Estimates
 ---------

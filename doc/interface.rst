@@ -83,6 +83,17 @@ port with ``scan_en`` at 1, and moves chain ``i`` from ``scan_in[i]`` to
 ``scan_out[i]``. On a netlist ``scan_out[i]`` follows the last flop of chain
 ``i``, so you should not check it in a functional run.
 
+Most registers sit behind clock gates that open only on the cycles that load
+them: each unit's gate on its valid signals, each Farrow history word's and
+channel accumulator's gate on its writes, and a gate on each register file's
+read clock and write clock, on that port's enable. Each gate is also open
+while the internal reset is asserted, apart from the register files' gates,
+and every gate is open while ``scan_en`` is 1. The gates are not seen at the
+ports, which give the same values in every cycle as a block without them.
+What they change is the power, which follows the traffic: a tap register file
+is read and written on half the cycles under sustained input, and not at all
+while no sample arrives.
+
 Reset
 -----
 
