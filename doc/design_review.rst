@@ -368,3 +368,105 @@ shows it.
        reroutes the nets near each marker with guides of their own: 0
        markers after four passes.
      - tw-220
+
+Review of release 1.1's plan and of release 1.0
+-----------------------------------------------
+
+Release 1.1 brings the block's power at the workload to at most 100 mW by
+gating the register files' clocks and the Farrow stage's rarely written
+registers. The plan for it, and release 1.0 itself, were read once more
+before the work, and gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - No.
+     - Finding and failing case
+     - Fix
+     - Covered by
+   * - 31
+     - Clock step and gated register-file clocks. ``flow/cts_pre.tcl``
+       recorded one net per register file, the ``wclk`` net overwriting the
+       ``rclk`` net, and ``flow/cts_post.tcl`` put both pins on one new
+       buffer, so with a gate on each pin, reads would have been clocked
+       only on write cycles. The gates would also have sat on a shallow tree
+       of their own, and the lead repair corrected only a lead that was too
+       short.
+     - The step takes the 16 gates' clock pins off the tree instead of the
+       macro pins, keeps ``rclk`` and ``wclk`` on the gates' own nets, places
+       each gate beside its pin, feeds each macro's two gates from a BUFx12f
+       on a tree net picked on measured delay, and moves a macro whose lead
+       at FF is under 36 ps or over 50 ps (d6759ba).
+     - ``check-macro-clock`` through the gate at SS and FF, with a case
+       that takes the pins off their gates; gate-level simulation of the
+       final netlist at sign-off. gate-220 after the tree: 39.2 to 50.5 ps
+       at FF.
+   * - 32
+     - Gate strength. ``rtl/clock_gate.v`` instantiates ICGx1, which gives
+       about 329 ps of transition and 170 ps of delay at SS into a 25 fF
+       register-file clock pin, against the 80 ps clock-path limit.
+     - A register-file gate wrapper of its own (``rtl/ram_clock_gate.v``,
+       ICGx4), sized by the clock step up the ICG range until its output is
+       within 64 ps at SS.
+     - ``check-clock-slew``; the step's own report (FLW-0965): 54.6 to
+       65.3 ps at SS on placement estimates in gate-220.
+   * - 33
+     - Tree lateness after global routing. Registers on the ungated tree
+       arrive up to 48 ps later at FF on global-route parasitics than on
+       the placement estimate (row 27), so a tree that meets port skew and
+       input hold at the clock tree step can lose both after routing.
+     - Judge the tree on global-route parasitics and on the routed
+       extraction at SS and FF, after the register-file gates are in; drop
+       the ECO's port-register clock step only when a routed sign-off run
+       meets port skew and input hold without it.
+     - TREE_RESULT
+   * - 34
+     - Power averaged over idle time. Judged over the whole workload run,
+       gated clocks count its last 1,115 cycles of idle input and drain as
+       savings.
+     - Power is judged over the steady window of the workload run, 76.09 to
+       2810.46 ns (specification, Power). Release 1.0 reads 125.19 mW there
+       against 115.5 mW over the whole run.
+     - Sign-off's power check in that window (run so-power-base for
+       release 1.0, POWER_RESULT).
+   * - 35
+     - Clock-net spacing after the ECO. The first ECO round takes the
+       tree's double-spacing rule off the clock nets before routing, so
+       rerouted neighbours may sit at single spacing to a clock wire; read
+       back, the unchanged database showed 564 spacing markers on clock
+       wires.
+     - The 564 markers lie on the router's own tapered pin wires and on pins
+       on M1 and M2. Keeping the rule with M1 and M2 at the LEF's spacing
+       read 0 markers on the unchanged base, but no whole ECO round has run
+       that way, so the ECO still takes the rule off, and the loss is
+       measured: 61 of 9,172 ruled shapes of tw-220-eco2 (runs/eco-221.rst).
+     - ``check-clock-spacing``, with two failing cases. SPACING_RESULT
+   * - 36
+     - Checkout path in net names. Yosys named 24,450 nets after the RTL
+       file's absolute path, so the netlist, DEF and SPEF differed between
+       checkout folders.
+     - Synthesis reads the RTL by paths relative to the project (ce31d86).
+     - gate-220's netlist holds no absolute path. A fresh clone's final DEF
+       and netlist compared byte for byte with main's: CLONE_RESULT
+   * - 37
+     - Base run's final extraction. It had no cut resistances and read setup
+       8.1 ps better than sign-off (row 29), which the first ECO round
+       covered with a 10 ps margin.
+     - The base run's final report extracts with the cut resistances; on
+       tw-220's base layout it reads -10.03 ps where sign-off read
+       -10.033 ps, and the first round's setup margin is 5 ps.
+     - runs/eco-221.rst
+   * - 38
+     - The second ECO round's stop after four marker rounds (FLW-0972) had
+       never been seen to fail.
+     - ``ECO2_MAX_ROUNDS`` lowers the limit for a test.
+     - ``make test-eco2-limit``: stops with FLW-0972 and writes no database
+       on tw-220's inputs.
+   * - 39
+     - README length. The README had grown to two pictures and about 180
+       lines of closure history.
+     - One small picture, the targets table with its run and commit, what
+       is closed and open, and the commands; the closure history is in
+       ``runs/README.rst``.
+     - README.md

@@ -210,3 +210,67 @@ and clock gate, and `eco-221.rst <eco-221.rst>`_ answers three findings of
 release 1.0's review on tw-220's layouts.
 `release-1.0.rst <release-1.0.rst>`_ records release 1.0: ``make signoff``
 in a fresh clone, compared with tw-220-eco2, and the release run.
+
+Closure of release 1.0
+----------------------
+
+What the closure of release 1.0 did, each class in its run records:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - class
+     - state
+     - record
+   * - register-file read
+     - selects registered per byte slice, proved equal; +342.5 ps on the
+       signed-off layout (grid-220: -71.9 ps)
+     - runs/select-220.rst, runs/restitch-220.rst, runs/slice-220.rst
+   * - sub-bank multiplier
+     - global placement had put the filter's cells on ``sub_ram[0]``; with
+       ``sub_ram[0]`` mirrored and outside the region's box, and the
+       operand registers duplicated and the FFT's controls and twiddle
+       product reworked in RTL, tw-220 met setup at global route
+     - runs/slice-220.rst, runs/hist-220.rst, runs/sbox-220.rst,
+       runs/tw-220.rst
+   * - sub-bank FFT twiddle
+     - the constant multiply by 181 is a module of its own (f297752), met
+       in tw-220
+     - runs/sbox-220.rst, runs/tw-220.rst
+   * - clock trunk detour, input hold, port skew
+     - the ungated register tree arrives late (its registers 36 to 47 ps
+       after the mean on tw-220's extraction), which set tw-220's worst
+       setup path (-10.0 ps at sign-off), its port skew (44.7 ps) and its
+       input hold; the ECO's clock step feeds the input capture leaves from
+       one level up and puts the early output and scan-end registers behind
+       a clock buffer: port skew 20.4 ps, hold and setup met. The tree's
+       lateness at its cause (its entry set on placement parasitics while
+       global routing detours its trunk) is left open
+     - runs/hist-220.rst, runs/tw-220.rst, runs/eco-220.rst
+   * - tie fanout, wire-limited clock nets
+     - tie cells repaired after global placement (43 slew violations gone),
+       far clock loads buffered
+     - runs/slice-220.rst
+   * - block share of the IR drop
+     - own check ``check-ir-drop`` passes at 1.92% and 1.81% against 2.1%
+     - scripts/README.rst, runs/sbox-220.rst
+   * - estimate correlation
+     - per-layer values fitted; worst-100 gap at global route 49.2 to 21.0
+       ps; the base run's final extraction has no cut resistances and read
+       setup 8.1 ps better than sign-off on tw-220; the second ECO round
+       and its final report extract with them and read setup within 0.01 ps
+       of sign-off
+     - runs/rc-correlation-220.rst, runs/tw-220.rst, runs/eco-220.rst
+   * - routed-database ECO
+     - round 1: clock step, 17 repair buffers, 54 resized, 73 hold buffers,
+       213 nets rerouted; with the tree's non-default rule taken off, its
+       routing ends with 22 markers between new nets and unchanged
+       neighbours. Round 2: 1 threshold-voltage swap and 4 hold buffers on
+       an extraction with cut resistances, 301 nets rerouted around the
+       markers, 0 markers
+     - runs/eco-220.rst
+   * - hold buffers
+     - 8,279 of 9,109 on scan hops between clock leaves in grid-220; chains
+       restitched after the tree, 1,207 hold buffers in tw-220-eco2
+     - runs/hold-220.rst, runs/restitch-220.rst
