@@ -420,7 +420,14 @@ before the work, and gave these findings.
        extraction at SS and FF, after the register-file gates are in; drop
        the ECO's port-register clock step only when a routed sign-off run
        meets port skew and input hold without it.
-     - TREE_RESULT
+     - ``make -f scripts/checks.mk clock-tree-report`` at global route
+       and on the extraction (runs/tree-220.rst). On copies of gate-220's
+       tree stage the port skew at global route was 59.8 ps at SS with
+       release 1.0's step and 21.5 ps with the new step on global-route
+       parasitics; run in the flow, a first global route before the step
+       stopped the stage with EST-0104, so the step runs on the placement
+       estimate. The ECO's clock step stays until a routed sign-off run
+       meets port skew and input hold without it.
    * - 34
      - Power averaged over idle time. Judged over the whole workload run,
        gated clocks count its last 1,115 cycles of idle input and drain as
@@ -429,7 +436,7 @@ before the work, and gave these findings.
        2810.46 ns (specification, Power). Release 1.0 reads 125.19 mW there
        against 115.5 mW over the whole run.
      - Sign-off's power check in that window (run so-power-base for
-       release 1.0, POWER_RESULT).
+       release 1.0; release 1.1's layout in its run record).
    * - 35
      - Clock-net spacing after the ECO. The first ECO round takes the
        tree's double-spacing rule off the clock nets before routing, so
@@ -441,14 +448,16 @@ before the work, and gave these findings.
        read 0 markers on the unchanged base, but no whole ECO round has run
        that way, so the ECO still takes the rule off, and the loss is
        measured: 61 of 9,172 ruled shapes of tw-220-eco2 (runs/eco-221.rst).
-     - ``check-clock-spacing``, with two failing cases. SPACING_RESULT
+     - ``check-clock-spacing``, with two failing cases; 61 shapes on
+       tw-220-eco2.
    * - 36
      - Checkout path in net names. Yosys named 24,450 nets after the RTL
        file's absolute path, so the netlist, DEF and SPEF differed between
        checkout folders.
      - Synthesis reads the RTL by paths relative to the project (ce31d86).
-     - gate-220's netlist holds no absolute path. A fresh clone's final DEF
-       and netlist compared byte for byte with main's: CLONE_RESULT
+     - gate-220's netlist holds no absolute path. The byte comparison of a
+       fresh clone's final DEF and netlist with main's is left for release
+       1.1's fresh-clone run.
    * - 37
      - Base run's final extraction. It had no cut resistances and read setup
        8.1 ps better than sign-off (row 29), which the first ECO round
