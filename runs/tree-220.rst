@@ -260,3 +260,17 @@ Not checked
   their neighbours; the global route stage's repair was not run on it.
 * Detailed routing, extraction and sign-off of a layout with the change;
   clock-pin slew of the new buffers.
+
+In the flow
+-----------
+
+Run gtree-220 took gate-220's placement through the committed step
+(d163a1b). Its tree stage measured the port registers at -20.8 to +38.4 ps
+from the mean before the step and -19.0 to +21.5 ps after it (FLW-0961),
+with setup +10.1 ps and hold +8.0 ps after the repair. In its global route
+stage the step ran on the first global route and read -24.1 to +24.5 ps,
+but the stage then stopped: after the flow's own global route,
+``repair_design`` failed with EST-0104 (inconsistent parasitics state), 22
+minutes in. ``flow/grt_pre.tcl`` therefore runs the step on the placement
+estimate again (7ef3005), as release 1.0 did, and the global route stage
+was run once more.
