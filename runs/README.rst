@@ -190,6 +190,17 @@ estimate.
      - 13,904 um^2, 58.4%
      - `gate-220.rst <gate-220.rst>`_
 
+   * - gtree-220
+     - 220.32 x 108.0
+     - global routing, from gate-220's placement with the committed tree step
+     - +10.1 after the clock tree step; +10.0 at global route
+     - 0 at global route
+     - +8.0 after the clock tree step (1,161 hold buffers); +4.4 at global route
+     - 0.0991 (gate-220's placement), none at global route
+     - not yet routed
+     - 13,888 um^2, 58.4%
+     - `gtree-220.rst <gtree-220.rst>`_
+
    * - hist-220
      - 220.32 x 108.0
      - global routing with the second repair

@@ -1,0 +1,59 @@
+Run gtree-220
+=============
+
+Gate-220's RTL and placement (the database up to ``3_place.odb`` copied
+from gate-220, whose stages up to placement read the committed flow), then
+the clock tree and global route stages of the committed flow with the
+register tree step of d163a1b and ``flow/grt_pre.tcl`` of 7ef3005. Eight
+threads, in ``/var/cache/pasilla-chz/r11b/flow``.
+
+.. code-block:: text
+
+   clock tree step (4_1)     worst setup +10.1 ps, hold +8.0 ps, 1,161 hold buffers
+                             port registers -20.8 to +38.4 ps from the mean before the tree step,
+                             -19.0 to +21.5 ps after it (FLW-0961)
+   global route (5_1)        0 overflow after 30 extra iterations, 701,292 um
+                             setup +10.0 ps, TNS 0, hold +4.4 ps, 104 hold buffers
+                             instance area 13,888 um^2, 58.4%
+
+The first try of the global route stage ran a first global route before the
+register tree step (d163a1b) and stopped with EST-0104 in ``repair_design``
+(runs/tree-220.rst); the stage was run again with the step on the placement
+estimate. There the step found the port registers at -22.1 to +18.4 ps and
+moved nothing.
+
+``make -f scripts/checks.mk clock-tree-report CHECKS_PARASITICS=global_route``
+on ``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay min / mean / max (ps)
+     - skew (ps)
+     - port skew (ps), limit 40.7
+     - least register-file lead (ps)
+   * - SS
+     - 352.8 / 381.1 / 471.2
+     - 118.4
+     - 27.2 (``word_write[33].stored[3]`` late), 0 over
+     - 66.1
+   * - FF
+     - 207.4 / 225.4 / 310.7
+     - 103.2
+     - 20.7, 0 over
+     - 39.5
+   * - TT
+     - 260.5 / 282.1 / 369.0
+     - 108.6
+     - 21.3, 0 over
+     - 50.0
+
+Release 1.0's base layout read 42.6 ps of port skew at SS at global route
+with 20 registers over, and a register skew of 146.8 ps (runs/tree-220.rst).
+The tree's buffers draw 22.3 mW and its gates 0.53 mW at TT in this report,
+at the tool's default activity, which clocks every gate on every edge, so
+these are not workload figures.
+
+The run is not yet routed in detail: gate-220's detailed routing held the
+memory (31.5 GB) while this stage ran.
