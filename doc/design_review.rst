@@ -426,8 +426,10 @@ before the work, and gave these findings.
        release 1.0's step and 21.5 ps with the new step on global-route
        parasitics; run in the flow, a first global route before the step
        stopped the stage with EST-0104, so the step runs on the placement
-       estimate. The ECO's clock step stays until a routed sign-off run
-       meets port skew and input hold without it.
+       estimate. Run gtree-220 then read 27.2, 20.7 and 21.3 ps at SS, FF
+       and TT at global route (runs/gtree-220.rst). The ECO's clock step
+       stays until a routed sign-off run meets port skew and input hold
+       without it.
    * - 34
      - Power averaged over idle time. Judged over the whole workload run,
        gated clocks count its last 1,115 cycles of idle input and drain as
