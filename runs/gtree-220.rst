@@ -57,3 +57,43 @@ these are not workload figures.
 
 The run is not yet routed in detail: gate-220's detailed routing held the
 memory (31.5 GB) while this stage ran.
+
+Gate-level simulation
+---------------------
+
+Sign-off's power check on this global route (``signoff run --only power``,
+on a worktree whose ``[files]`` name ``5_1_grt.odb``) stopped because the
+workload run failed on that netlist: at cycle 511 a sub-bank beat of tag
+``b0`` read ``b00014fffa`` where the model gives ``b00020fffd``. A
+``signoff run --only gatesim`` on the same pair of netlists then showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - flow
+     - gatesim result
+   * - ``1_2_yosys.v`` (synthesis)
+     - committed
+     - 44 of 44 runs pass
+   * - ``3_place.odb``
+     - committed
+     - every run passes
+   * - ``4_1_cts.odb`` and ``5_1_grt.odb``
+     - register tree step of d163a1b
+     - from the all-ones start and two of three random starts, the runs
+       with sub-bank traffic fail on a sub-bank beat (tags ``90``, ``98``,
+       ``b0``, ``d0``); the first random start passes every run
+   * - ``4_1_cts.odb`` of gate-220's first attempt and of the tree step
+       trial on the earlier RTL
+     - release 1.0's register tree step, with the gated register-file
+       clock step
+     - every run that was read passes (workload, config, slot_b, review
+       from the all-ones start and two random starts)
+
+The failures depend on the start, so a state element that the sub-bank
+reads keeps its power-up value, and they come only from the tree stage with
+the new register tree step. Its cause inside the step was not found in this
+session. The step is taken back out of the flow (``flow/register_tree.tcl``
+of release 1.0), and the tree stage is being run again on gtree-220's
+placement with it to confirm.
