@@ -14,8 +14,10 @@ PASS on it. Release 1.1, which must bring the power at the workload from
 125.19 mW to at most 100 mW over the workload's steady window, is in
 progress on main. Its RTL gates the register files' clocks by their read and
 write enables and the Farrow stage's rarely written registers by their
-writes, and its first layouts are being routed (runs/gate-220.rst). Main is
-not signed off: `signoff/pending` holds the power goal.
+writes; its synthesized and placed netlists pass sign-off's gate-level
+simulation. No layout of it is routed yet (runs/gate-220.rst,
+runs/gtree-220.rst), so main is not signed off and `signoff/pending` holds
+the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -49,20 +51,24 @@ Closed for release 1.1 on main: the new lock (the block is judged at its
 2.1% IR share, so the stand-in drop check is retired), the steady power
 window and its goal, the power table of release 1.0 (runs/power-220.rst),
 the gated RTL with its proofs and unit checks (`make equiv`, `make unit`),
-the clock step for gated register-file clocks, the register tree step
-(runs/tree-220.rst), and four findings of release 1.0's review: netlist
-names free of the checkout path, the base run's extraction with cut
-resistances, the second ECO round's stop seen to fail, and the clock-net
-spacing loss measured (runs/eco-221.rst). The design review table
-(doc/design_review.rst, rows 31 to 39) gives each finding's test or run.
+the clock step for gated register-file clocks, a clock-tree report by
+corner (`make -f scripts/checks.mk clock-tree-report`), and four findings of
+release 1.0's review: netlist names free of the checkout path, the base
+run's extraction with cut resistances, the second ECO round's stop seen to
+fail, and the clock-net spacing loss measured (runs/eco-221.rst). The design
+review table (doc/design_review.rst, rows 31 to 39) gives each finding's
+test or run.
 
 Open:
 
 - `pasilla_chz:goals:power_mw` in `signoff/pending`: release 1.1's layout
   is not yet routed and signed off, so the goal stands at release 1.0's
   125.19 mW.
-- The ECO's port-register clock step stays until a routed sign-off run
-  meets port skew and input hold without it (design review row 33).
+- The register tree at its cause (design review rows 27 and 33): a step
+  that brought the port skew at global route from 59.8 to 21.5 ps on trial
+  copies broke sign-off's gate-level simulation of the tree stage's netlist
+  on sub-bank beats (runs/gtree-220.rst), so it is out of the flow again
+  and the ECO's port-register clock step stays.
 - The ECO still takes the clock tree's non-default rule off before routing
   (61 ruled clock shapes of tw-220-eco2 closer than the rule).
 - A new mutant survivor in the default draw, a register-file write gate's
