@@ -181,18 +181,18 @@ estimate.
 
    * - gate-220
      - 220.32 x 108.0
-     - global routing; detailed routing started
+     - global routing; detailed routing stopped in its fifth pass (1,191 markers); tree stage read an uncommitted step
      - +0.3 after placement repair; +10.1 after the clock tree step; +10.2 at global route
      - 0 at global route
      - +8.0 after the clock tree step (1,158 hold buffers); +4.3 at global route
      - 0.0991, none at global route
-     - not yet routed
+     - 1,447 after four detailed-routing passes; stopped
      - 13,904 um^2, 58.4%
      - `gate-220.rst <gate-220.rst>`_
 
    * - gtree-220
      - 220.32 x 108.0
-     - global routing, from gate-220's placement with the committed tree step
+     - global routing, from gate-220's placement with the tree step of d163a1b; its tree stage netlist fails gate-level simulation, step taken out
      - +10.1 after the clock tree step; +10.0 at global route
      - 0 at global route
      - +8.0 after the clock tree step (1,161 hold buffers); +4.4 at global route

@@ -50,3 +50,15 @@ therefore cannot be rebuilt from committed files, and it is routed on only
 to measure the power and the sign-off figures of the gated RTL. Run
 gtree-220 starts from gate-220's placement (the same RTL, flow and
 database up to ``3_place.odb``) with the committed tree step of d163a1b.
+
+Detailed routing, stopped
+-------------------------
+
+Detailed routing ran from 05:15 for 2 h 20 min at eight threads (31.5 GB)
+and read 43,751, 10,411, 8,551 and 1,447 markers after its first four
+passes (tw-220: 37,125, 7,478, 6,296 and 430), 1,191 at 70% of the fifth. It
+was stopped there, without a final report, because the gate-level
+simulation of gtree-220's tree stage, whose register tree step this run
+shares in an earlier version, fails on sub-bank beats (runs/gtree-220.rst),
+so its workload run, and with it sign-off's power figure, would fail too.
+No power or sign-off figure of the gated RTL on a routed layout exists yet.
