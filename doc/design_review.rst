@@ -427,10 +427,11 @@ before the work, and gave these findings.
        parasitics; run in the flow, a first global route before the step
        stopped the stage with EST-0104, so the step runs on the placement
        estimate. Run gtree-220 then read 27.2, 20.7 and 21.3 ps at SS, FF
-       and TT at global route, but its tree stage's netlist fails sign-off's
-       gate-level simulation on sub-bank beats from three of four starts, so
-       the new step is out of the flow again (runs/gtree-220.rst). The ECO's
-       clock step stays, and this finding stays open.
+       and TT at global route. Its tree stage's netlist fails sign-off's
+       gate-level simulation on sub-bank beats from three of four starts,
+       as does a tree stage with release 1.0's step on the same RTL
+       (runs/gtree-220.rst), so no routed run has judged the step yet. The
+       ECO's clock step stays, and this finding stays open.
    * - 34
      - Power averaged over idle time. Judged over the whole workload run,
        gated clocks count its last 1,115 cycles of idle input and drain as

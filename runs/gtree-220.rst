@@ -92,8 +92,14 @@ workload run failed on that netlist: at cycle 511 a sub-bank beat of tag
        from the all-ones start and two random starts)
 
 The failures depend on the start, so a state element that the sub-bank
-reads keeps its power-up value, and they come only from the tree stage with
-the new register tree step. Its cause inside the step was not found in this
-session. The step is taken back out of the flow (``flow/register_tree.tcl``
-of release 1.0), and the tree stage is being run again on gtree-220's
-placement with it to confirm.
+reads keeps its power-up value. They come from the tree stage, but not from
+the new register tree step: the same placement taken through the tree stage
+with release 1.0's step (run gcts-220, ``/var/cache/pasilla-chz/r11c``, its
+``4_1_cts.odb`` of 07:50) fails the same runs in the same way (config,
+fresh and fullscale from the all-ones start and two random starts; 13 of
+the 44 final-netlist runs pass). The two tree stage netlists that pass were
+built from earlier RTL: without the Farrow history and accumulator gates
+(the clock step's trial), and with them behind the Farrow stage's own gate
+(gate-220's first attempt). The gates on the free-running clock (c6d7eaa)
+are thus the first suspect, but the cause was not found in this session,
+and no netlist of the present RTL after the tree stage passes.

@@ -275,14 +275,12 @@ minutes in. ``flow/grt_pre.tcl`` therefore runs the step on the placement
 estimate again (7ef3005), as release 1.0 did, and the global route stage
 was run once more.
 
-Taken out again
----------------
+Gate-level simulation
+---------------------
 
 Sign-off's gate-level simulation of gtree-220's tree stage and global route
-netlists fails: from the all-ones start and two of three random starts,
-every run with sub-bank traffic stops on a wrong sub-bank beat, while the
-same RTL's synthesis and placement netlists pass every run, and so do two
-tree stage netlists built with release 1.0's step (runs/gtree-220.rst). The
-change of this record is therefore taken back out of
-``flow/register_tree.tcl``; the cause inside it was not found.
-``scripts/clock_tree_report.tcl`` stays as the measurement.
+netlists fails on sub-bank beats from three of four starts. The step was
+first suspected and taken out (9b4aa1f), but the same placement through the
+tree stage with release 1.0's step fails in the same way (runs/gtree-220.rst),
+so the step is back (it is not the cause), and the failure stays open with
+the present RTL.

@@ -15,9 +15,9 @@ PASS on it. Release 1.1, which must bring the power at the workload from
 progress on main. Its RTL gates the register files' clocks by their read and
 write enables and the Farrow stage's rarely written registers by their
 writes; its synthesized and placed netlists pass sign-off's gate-level
-simulation. No layout of it is routed yet (runs/gate-220.rst,
-runs/gtree-220.rst), so main is not signed off and `signoff/pending` holds
-the power goal.
+simulation, but its netlists after the clock tree stage do not (see Open).
+No layout of it is routed yet (runs/gate-220.rst, runs/gtree-220.rst), so
+main is not signed off and `signoff/pending` holds the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -64,11 +64,16 @@ Open:
 - `pasilla_chz:goals:power_mw` in `signoff/pending`: release 1.1's layout
   is not yet routed and signed off, so the goal stands at release 1.0's
   125.19 mW.
-- The register tree at its cause (design review rows 27 and 33): a step
-  that brought the port skew at global route from 59.8 to 21.5 ps on trial
-  copies broke sign-off's gate-level simulation of the tree stage's netlist
-  on sub-bank beats (runs/gtree-220.rst), so it is out of the flow again
-  and the ECO's port-register clock step stays.
+- Sign-off's gate-level simulation fails on sub-bank beats, from three of
+  four starts, on every netlist of the present RTL after the clock tree
+  stage, with either register tree step, while its synthesized and placed
+  netlists pass (runs/gtree-220.rst). The cause is not found; the Farrow
+  gates on the free-running clock (c6d7eaa) are the first suspect. Until it
+  is found, no layout of release 1.1 can be routed, powered or signed off.
+- The register tree at its cause (design review rows 27 and 33): a new step
+  reads 27.2 ps of port skew at SS at global route on gtree-220 (release
+  1.0: 42.6 ps), but no routed run has judged it, so the ECO's
+  port-register clock step stays.
 - The ECO still takes the clock tree's non-default rule off before routing
   (61 ruled clock shapes of tw-220-eco2 closer than the rule).
 - A new mutant survivor in the default draw, a register-file write gate's
