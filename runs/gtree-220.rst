@@ -100,6 +100,13 @@ fresh and fullscale from the all-ones start and two random starts; 13 of
 the 44 final-netlist runs pass). The two tree stage netlists that pass were
 built from earlier RTL: without the Farrow history and accumulator gates
 (the clock step's trial), and with them behind the Farrow stage's own gate
-(gate-220's first attempt). The gates on the free-running clock (c6d7eaa)
-are thus the first suspect, but the cause was not found in this session,
-and no netlist of the present RTL after the tree stage passes.
+(gate-220's first attempt). A walk of every clock pin's gating chain then found the cause of the
+failure, though not yet its origin: in ``4_1_cts.odb`` of gtree-220 and of
+gcts-220 the clock pin of ``u_subbank/slot[0].u_filter/entry[5].u_cg/u_icg``
+is connected to no net, so the 32 flops behind that gate never take an edge
+and keep their power-up values. In ``3_place.odb`` it hangs on ``clk``, and
+no clock gate is left unconnected in the two tree stage netlists that pass.
+``flow/cts_pre.tcl``, run alone on the placed database, takes off exactly
+the 16 register-file gates and leaves that gate connected, so the pin is
+lost later in the tree stage (the tree builder, the clock step of
+``flow/cts_post.tcl`` or the repair); which step does it is not known.

@@ -282,5 +282,6 @@ Sign-off's gate-level simulation of gtree-220's tree stage and global route
 netlists fails on sub-bank beats from three of four starts. The step was
 first suspected and taken out (9b4aa1f), but the same placement through the
 tree stage with release 1.0's step fails in the same way (runs/gtree-220.rst),
-so the step is back (it is not the cause), and the failure stays open with
-the present RTL.
+so the step is back (it is not the cause). The failure comes from one
+sub-bank clock gate whose clock pin the tree stage leaves unconnected
+(runs/gtree-220.rst).

@@ -67,9 +67,11 @@ Open:
 - Sign-off's gate-level simulation fails on sub-bank beats, from three of
   four starts, on every netlist of the present RTL after the clock tree
   stage, with either register tree step, while its synthesized and placed
-  netlists pass (runs/gtree-220.rst). The cause is not found; the Farrow
-  gates on the free-running clock (c6d7eaa) are the first suspect. Until it
-  is found, no layout of release 1.1 can be routed, powered or signed off.
+  netlists pass (runs/gtree-220.rst): after the tree stage the clock pin
+  of one sub-bank clock gate (``slot[0].u_filter/entry[5].u_cg``) is
+  connected to no net. The step of the tree stage that drops it is not yet
+  found. Until it is, no layout of release 1.1 can be routed, powered or
+  signed off.
 - The register tree at its cause (design review rows 27 and 33): a new step
   reads 27.2 ps of port skew at SS at global route on gtree-220 (release
   1.0: 42.6 ps), but no routed run has judged it, so the ECO's
