@@ -483,3 +483,15 @@ before the work, and gave these findings.
        is closed and open, and the commands; the closure history is in
        ``runs/README.rst``.
      - README.md
+   * - 40
+     - Clock pin dropped by the tree builder. On the gated RTL,
+       ``clock_tree_synthesis`` left the clock pin of
+       ``u_subbank/slot[0].u_filter/entry[5].u_cg`` on no net, so its 32
+       flops never clocked; the tree stage's netlist failed sign-off's
+       gate-level simulation on sub-bank beats from three of four starts,
+       and nothing in the flow noticed.
+     - ``flow/cts_post.tcl`` puts any flop or clock-gate clock pin left on
+       no net onto the nearest leaf of the ungated tree (FLW-0990), and
+       stops the stage on any clock pin still on no net (FLW-0992).
+     - Run gfix-220: one pin reconnected, ``signoff run --only gatesim``
+       22 of 22 on the tree stage netlist (runs/gtree-220.rst).

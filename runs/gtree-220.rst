@@ -110,3 +110,23 @@ no clock gate is left unconnected in the two tree stage netlists that pass.
 the 16 register-file gates and leaves that gate connected, so the pin is
 lost later in the tree stage (the tree builder, the clock step of
 ``flow/cts_post.tcl`` or the repair); which step does it is not known.
+
+The stage that drops it is the tree builder: run again on the same placed
+database with a check in place of ``flow/cts_post.tcl``, the tree stage
+found 17 clock-gate pins on no net right after ``clock_tree_synthesis``,
+the 16 register-file gates that ``flow/cts_pre.tcl`` takes off and
+``entry[5].u_cg``. ``flow/cts_post.tcl`` now puts any flop or clock-gate
+clock pin that the builder left on no net onto the nearest leaf of the
+ungated tree, which carries the same clock, and stops the stage (FLW-0992)
+if any clock pin is still on no net at its end. On gtree-220's placement
+(run gfix-220, ``/var/cache/pasilla-chz/r11d``) it reconnected that one pin:
+
+.. code-block:: text
+
+   [WARNING FLW-0990] u_subbank/slot\[0\].u_filter/entry\[5\].u_cg/u_icg/CLK was on no net after the tree; put on clknet_leaf_20_clk, 2.1 um away
+   [INFO FLW-0991] 1 clock pins reconnected after the tree
+   worst slack max 10.14, worst slack min 8.01, 1,162 hold buffers
+
+and ``signoff run --only gatesim`` on that tree stage netlist and the
+synthesized one passed, 22 of 22 items, every one of the 44 runs on each
+netlist. Release 1.0's tree stage had no clock pin on no net.

@@ -15,8 +15,9 @@ PASS on it. Release 1.1, which must bring the power at the workload from
 progress on main. Its RTL gates the register files' clocks by their read and
 write enables and the Farrow stage's rarely written registers by their
 writes; its synthesized and placed netlists pass sign-off's gate-level
-simulation, but its netlists after the clock tree stage do not (see Open).
-No layout of it is routed yet (runs/gate-220.rst, runs/gtree-220.rst), so
+simulation, and so does its netlist after the clock tree stage once a pin
+that the tree builder drops is put back (runs/gtree-220.rst). No layout of
+it is routed yet (runs/gate-220.rst, runs/gtree-220.rst), so
 main is not signed off and `signoff/pending` holds the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
@@ -64,14 +65,12 @@ Open:
 - `pasilla_chz:goals:power_mw` in `signoff/pending`: release 1.1's layout
   is not yet routed and signed off, so the goal stands at release 1.0's
   125.19 mW.
-- Sign-off's gate-level simulation fails on sub-bank beats, from three of
-  four starts, on every netlist of the present RTL after the clock tree
-  stage, with either register tree step, while its synthesized and placed
-  netlists pass (runs/gtree-220.rst): after the tree stage the clock pin
-  of one sub-bank clock gate (``slot[0].u_filter/entry[5].u_cg``) is
-  connected to no net. The step of the tree stage that drops it is not yet
-  found. Until it is, no layout of release 1.1 can be routed, powered or
-  signed off.
+- No layout of release 1.1 is routed yet. Its first tree stages failed
+  sign-off's gate-level simulation, because the tree builder left the clock
+  pin of one sub-bank clock gate on no net; the clock tree step now puts
+  such a pin back on the tree and stops on any that remains, and the tree
+  stage netlist then passes (runs/gtree-220.rst). The next run goes from
+  this tree stage through routing, the ECO and sign-off.
 - The register tree at its cause (design review rows 27 and 33): a new step
   reads 27.2 ps of port skew at SS at global route on gtree-220 (release
   1.0: 42.6 ps), but no routed run has judged it, so the ECO's
