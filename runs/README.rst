@@ -201,6 +201,28 @@ estimate.
      - 13,888 um^2, 58.4%
      - `gtree-220.rst <gtree-220.rst>`_
 
+   * - gcts-220
+     - 220.32 x 108.0
+     - clock tree step only, from gate-220's placement with release 1.0's register tree step; its netlist fails gate-level simulation like gtree-220's
+     - +10.1 after the clock tree step
+     - not reported
+     - +8.0 after the clock tree step (1,158 hold buffers)
+     - 0.0991 (gate-220's placement)
+     - not routed
+     - not reported
+     - `gtree-220.rst <gtree-220.rst>`_
+
+   * - gfix-220
+     - 220.32 x 108.0
+     - clock tree step only, from gate-220's placement with the committed flow of 633f44b (one dropped clock pin put back); gate-level simulation 22 of 22
+     - +10.1 after the clock tree step
+     - not reported
+     - +8.0 after the clock tree step (1,162 hold buffers)
+     - 0.0991 (gate-220's placement)
+     - not routed
+     - not reported
+     - `gtree-220.rst <gtree-220.rst>`_
+
    * - hist-220
      - 220.32 x 108.0
      - global routing with the second repair
