@@ -214,13 +214,13 @@ estimate.
 
    * - gfix-220
      - 220.32 x 108.0
-     - clock tree step only, from gate-220's placement with the committed flow of 633f44b (one dropped clock pin put back); gate-level simulation 22 of 22
-     - +10.1 after the clock tree step
-     - not reported
-     - +8.0 after the clock tree step (1,162 hold buffers)
-     - 0.0991 (gate-220's placement)
-     - not routed
-     - not reported
+     - global routing, from gate-220's placement with the committed flow of 633f44b (one dropped clock pin put back); tree stage gate-level simulation 22 of 22
+     - +10.1 after the clock tree step; +10.1 at global route
+     - 0 at global route
+     - +8.0 after the clock tree step (1,162 hold buffers); +6.2 at global route
+     - 0.0991 (gate-220's placement), none at global route
+     - not yet routed
+     - 13,929 um^2, 58.5%
      - `gtree-220.rst <gtree-220.rst>`_
 
    * - hist-220

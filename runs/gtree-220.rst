@@ -130,3 +130,14 @@ if any clock pin is still on no net at its end. On gtree-220's placement
 and ``signoff run --only gatesim`` on that tree stage netlist and the
 synthesized one passed, 22 of 22 items, every one of the 44 runs on each
 netlist. Release 1.0's tree stage had no clock pin on no net.
+
+gfix-220 then went through the global route stage of the same flow:
+
+.. code-block:: text
+
+   global route              0 overflow after 27 extra iterations, 697,666 um
+   after both repairs        setup +10.1 ps, TNS 0, hold +6.2 ps (11 hold buffers in the second repair)
+   instance area             13,929 um^2, 58.5%
+
+It is the run that release 1.1's layout should be routed from. It was not
+routed in detail in this session.
