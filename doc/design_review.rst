@@ -495,3 +495,8 @@ before the work, and gave these findings.
        stops the stage on any clock pin still on no net (FLW-0992).
      - Run gfix-220: one pin reconnected, ``signoff run --only gatesim``
        22 of 22 on the tree stage netlist (runs/gtree-220.rst).
+       ``make test-clock-pins`` on gfix-220's tree stage database: with
+       that gate's and a Farrow flop's clock pins taken off their nets the
+       check stops with FLW-0992 and the repair puts both back on ungated
+       leaves (the gate on ``clknet_leaf_20_clk``, 2.1 um away, as in the
+       run); with a register file's ``rclk`` taken off, the check stops.

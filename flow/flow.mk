@@ -86,6 +86,15 @@ test-check-floorplan:
 	  echo "test-check-floorplan: $$(basename $$case) failed as expected"; \
 	done
 
+# Expect the tree stage's clock-pin check to stop on a pin left on no net,
+# and its repair to put flop and clock-gate pins back on the tree
+# (flow/clock_pins.tcl, tests/flow/clock_pins_test.tcl)
+CLOCK_PINS_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+.PHONY: test-clock-pins
+test-clock-pins:
+	CLOCK_PINS_ODB=$(CLOCK_PINS_ODB) CLOCK_PINS_CASE=$(FLOW_PROJECT)/tests/cases/clock_pin_unconnected.tcl \
+	  openroad -no_init -no_splash -exit -threads 4 $(FLOW_PROJECT)/tests/flow/clock_pins_test.tcl
+
 # Timing and slew ECO on the routed database
 # The ECO variant starts from the base run's routed database and its final
 # report's extraction, and ends with the flow's own fill, final report and
