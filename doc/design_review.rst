@@ -459,9 +459,14 @@ before the work, and gave these findings.
        file's absolute path, so the netlist, DEF and SPEF differed between
        checkout folders.
      - Synthesis reads the RTL by paths relative to the project (ce31d86).
-     - gate-220's netlist holds no absolute path. The byte comparison of a
-       fresh clone's final DEF and netlist with main's is left for release
-       1.1's fresh-clone run.
+     - gate-220's netlist holds no absolute path. A clone in another
+       folder, built from empty through global routing (runs/gfix-220.rst),
+       gave gfix-220's netlist, placed and tree stage databases byte for
+       byte, and at global route the same DEF, netlist and guides; its
+       ``5_1_grt.odb`` differs in internal object ids, as does a second
+       global route in the same folder, so that stage's database is not
+       repeatable byte for byte. The final DEF and netlist of a fresh clone
+       have not been compared: no second detailed route was run.
    * - 37
      - Base run's final extraction. It had no cut resistances and read setup
        8.1 ps better than sign-off (row 29), which the first ECO round
@@ -500,3 +505,18 @@ before the work, and gave these findings.
        check stops with FLW-0992 and the repair puts both back on ungated
        leaves (the gate on ``clknet_leaf_20_clk``, 2.1 um away, as in the
        run); with a register file's ``rclk`` taken off, the check stops.
+
+   * - 41
+     - Routing hot spots of the gated RTL. Run gfix-220's detailed routing
+       stood at 546 markers after pass 5 (release 1.0's base run: 1), 289
+       of them in the Farrow register file's region, where the tree builder
+       puts a root and four leaf BUFx12 under each of the 48 history-word
+       gates (240 buffers) and the bins read 84 to 99% of placed cells
+       against 76 to 87% in release 1.0, and 246 in the strip east of
+       ``sub_ram[1]``, whose cells equal release 1.0's.
+     - Open. Candidates: drive each history word's 32 flops from its gate
+       without a tree below it (a stronger gate, taken off the tree like
+       the register-file gates), or give the register file's region room
+       for its gate trees; the east strip's cause is not known.
+     - runs/gfix-220.rst: marker counts by pass, marker spots, and cell
+       counts in both spots against tw-220.

@@ -214,14 +214,14 @@ estimate.
 
    * - gfix-220
      - 220.32 x 108.0
-     - global routing, from gate-220's placement with the committed flow of 633f44b (one dropped clock pin put back); tree stage gate-level simulation 22 of 22
+     - detailed routing stopped unconverged, from gate-220's placement with the committed flow of 633f44b (one dropped clock pin put back); tree stage gate-level simulation 22 of 22
      - +10.1 after the clock tree step; +10.1 at global route
      - 0 at global route
      - +8.0 after the clock tree step (1,162 hold buffers); +6.2 at global route
      - 0.0991 (gate-220's placement), none at global route
-     - not yet routed
+     - 546 router markers after pass 5, in two spots
      - 13,929 um^2, 58.5%
-     - `gtree-220.rst <gtree-220.rst>`_
+     - `gtree-220.rst <gtree-220.rst>`_, `gfix-220.rst <gfix-220.rst>`_
 
    * - hist-220
      - 220.32 x 108.0

@@ -12,13 +12,14 @@ eight register-file macros.
 signed off: `signoff run signoff/pasilla_chz.toml --release` said SIGNOFF
 PASS on it. Release 1.1, which must bring the power at the workload from
 125.19 mW to at most 100 mW over the workload's steady window, is in
-progress on main. Its RTL gates the register files' clocks by their read and
-write enables and the Farrow stage's rarely written registers by their
-writes; its synthesized and placed netlists pass sign-off's gate-level
-simulation, and so does its netlist after the clock tree stage once a pin
-that the tree builder drops is put back (runs/gtree-220.rst). No layout of
-it is routed yet (runs/gate-220.rst, runs/gtree-220.rst), so
-main is not signed off and `signoff/pending` holds the power goal.
+progress on main and not signed off. Its RTL gates the register files'
+clocks by their read and write enables and the Farrow stage's rarely
+written registers by their writes. Its first layout, run gfix-220, reads an
+estimated 91.84 mW on its global route (the project's power table, not
+sign-off's figure), but its detailed routing did not converge: about 500
+router markers stood in two spots after six passes, one of them where the
+tree builder puts 240 buffers under the Farrow register file's 48 word gates
+(runs/gfix-220.rst). `signoff/pending` holds the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -53,28 +54,34 @@ Closed for release 1.1 on main: the new lock (the block is judged at its
 window and its goal, the power table of release 1.0 (runs/power-220.rst),
 the gated RTL with its proofs and unit checks (`make equiv`, `make unit`),
 the clock step for gated register-file clocks, a clock-tree report by
-corner (`make -f scripts/checks.mk clock-tree-report`), and four findings of
-release 1.0's review: netlist names free of the checkout path, the base
-run's extraction with cut resistances, the second ECO round's stop seen to
-fail, and the clock-net spacing loss measured (runs/eco-221.rst). The design
-review table (doc/design_review.rst, rows 31 to 39) gives each finding's
+corner (`make -f scripts/checks.mk clock-tree-report`), the tree stage's
+repair of clock pins that the tree builder drops, with its test (`make
+test-clock-pins`), and four findings of release 1.0's review: netlist names
+free of the checkout path (a clone in another folder gave the same netlist,
+placement, tree and global-route DEF byte for byte), the base run's
+extraction with cut resistances, the second ECO round's stop seen to fail,
+and the clock-net spacing loss measured (runs/eco-221.rst). The design
+review table (doc/design_review.rst, rows 31 to 41) gives each finding's
 test or run.
 
 Open:
 
-- `pasilla_chz:goals:power_mw` in `signoff/pending`: release 1.1's layout
-  is not yet routed and signed off, so the goal stands at release 1.0's
+- `pasilla_chz:goals:power_mw` in `signoff/pending`: no layout of release
+  1.1 is routed and signed off, so the goal stands at release 1.0's
   125.19 mW.
-- No layout of release 1.1 is routed yet. Its first tree stages failed
-  sign-off's gate-level simulation, because the tree builder left the clock
-  pin of one sub-bank clock gate on no net; the clock tree step now puts
-  such a pin back on the tree and stops on any that remains, and the tree
-  stage netlist then passes (runs/gtree-220.rst). The next run goes from
-  this tree stage through routing, the ECO and sign-off.
-- The register tree at its cause (design review rows 27 and 33): a new step
-  reads 27.2 ps of port skew at SS at global route on gtree-220 (release
-  1.0: 42.6 ps), but no routed run has judged it, so the ECO's
-  port-register clock step stays.
+- Routing of release 1.1 (design review row 41): run gfix-220's detailed
+  routing stood at about 500 markers after six passes, in the Farrow
+  register file's region, packed tighter than in release 1.0 by the trees
+  under its 48 word gates, and in the strip east of `sub_ram[1]`, whose
+  cause is not known. The next run has to change one of them and be judged
+  on its detailed routing.
+- The register tree at its cause (design review rows 27 and 33): gfix-220
+  reads 35.2 ps of port skew at SS at global route (release 1.0: 42.6 ps),
+  but no routed run has judged it, so the ECO's port-register clock step
+  stays.
+- The final DEF and netlist of a fresh clone have not been compared with
+  main's: the global route stage's database differs from run to run in its
+  internal ids (not in its DEF), and no second detailed route was run.
 - The ECO still takes the clock tree's non-default rule off before routing
   (61 ruled clock shapes of tw-220-eco2 closer than the rule).
 - A new mutant survivor in the default draw, a register-file write gate's
