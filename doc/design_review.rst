@@ -514,9 +514,18 @@ before the work, and gave these findings.
        gates (240 buffers) and the bins read 84 to 99% of placed cells
        against 76 to 87% in release 1.0, and 246 in the strip east of
        ``sub_ram[1]``, whose cells equal release 1.0's.
-     - Open. Candidates: drive each history word's 32 flops from its gate
-       without a tree below it (a stronger gate, taken off the tree like
-       the register-file gates), or give the register file's region room
-       for its gate trees; the east strip's cause is not known.
-     - runs/gfix-220.rst: marker counts by pass, marker spots, and cell
-       counts in both spots against tw-220.
+     - Open. The markers lie in two small boxes (6 x 9 um and 4 x 6 um):
+       one holds 28 of the 48 word gates and 36 tree buffers, which share
+       the word address decoder and cluster beside it; the other holds the
+       tree roots of the output FIFO's 16 entry gates. Driving a word's
+       flops from its gate without a tree failed (ICGx8DC left 297 ps of
+       slew at SS, since a word's flops spread over the register file).
+       Padding the gates and their trees after the builder relieved both
+       boxes but made the history flops 132 ps late and the port skew
+       82.5 ps at SS; padding the gates before the builder relieved the
+       first box a little and the second not at all. Not yet tried: the
+       double-spacing rule on the 96 history tree nets, a lower density
+       for the register file's region, larger leaf clusters.
+     - runs/gfix-220.rst: marker counts by pass, marker boxes and their
+       cells against tw-220, and the three trials (runs gpad-220,
+       gpre-220).

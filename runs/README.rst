@@ -219,9 +219,31 @@ estimate.
      - 0 at global route
      - +8.0 after the clock tree step (1,162 hold buffers); +6.2 at global route
      - 0.0991 (gate-220's placement), none at global route
-     - 546 router markers after pass 5, in two spots
+     - 392 router markers after pass 8 (546 after pass 5), in two small boxes; stopped
      - 13,929 um^2, 58.5%
      - `gtree-220.rst <gtree-220.rst>`_, `gfix-220.rst <gfix-220.rst>`_
+
+   * - gpad-220
+     - 220.32 x 108.0
+     - global routing, then detailed routing started; gfix-220's placement, with the history word gates, the output FIFO's entry gates and their trees padded by 8 sites after the tree builder (not committed)
+     - +10.3 at global route
+     - 0 at global route
+     - +8.0 at global route
+     - port skew 82.5 ps at SS on global-route parasitics (2 over)
+     - see gfix-220.rst
+     - 13,966 um^2, 59%
+     - `gfix-220.rst <gfix-220.rst>`_
+
+   * - gpre-220
+     - 220.32 x 108.0
+     - clock tree step only; gfix-220's placement with the same 64 gates padded before the tree builder (not committed)
+     - +9.2 after the clock tree step
+     - not reported
+     - +8.0 after the clock tree step
+     - port skew 24.8 ps at SS on placement parasitics
+     - not routed
+     - not reported
+     - `gfix-220.rst <gfix-220.rst>`_
 
    * - hist-220
      - 220.32 x 108.0

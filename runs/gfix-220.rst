@@ -137,8 +137,14 @@ run (tw-220) with its minutes:
      - 546 (18.8)
      - 1 (4.4)
    * - 6
-     - 515 at 90% of the pass, still running at 12:40 (more than 20 minutes)
+     - 512 (20.1)
      - 1 (0.3)
+   * - 7
+     - 472 (19.2)
+     - 0 (5.2), routing done
+   * - 8
+     - 392 (20.0), stopped in pass 9
+     -
 
 After pass 5 the router's report (``5_route_drc.rpt-5.rpt``) holds 546
 markers: 202 end-of-line keep-out, 140 metal spacing, 112 shorts, 48
@@ -166,3 +172,61 @@ leaf buffers for each gate's 32 flops, 240 BUFx12 in all (counted in the
 same database). The second spot holds
 the same cells as in tw-220 (1,266 against 1,236 and 73 against 82 clock
 cells, at 92 to 98% against 85 to 101%), so its cause there is not known.
+
+The markers of the first spot lie in 6 x 9 um (x 80.6 to 86.8 um, y 25.4 to
+34.6 um). Cells that reach into that box in ``5_1_grt.odb``: gfix-220 371
+(63.9 um^2 of cell area), among them 28 of the 48 history word gates
+(ICGx1) and 36 clock-tree BUFx12; tw-220 315 (55.3 um^2), with no word
+gate and 8 clock-tree BUFx12. The word gates share their address decoder,
+so the placer sets them side by side, and the builder hangs each gate's
+root buffer beside it. The markers of the second spot lie in 4 x 6 um
+(x 211.9 to 216.2 um, y 91.8 to 97.5 um), with 195 cells in gfix-220 and
+185 in tw-220, of the same kinds.
+
+Three changes to the tree stage were tried on gfix-220's placement, none of
+them committed; their patches are kept outside the project with the runs
+(``/var/cache/pasilla-chz/diag``):
+
+- Word gates off the tree, each hung on the nearest ungated leaf and sized
+  to drive its 32 flops itself (folder ``r11e``): 47 of the 48 gates went up
+  to the largest ICG, ICGx8DC, and still left 296.8 ps of clock slew at SS
+  against the limit of 80 ps, because a word's 32 flops spread over the
+  whole register file (in ``3_place.odb`` word 27's flops span x 51.3 to
+  110.9 um and y 2.4 to 53.5 um, words 0, 13 and 45 alike). The stage was
+  stopped and the change dropped: a word needs a tree below its gate.
+- Run gpad-220 (``r11e``): a padding of 8 sites on both sides of each word
+  gate and of each of the output FIFO's 16 entry gates, whose tree roots
+  (``clknet_0_u_output/entry[k]``) carry markers in the second spot, and of
+  each buffer and inverter of their trees, right after the builder (64
+  gates, 470 buffers and inverters). After the global route stage: 0
+  overflow, 711,498 um of wire (gfix-220: 697,666), setup +10.3 ps, hold
+  +8.0 ps, 13,966 um^2 (59%), and ``signoff run --only gatesim`` 22 of 22
+  on its netlist. The first spot's box held 263 cells (54.5 um^2) where
+  gfix-220's held 371, the second 152 where gfix-220's held 195; the bins
+  over the first spot read 78 to 97% (gfix-220: 84 to 99%). But the padded
+  trees' leaves moved away from their flops: on global-route parasitics the
+  latest history word flops arrived 131.7 ps after the mean at SS (gfix-220:
+  89.2 ps), and the port skew rose to 82.5 ps at SS, two registers over the
+  40.7 ps limit (``word_write[33].stored[3]`` at a scan chain's end), which
+  the ECO's clock step would have to take back.
+- Run gpre-220 (``/var/cache/pasilla-chz/r11f``): the same 64 gates padded
+  before the builder, their trees' buffers not. After the tree stage, on
+  placement parasitics: setup +9.2 ps (gfix-220: +10.1), hold +8.0 ps, port
+  skew 24.8 ps at SS (22.2), register skew 91.9 ps (80.1); the first spot's
+  box held 311 cells (58.4 um^2) against 373 (63.8 um^2), still with the 28
+  gates and 36 BUFx12, and the second spot's box 199 against 195. It
+  relieves the first spot less than gpad-220 and the second not at all.
+
+gfix-220's detailed routing went on to 512 markers after pass 6, 472 after
+pass 7 and 392 after pass 8, at about 20 minutes a pass, and was stopped
+there at 13:30, 4 h 23 min after it started: at that rate the ECO and
+sign-off could not follow in this session. gpad-220's detailed routing
+started at 13:30 on the same eight threads, to see whether the spread
+clusters route. At 13:50 its first pass stood at 19,898 markers at 60% of the
+pass (gfix-220: 18,310); its later passes are not in this record.
+
+Candidates not yet tried: the tree's double-spacing rule, which the builder
+gave the 96 root and gate nets of the history trees (327 ruled nets in
+gfix-220 against 206 in tw-220); a lower target density for the register
+file's region (``flow/floorplan.tcl``, 50% now), to leave room for the
+trees; and fewer, larger leaf clusters under the word gates.

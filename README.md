@@ -16,8 +16,8 @@ progress on main and not signed off. Its RTL gates the register files'
 clocks by their read and write enables and the Farrow stage's rarely
 written registers by their writes. Its first layout, run gfix-220, reads an
 estimated 91.84 mW on its global route (the project's power table, not
-sign-off's figure), but its detailed routing did not converge: about 500
-router markers stood in two spots after six passes, one of them where the
+sign-off's figure), but its detailed routing did not converge: 392 router
+markers stood in two small boxes after eight passes, one of them where the
 tree builder puts 240 buffers under the Farrow register file's 48 word gates
 (runs/gfix-220.rst). `signoff/pending` holds the power goal.
 
@@ -70,11 +70,13 @@ Open:
   1.1 is routed and signed off, so the goal stands at release 1.0's
   125.19 mW.
 - Routing of release 1.1 (design review row 41): run gfix-220's detailed
-  routing stood at about 500 markers after six passes, in the Farrow
-  register file's region, packed tighter than in release 1.0 by the trees
-  under its 48 word gates, and in the strip east of `sub_ram[1]`, whose
-  cause is not known. The next run has to change one of them and be judged
-  on its detailed routing.
+  routing came down only to 392 markers after eight passes and was
+  stopped. The markers lie in two small boxes, around 28 of the Farrow
+  register file's 48 word gates and their tree buffers, which cluster at
+  their shared decoder, and around the tree roots of the output FIFO's 16
+  entry gates. Three tree-stage changes were tried and none is committed
+  (runs/gfix-220.rst); the next run has to relieve both boxes without
+  making the gated flops late, and be judged on its detailed routing.
 - The register tree at its cause (design review rows 27 and 33): gfix-220
   reads 35.2 ps of port skew at SS at global route (release 1.0: 42.6 ps),
   but no routed run has judged it, so the ECO's port-register clock step
