@@ -442,3 +442,111 @@ expected, with exit status 1:
    power_table: 03:42:03 activity annotates 0 of 313384 pins (0.00%)
    FAIL: activity annotates 0.00% of the pins; 313384 have none (see /var/cache/pasilla-chz/p11/h2/test/tests/power_table/unannotated.txt)
    power_table: FAIL
+
+Release 1.1's gated RTL at global route (estimate)
+--------------------------------------------------
+
+Run gfix-220 (runs/gfix-220.rst) was not routed to the end, so sign-off has
+not measured its power. The same script gives an estimate on its global
+route: ``scripts/power_table.tcl`` with ``CHECK_PARASITICS=global_route``
+estimates the wires from the global-route guides with the flow's layer
+values, in place of reading an extraction. The activity is that of a
+``signoff run --only power`` on gfix-220's ``5_1_grt.odb``
+(``/var/cache/pasilla-chz/f11/so-grt-power/activity/activity.tcl``, the same
+window), whose own power step then stopped for want of routed wires.
+
+.. code-block:: text
+
+   make -f scripts/checks.mk power-table CHECKS_THREADS=3 \
+     CHECKS_ODB=/var/cache/pasilla-chz/r11d/flow/results/asap7/pasilla_chz/base/5_1_grt.odb \
+     CHECKS_SPEF= CHECKS_PARASITICS=global_route \
+     CHECKS_ACTIVITY=/var/cache/pasilla-chz/f11/so-grt-power/activity/activity.tcl \
+     CHECKS_BUILD=/var/cache/pasilla-chz/f11/pt-gfix-grt \
+     CHECKS_POWER_LABEL=gfix-220-global-route \
+     CHECKS_POWER_COMPARE=/var/cache/pasilla-chz/p11/h2/window/power_table
+
+It passed its own checks (instances against ``report_power`` 0.002%, traced
+internal power 0.046%, every register file's pin split 0.000%) and read
+91.837 mW. Run on ``3_place.odb``, which has no guides, the option failed
+as it should (``has no global-route guides``, exit status 1). Against
+release 1.0's window table (column "1.0"), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.0 (tw-220-eco2, extraction)
+     - gfix-220 (global-route estimate)
+   * - register-file clock pins (C1)
+     - 52.880
+     - 22.810
+   * - register-file data pins and read nets (C2)
+     - 0.228
+     - 0.325
+   * - register-file arrays (C3)
+     - 24.000
+     - 24.000
+   * - clock-tree buffers and inverters (C4)
+     - 12.983
+     - 11.329
+   * - clock gates (C5)
+     - 0.062
+     - 0.257
+   * - flop clock pins (C6)
+     - 12.581
+     - 9.933
+   * - flop data, outputs and output nets (C7)
+     - 6.066
+     - 6.260
+   * - logic and signal buffers (C8)
+     - 15.069
+     - 15.600
+   * - leakage (C9)
+     - 1.324
+     - 1.324
+   * - total
+     - 125.191
+     - 91.837
+
+The register files' clocks (fix 1 of the job, rows R1 to R8 above): each
+tap RAM's read and write clocks now run on 49.6 to 49.9% of the window's
+cycles and each sub-bank RAM's on 22.4% (read) and 23.8% (write), and the
+eight register files' clock pins draw 22.81 mW where they drew 52.88 mW.
+
+The flop gating (fix 2; figures from the two tables' clock-gate rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - gfix-220
+   * - clock gates, of them with flops behind them
+     - 94, 94
+     - 174, 158 (16 in front of register-file pins)
+   * - flops behind a gate
+     - 13,609
+     - 12,937
+   * - mean open share of their gates, weighted by flops
+     - 59.9%
+     - 43.6%
+   * - flops behind no gate
+     - 538 (mean load share 27.8%)
+     - 1,210 (mean load share 14.9%)
+   * - clock-pin power of flops behind gates, and of the tree behind them
+     - 11.806 and 10.765
+     - 8.121 and 7.987
+
+The 48 history words (1,536 flops, loaded on 0.4% of cycles) moved from
+the Farrow gate G1, open on 97.6% of cycles, to gates of their own, and the
+16 channels' accumulators (384 flops) to theirs. 703 other Farrow flops
+(mean load share 7.0%, 1.06 mW of clock pins) are now behind no gate, since
+the history and accumulator gates sit on the free-running clock (c6d7eaa);
+they are the largest row of ungated flops (F1) and a candidate for a gate.
+
+Item 4 of the job, from the same estimate: the 1,292 hold buffers (all
+BUFx2, RVT) draw 0.144 mW; the 19,088 SLVT cells leak 0.233 mW of the
+1.324 mW of leakage at TT, so a change of threshold would gain at most
+about 0.2 mW here; the clock tree's 1,711 BUFx12 draw 10.83 mW, most of C4,
+and the 245 tree cells under the history word gates (240 of them BUFx12)
+only 0.086 mW, since those gates are open on about 2% of cycles. None of these was changed.

@@ -186,7 +186,7 @@ test-clock-spacing:
 # totals go beside these. CHECKS_POWER_WINDOW gives the cycle count of
 # sign-off's power window; leave it empty for an activity over another span.
 power-table:
-	$(call run_check,power_table_measure,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_ACTIVITY=$(CHECKS_ACTIVITY) \
+	$(call run_check,power_table_measure,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(CHECKS_PARASITICS) CHECK_ACTIVITY=$(CHECKS_ACTIVITY) \
 	  CHECK_WORK=$(CHECKS_POWER_WORK) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/power_table.tcl)
 	$(call run_check,power_table,$(PYTHON) $(CHECKS_PROJECT)/scripts/power_table.py --work $(CHECKS_POWER_WORK) \
 	  --limits $(CHECKS_PROJECT)/signoff/pasilla_chz.limits.toml $(if $(CHECKS_POWER_WINDOW),--window $(CHECKS_POWER_WINDOW)) \

@@ -27,7 +27,23 @@ proc write_table {path header rows} {
 }
 
 # Check the inputs
-foreach name {CHECK_ODB CHECK_SPEF CHECK_ACTIVITY} {
+# CHECK_PARASITICS = global_route estimates the wires of a database that is
+# not yet routed from its global-route guides, in place of CHECK_SPEF; the
+# figures are then an estimate, not an extraction.
+set parasitics spef
+if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
+  set parasitics $::env(CHECK_PARASITICS)
+}
+if {$parasitics ni {spef global_route}} {
+  fail "CHECK_PARASITICS is $parasitics, not spef or global_route"
+}
+set needed {CHECK_ODB CHECK_ACTIVITY}
+if {$parasitics eq "spef"} {
+  lappend needed CHECK_SPEF
+} else {
+  set ::env(CHECK_SPEF) "global-route estimate"
+}
+foreach name $needed {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     fail "$name is not set or names no file"
   }
@@ -103,8 +119,28 @@ foreach library [corner_libraries TT] {
 write_table $work/libraries.txt {library} [lmap library $libraries {list $library}]
 say "reading $::env(CHECK_ODB)"
 read_db $::env(CHECK_ODB)
-say "reading $::env(CHECK_SPEF)"
-read_spef $::env(CHECK_SPEF)
+if {$parasitics eq "spef"} {
+  say "reading $::env(CHECK_SPEF)"
+  read_spef $::env(CHECK_SPEF)
+} else {
+  # The layer values of the flow's estimate, as the clock-tree report uses
+  say "estimating the wires from the global-route guides"
+  set guided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+  if {!$guided} {
+    fail "$::env(CHECK_ODB) has no global-route guides"
+  }
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  set ::env(FLOW_DIR) $project/flow
+  source $project/flow/parasitics.tcl
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    fail "global-route estimate: $message"
+  }
+}
 set_cmd_units -time ns -capacitance pF
 source $work/ports.sdc
 
