@@ -114,6 +114,7 @@ takes the flow through global placement with its own checks and
 | `make signoff` | the whole flow from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks |
 | `make bench`, `make unit`, `make equiv`, `make lint` | the locked testbench on the RTL, the unit tests, the formal proofs, Verilator lint |
 | `make synth` to `make final`, `make flow-grt`, `make eco`, `make views` | flow stages into `build/flow`, the routed-database ECO, and the views into `build/views`; a stage reruns only when the content of its inputs changes |
+| `make test-clock-pins`, `make test-eco-limit`, `make test-eco2-limit`, `make test-check-floorplan` | the flow's own stops, each run on a bad input that must stop it |
 | `make own-checks`, `make -f scripts/checks.mk power-table` | the project's own checks (scripts/README.rst), and the power split by unit, class and clock gate |
 
 The project needs the installed sign-off command `signoff` (1.6d), which
