@@ -222,8 +222,10 @@ pass 7 and 392 after pass 8, at about 20 minutes a pass, and was stopped
 there at 13:30, 4 h 23 min after it started: at that rate the ECO and
 sign-off could not follow in this session. gpad-220's detailed routing
 started at 13:30 on the same eight threads, to see whether the spread
-clusters route. At 13:50 its first pass stood at 19,898 markers at 60% of the
-pass (gfix-220: 18,310); its later passes are not in this record.
+clusters route. Its pass 0 ended at 34,317 markers in 30.6 minutes
+(gfix-220: 32,486 in 31.0), and at 14:50 its pass 1 stood at 18,529 at 80%
+of the pass (gfix-220: 17,661 at 80%, 10,291 at its end). Early passes
+say little of the last markers; its later passes are not in this record.
 
 Candidates not yet tried: the tree's double-spacing rule, which the builder
 gave the 96 root and gate nets of the history trees (327 ruled nets in
