@@ -222,10 +222,13 @@ pass 7 and 392 after pass 8, at about 20 minutes a pass, and was stopped
 there at 13:30, 4 h 23 min after it started: at that rate the ECO and
 sign-off could not follow in this session. gpad-220's detailed routing
 started at 13:30 on the same eight threads, to see whether the spread
-clusters route. Its pass 0 ended at 34,317 markers in 30.6 minutes
-(gfix-220: 32,486 in 31.0), and at 14:50 its pass 1 stood at 18,529 at 80%
-of the pass (gfix-220: 17,661 at 80%, 10,291 at its end). Early passes
-say little of the last markers; its later passes are not in this record.
+clusters route. Its markers after each pass, against gfix-220's: pass 0
+34,317 (32,486), pass 1 10,532 (10,291), pass 2 8,959 (8,655), pass 3 972
+(1,253), and 538 at 90% of pass 4 at 16:11 (670 at the end of gfix-220's
+pass 4; tw-220: 26). It tracks gfix-220 with somewhat fewer markers from
+pass 3 on, far from release 1.0's base run, so spreading the two clusters
+alone does not make the layout route like release 1.0's; the run was left
+running when the session ended, and its marker boxes were not read.
 
 Candidates not yet tried: the tree's double-spacing rule, which the builder
 gave the 96 root and gate nets of the history trees (327 ruled nets in
