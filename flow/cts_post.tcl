@@ -31,6 +31,87 @@ detailed_placement
 source $::env(FLOW_DIR)/clock_pins.tcl
 clock_pins::reconnect $block $root_net $::ram_clock_gates
 
+# Fold the root buffer of the word gates' trees into the gate
+# The builder hangs one BUFx12 right after each clock gate and four leaf
+# buffers under it. The 48 Farrow history word gates share one address
+# decoder, and the 16 output FIFO entry gates one write pointer, so the
+# placer sets each group side by side, and their 64 root buffers and
+# double-spaced root nets with them. In run gfix-220 detailed routing kept
+# 289 markers in a 6 x 9 um box over the word gates and 246 in a 4 x 6 um
+# box at the entry gates' trees after eight passes (runs/gfix-220.rst).
+# Each of these gates drives its leaf buffers itself here: the root
+# buffer and its net go, the gate is sized for slew below, and the gate's
+# net drops the double-spacing rule, since it toggles only on its word's
+# write cycles. A gated flop then arrives one buffer earlier, where these
+# were the tree's latest (89 ps after the mean at SS in gfix-220).
+set folded_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] ||
+      ![regexp {^(u_farrow/u_history/word_write|u_output/entry)\\?\[} [$inst getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::warn FLW 993 "[$inst getName] drives [llength $loads] loads, not one tree buffer; not folded"
+    continue
+  }
+  set root_buffer [[lindex $loads 0] getInst]
+  set root_net [[$root_buffer findITerm Y] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  odb::dbInst_destroy $root_buffer
+  odb::dbNet_destroy $root_net
+  if {[$gated_net getNonDefaultRule] ne "NULL"} {
+    $gated_net setNonDefaultRule NULL
+  }
+  lappend folded_gates $inst
+}
+utl::info FLW 994 "folded the root buffer of [llength $folded_gates] word and entry gate trees into their gates"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set fold_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+for {set round 1} {$round < [llength $fold_sizes]} {incr round} {
+  set changed 0
+  foreach gate $folded_gates {
+    set size [lsearch -exact $fold_sizes [[$gate getMaster] getName]]
+    if {$size < 0 || $size == [llength $fold_sizes] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set slew [get_property [sta::find_pin [$iterm getName /]] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > 64.0} {
+      $gate swapMaster [[ord::get_db] findMaster [lindex $fold_sizes [expr {$size + 1}]]]
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set fold_counts {}
+foreach gate $folded_gates {
+  dict incr fold_counts [[$gate getMaster] getName]
+}
+utl::info FLW 995 "folded gates by size: $fold_counts"
+detailed_placement
+
 # Measure the tree at both corners
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
