@@ -569,6 +569,13 @@ repair and both corners are rerun after the reconnection, and the
 constraints are read again with the tree built, so that port budgets count
 from the mean clock arrival.
 
+The 48 word gates of the Farrow history register file and the 16 entry
+gates of the output FIFO share their address decoders and stand side by
+side. Each of them drives the leaf buffers of its own tree directly (ICGx3
+to ICGx5, sized for 64 ps at SS), without the root buffer and the
+double-spaced root net that the tree builder gives other gated trees, so
+that the cluster of gates leaves the router room (``flow/cts_post.tcl``).
+
 Clock-path transitions are limited to 80 ps in both modes, a tenth of the
 functional period (``set_max_transition -clock_path`` in the constraints).
 The tree's sinks see about 40 ps at SS. The clock port is buffered at its

@@ -1,0 +1,181 @@
+Run fold-220
+============
+
+Release 1.1's second layout attempt. gfix-220's placement (the RTL of
+c6d7eaa, gate-220's stages up to placement, copied from
+``/var/cache/pasilla-chz/r11d``) taken through the tree stage of commit
+2d6ae47 and everything after it, eight threads, in
+``/var/cache/pasilla-chz/r12a/flow``.
+
+The change
+----------
+
+gfix-220's detailed routing stopped at 392 markers in two small boxes
+(runs/gfix-220.rst). The first lies over 28 of the Farrow register file's
+48 word gates and 36 tree BUFx12: the tree builder hangs a root BUFx12 right
+after each word gate and four leaf buffers under it, and since the word
+gates share their address decoder the placer sets them side by side, their
+root buffers and double-spaced root nets with them. Every word's 32 flops
+spread over the whole register file, so the centroid of each word's four
+leaf buffers lies at the gate (read from gfix-220's ``4_cts.odb``: all 48
+gates and their leaf-buffer centroids within x 77 to 94 um, y 24 to 37 um),
+and moving a gate to its leaves' centroid would not spread them. The second
+box lies at the leaf buffers of the output FIFO's 16 entry gates, whose
+root nets were ruled and crossed it.
+
+The tree stage (``flow/cts_post.tcl``, FLW-0993 to FLW-0995) now folds the
+root buffer of these 64 trees into their gates: each gate drives its leaf
+buffers itself, is stepped from ICGx1 up to ICGx5 until its loads stay
+within 64 ps at SS on placement parasitics, and its net drops the
+double-spacing rule, since it toggles only on its word's or entry's write
+cycles. A gated flop then arrives one buffer earlier; these were the tree's
+latest registers in gfix-220.
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   [INFO FLW-0994] folded the root buffer of 64 word and entry gate trees into their gates
+   [INFO FLW-0995] folded gates by size: ICGx5_ASAP7_75t_R 43 ICGx4_ASAP7_75t_R 16 ICGx3_ASAP7_75t_R 5
+   worst slack max 10.11, worst slack min 8.01 (gfix-220: 10.14, 8.01)
+
+18 history word nets still read 64.3 to 74.8 ps at ICGx5, and the stage's
+far-load step gave each a BUFx12f for two of its four leaf buffers
+(FLW-0977). Ruled clock nets: 199 (gfix-220: 327, release 1.0's tw-220:
+206), none of them in the history trees. Cells reaching into the boxes of
+gfix-220's markers (``4_cts.odb``, standard cells only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - gfix-220
+     - fold-220
+   * - 6 x 9 um over the word gates (x 80.6 to 86.8, y 25.4 to 34.6 um)
+     - 373 cells, 63.8 um\ :sup:`2`, 36 tree BUFx12, 28 ICGx1
+     - 352 cells, 60.0 um\ :sup:`2`, 9 tree BUFx12 and 2 BUFx12f, 26 ICGx5
+       and 3 ICGx4
+   * - 20 x 20 um around it (x 76 to 96, y 20 to 40 um)
+     - 1,967 cells, 355.6 um\ :sup:`2`, 138 tree BUFx12
+     - 1,920 cells, 348.7 um\ :sup:`2`, 90 tree BUFx12 and 8 BUFx12f
+   * - 4 x 6 um at the entry trees (x 211.9 to 216.2, y 91.8 to 97.5 um)
+     - 195 cells, 16 tree BUFx12, whose input nets were ruled
+     - the same 195 cells; the 16 leaf buffers' input nets are not ruled
+
+Global route
+------------
+
+.. code-block:: text
+
+   global route              0 overflow, 668,997 um (gfix-220: 697,666)
+   first repair              11 slew buffers, 411 hold buffers (gfix-220: 111 and 811)
+   second repair             setup +3.05 -> -35.88 ps at one endpoint, hold +8.03 ps
+   instance area             13,868 um^2, 58%
+
+The second repair met setup (+6.6 ps) and then put 7 hold buffers on
+``u_config`` paths; the detailed placement after them moved
+``stage[4].u_stage/_1752_`` (INVx1) 13.5 um west along the top row (x 89.64
+to 76.14 um, y 108.54 um), which left the path from
+``stage[4].u_stage/inner.partial_read[14]`` to ``stage[4].u_stage/sum[19]``
+at -35.9 ps on global-route parasitics, the only failing endpoint. It was
+left to the routed-database ECO.
+
+Clock tree on global-route parasitics
+(``make -f scripts/checks.mk clock-tree-report CHECKS_PARASITICS=global_route``
+on ``5_1_grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay min / mean / max (ps)
+     - skew (ps)
+     - port skew (ps), limit 40.7
+     - least register-file lead (ps)
+   * - SS
+     - 359.4 / 394.4 / 472.3 (gfix-220: 368.2 / 404.7 / 493.9)
+     - 112.9 (125.7)
+     - 23.7 (35.2), 0 over
+     - 58.1 (68.0)
+   * - FF
+     - 210.3 / 234.4 / 282.7 (216.9 / 243.5 / 328.0)
+     - 72.3 (111.1)
+     - 16.6 (25.6), 0 over
+     - 33.1 (39.0)
+   * - TT
+     - 264.5 / 292.5 / 351.5 (271.3 / 302.2 / 387.9)
+     - 87.0 (116.6)
+     - 19.1 (29.8), 0 over
+     - 42.2 (50.9)
+
+The latest registers are now ``u_config/register[14].staging_value`` flops,
+77.9 ps after the mean at SS; the latest history word flop
+(``word_write[24].stored[30]``, behind a far-load buffer) is 17.5 ps after
+it. The tree's cells draw 21.57 mW at TT at the tool's default activity
+(gfix-220: 23.0 mW).
+
+``signoff run --only gatesim`` on this global route's netlist and the
+synthesized one (a worktree whose ``[files]`` name them): 22 of 22 items
+pass.
+
+Detailed routing
+----------------
+
+``make eco FLOW_BUILD=/var/cache/pasilla-chz/r12a/flow`` from 17:08, eight
+threads. The router's markers after each pass, against gfix-220 (stopped)
+and release 1.0's base run tw-220, with fold-220's minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - fold-220 markers (minutes)
+     - gfix-220 markers
+     - tw-220 markers
+   * - 0
+     - 28,920 (19.7)
+     - 32,486
+     - 26,722
+   * - 1
+     - 8,888 (22.2)
+     - 10,291
+     - 6,798
+   * - 2
+     - 7,369 (17.5)
+     - 8,655
+     - 5,850
+   * - 3
+     - 642 (11.6)
+     - 1,253
+     - 402
+   * - 4
+     - 142 (2.7)
+     - 670
+     - 26
+   * - 5
+     - 64 (0.8)
+     - 546
+     - 1
+   * - 6
+     - 22 (0.9)
+     - 512
+     - 1
+   * - 7
+     - 3 (0.6)
+     - 472
+     - 0, routing done
+   * - 8 to 10
+     - 2, 2, 2 (0.3)
+     - 392 after pass 8, stopped
+     -
+   * - 11
+     - 0 (1.0), routing done
+     -
+     -
+
+Detailed routing took 1 h 18 min (the route stage 1 h 24 min, peak
+memory 31.8 GB; tw-220's route stage 1 h 44 min), 517,325 um of wire. The
+routed database read, at the ECO's start (FLW-0950, on the base run's
+extraction): setup -37.75 ps, hold -2.31 ps, 15 slew and 0 capacitance
+violations.
