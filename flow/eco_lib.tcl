@@ -146,7 +146,13 @@ proc eco_lib::legalize {placed_before} {
     set_placement_padding -instances [get_cells $padded] -left 1 -right 1
   }
   utl::info FLW 978 "[llength $padded] new or resized cells padded by one site on each side"
-  detailed_placement -max_displacement {10 2}
+  # Where a new cell finds no free site within 10 x 2 um of the repair's
+  # place (the setup repair's one split-load buffer in run fold-220, DPL-0036),
+  # the cells are legalized again within 40 x 8 um.
+  if {[catch {detailed_placement -max_displacement {10 2}} message]} {
+    utl::warn FLW 996 "legalization within 10 x 2 um failed ($message); legalizing again within 40 x 8 um"
+    detailed_placement -max_displacement {40 8}
+  }
   if {$padded ne {}} {
     set_placement_padding -instances [get_cells $padded] -left 0 -right 0
   }
