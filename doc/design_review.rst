@@ -514,18 +514,28 @@ before the work, and gave these findings.
        gates (240 buffers) and the bins read 84 to 99% of placed cells
        against 76 to 87% in release 1.0, and 246 in the strip east of
        ``sub_ram[1]``, whose cells equal release 1.0's.
-     - Open. The markers lie in two small boxes (6 x 9 um and 4 x 6 um):
-       one holds 28 of the 48 word gates and 36 tree buffers, which share
-       the word address decoder and cluster beside it; the other holds the
-       tree roots of the output FIFO's 16 entry gates. Driving a word's
-       flops from its gate without a tree failed (ICGx8DC left 297 ps of
-       slew at SS, since a word's flops spread over the register file).
-       Padding the gates and their trees after the builder relieved both
-       boxes but made the history flops 132 ps late and the port skew
-       82.5 ps at SS; padding the gates before the builder relieved the
-       first box a little and the second not at all. Not yet tried: the
-       double-spacing rule on the 96 history tree nets, a lower density
-       for the register file's region, larger leaf clusters.
-     - runs/gfix-220.rst: marker counts by pass, marker boxes and their
-       cells against tw-220, and the three trials (runs gpad-220,
-       gpre-220).
+     - The 48 word gates share their address decoder and the 16 output
+       FIFO entry gates their write pointer, so each group stands side by
+       side, with the root buffer and double-spaced root net that the
+       builder hangs after every gate. The tree stage now folds those 64
+       root buffers into their gates, which drive their leaf buffers
+       themselves (ICGx3 to ICGx5) on nets without the rule
+       (``flow/cts_post.tcl``, FLW-0994). Three earlier trials, none kept:
+       driving a word's flops from its gate without a tree (297 ps of slew
+       at SS with ICGx8DC), padding the gates and their trees after the
+       builder (port skew 82.5 ps at SS), padding the gates before it
+       (little relief).
+     - Run fold-220 on gfix-220's placement: 0 markers after 11 passes in
+       1 h 18 min (pass 3: 642, gfix-220: 1,253), ruled clock nets 199
+       (gfix-220: 327), port skew 23.7 ps at SS on global-route
+       parasitics (runs/fold-220.rst).
+   * - 42
+     - ECO routing in the Farrow register file's region. On fold-220 the
+       first ECO round's slew repair put BUFx16f and BUFx6f on read-select
+       nets of up to 35 pins across the register file. Routed alone among
+       fixed neighbours, their wires left 932 markers after 32 passes, and
+       the second round, which reroutes every net near the markers (6,742,
+       or 7.9% of the signal nets), stopped at its 1% limit (FLW-0954).
+     - The second round's first routing is held to 10% of the signal nets
+       (``flow/eco2.tcl``); the first round keeps its 1%.
+     - Run fold-220's second ECO round (runs/fold-220.rst).

@@ -75,8 +75,12 @@ for {set round 1} {$round == 1 || [llength $markers] > 0 || $access_pins ne {}} 
   }
   lappend nets {*}[eco_lib::nets_near $boxes] {*}[eco_lib::cell_nets $access_pins]
   set nets [lsort -unique $nets]
+  # The first ECO round holds its own changes to 1% of the signal nets.
+  # This round's first routing also takes every net near that round's last
+  # markers: in run fold-220 it left 932 markers in the Farrow register
+  # file's region, with 6,742 nets near them (7.9%), so the limit here is 10%.
   if {$round == 1} {
-    eco_lib::check_reroute_limit [llength $nets] 1.0
+    eco_lib::check_reroute_limit [llength $nets] 10.0
   } else {
     global_route -start_incremental
   }

@@ -179,3 +179,35 @@ memory 31.8 GB; tw-220's route stage 1 h 44 min), 517,325 um of wire. The
 routed database read, at the ECO's start (FLW-0950, on the base run's
 extraction): setup -37.75 ps, hold -2.31 ps, 15 slew and 0 capacitance
 violations.
+
+Routed-database ECO
+-------------------
+
+The first round (``flow/eco.tcl``) stopped at its first try with DPL-0036:
+its setup repair's one split-load buffer found no free site among the
+locked cells within 10 x 2 um. The legalization now tries again within
+40 x 8 um where that happens (FLW-0996), and the rerun placed all 113 new
+cells.
+
+.. code-block:: text
+
+   [INFO FLW-0980] before the clock step: 91 port registers, worst 33.8 ps from the mean arrival (u_farrow/u_history/word_write[24].stored[30]$_DFFE_PP_/CLK at slow)
+   [INFO FLW-0985] clock step: 0 leaves fed from one level up, 11 clock buffers inserted
+   [INFO FLW-0951] 113 new cells, 2 resized, 0 moved
+   [INFO FLW-0960] setup slack -37.75 -> 7.15 ps, hold slack -2.31 -> 8.01 ps (estimated, changed nets without wire parasitics)
+   [INFO FLW-0961] 219 nets rerouted (215 changed, 4 for DRT-1231), 2 routing attempts, 32 detailed routing passes, 932 markers at the end
+
+The repair put 34 slew buffers on 27 nets, among them BUFx16f and BUFx6f
+on read-select nets of 19 to 35 pins across the Farrow register file
+(``u_farrow/u_history/load_slew12214`` drives 26 pins over x 72 to 97 um,
+y 22 to 39 um). With every other net fixed, the router could not fit their
+new wires into that region: 433 shorts, 298 end-of-line keep-out and 85
+metal spacing markers, most of them in x 50 to 100 um, y 0 to 40 um
+(release 1.0's first round ended with 22).
+
+The second round stopped before routing (FLW-0954): the nets near those
+932 markers were 6,742, over its limit of 1% of the 85,702 signal nets. The
+first round's own changes stay held to 1%, but the second round's first
+routing, which takes every net near the markers, is now held to 10%
+(``flow/eco2.tcl``), so that it reroutes the region's nets together, as the
+base run's detailed routing did.
