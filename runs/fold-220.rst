@@ -180,6 +180,44 @@ routed database read, at the ECO's start (FLW-0950, on the base run's
 extraction): setup -37.75 ps, hold -2.31 ps, 15 slew and 0 capacitance
 violations.
 
+Clock tree on the base run's extraction
+(``make -f scripts/checks.mk clock-tree-report`` on the base variant's
+``6_final.odb`` and ``6_final.spef``, before the ECO and its clock step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay min / mean / max (ps)
+     - skew (ps)
+     - port skew (ps), limit 40.7
+     - least register-file lead (ps)
+   * - SS
+     - 321.0 / 355.4 / 422.2
+     - 101.3
+     - 33.8, 0 over
+     - 58.2
+   * - FF
+     - 189.9 / 212.0 / 253.2
+     - 63.2
+     - 20.5, 0 over
+     - 34.6
+   * - TT
+     - 237.2 / 263.9 / 314.4
+     - 77.2
+     - 25.1, 0 over
+     - 43.1
+
+Release 1.0's base run read 44.7 ps of port skew at SS on its extraction,
+which the ECO's clock step took down to 20.4 ps. Here the port registers
+already lie within the limit before the step: the earliest are output
+registers (``m_axis_tdata[22]``, 32.9 ps before the mean at SS), the
+latest a history word flop at a scan chain's end (``word_write[24].stored[30]``,
+33.8 ps after it). The ungated tree's registers lie 20.6 ps before to
+35.0 ps after the mean at SS. The base run's final report reads the input
+hold on ``scan_in[0]`` into ``u_capture/beat_user[0]`` at -8.27 ps at FF, a
+data path that the ECO's hold repair buffers.
+
 Routed-database ECO
 -------------------
 
@@ -197,7 +235,10 @@ cells.
    [INFO FLW-0960] setup slack -37.75 -> 7.15 ps, hold slack -2.31 -> 8.01 ps (estimated, changed nets without wire parasitics)
    [INFO FLW-0961] 219 nets rerouted (215 changed, 4 for DRT-1231), 2 routing attempts, 32 detailed routing passes, 932 markers at the end
 
-The repair put 34 slew buffers on 27 nets, among them BUFx16f and BUFx6f
+The base run's extraction reads 15 slew violations, every one on an input
+pin in ``u_farrow/u_history`` (321.2 to 347.3 ps against the 320 ps
+limit at SS, worst at ``place5552/A``). The repair, with its 15% margin,
+put 34 slew buffers on 27 nets, among them BUFx16f and BUFx6f
 on read-select nets of 19 to 35 pins across the Farrow register file
 (``u_farrow/u_history/load_slew12214`` drives 26 pins over x 72 to 97 um,
 y 22 to 39 um). With every other net fixed, the router could not fit their

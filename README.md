@@ -14,12 +14,14 @@ PASS on it. Release 1.1, which must bring the power at the workload from
 125.19 mW to at most 100 mW over the workload's steady window, is in
 progress on main and not signed off. Its RTL gates the register files'
 clocks by their read and write enables and the Farrow stage's rarely
-written registers by their writes. Its first layout, run gfix-220, reads an
-estimated 91.84 mW on its global route (the project's power table, not
-sign-off's figure), but its detailed routing did not converge: 392 router
-markers stood in two small boxes after eight passes, one of them where the
-tree builder puts 240 buffers under the Farrow register file's 48 word gates
-(runs/gfix-220.rst). `signoff/pending` holds the power goal.
+written registers by their writes. Its layout, run fold-220, routes with 0
+markers in 11 passes now that the Farrow history word gates and the output
+FIFO entry gates drive their leaf buffers without the tree builder's root
+buffer (runs/fold-220.rst). Its routed-database ECO is not finished: the
+first round left 932 markers in the Farrow register file's region, and the
+second round was rerouting the nets around them when this was written. No
+layout of release 1.1 has a sign-off run yet, and `signoff/pending` holds
+the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -60,27 +62,26 @@ test-clock-pins`), and four findings of release 1.0's review: netlist names
 free of the checkout path (a clone in another folder gave the same netlist,
 placement, tree and global-route DEF byte for byte), the base run's
 extraction with cut resistances, the second ECO round's stop seen to fail,
-and the clock-net spacing loss measured (runs/eco-221.rst). The design
-review table (doc/design_review.rst, rows 31 to 41) gives each finding's
-test or run.
+and the clock-net spacing loss measured (runs/eco-221.rst). The routing
+hot spots of the gated RTL are closed at the tree stage (run fold-220,
+design review row 41). The design review table (doc/design_review.rst,
+rows 31 to 42) gives each finding's test or run.
 
 Open:
 
 - `pasilla_chz:goals:power_mw` in `signoff/pending`: no layout of release
-  1.1 is routed and signed off, so the goal stands at release 1.0's
-  125.19 mW.
-- Routing of release 1.1 (design review row 41): run gfix-220's detailed
-  routing came down only to 392 markers after eight passes and was
-  stopped. The markers lie in two small boxes, around 28 of the Farrow
-  register file's 48 word gates and their tree buffers, which cluster at
-  their shared decoder, and around the tree roots of the output FIFO's 16
-  entry gates. Three tree-stage changes were tried and none is committed
-  (runs/gfix-220.rst); the next run has to relieve both boxes without
-  making the gated flops late, and be judged on its detailed routing.
-- The register tree at its cause (design review rows 27 and 33): gfix-220
-  reads 35.2 ps of port skew at SS at global route (release 1.0: 42.6 ps),
-  but no routed run has judged it, so the ECO's port-register clock step
-  stays.
+  1.1 is signed off, so the goal stands at release 1.0's 125.19 mW.
+- The ECO on fold-220 (design review row 42): the first round's slew
+  buffers on the Farrow register file's read-select nets left 932 markers,
+  and the second round now reroutes every net near them (its first routing
+  held to 10% of the signal nets, not 1%). Its result, the sign-off run and
+  the power at sign-off are still to come.
+- The register tree at its cause (design review rows 27 and 33): on
+  fold-220's base extraction, before the ECO, the port registers lie
+  within 33.8 ps of the mean arrival at SS (limit 40.7 ps; tw-220: 44.7 ps)
+  and the register files lead by at least 34.6 ps at FF, but no sign-off
+  run has judged a layout without the ECO's port-register clock step, so
+  the step stays.
 - The final DEF and netlist of a fresh clone have not been compared with
   main's: the global route stage's database differs from run to run in its
   internal ids (not in its DEF), and no second detailed route was run.
