@@ -27,7 +27,11 @@ set placed_before [eco_lib::placements]
 global_route -start_incremental
 source $::env(FLOW_DIR)/eco_clock.tcl
 set port_pins [eco_clock::run]
-repair_design -slew_margin 15 -cap_margin 15 -verbose
+# Repair slew to the limit itself: the base extraction is final for every
+# net that the repair leaves alone. With a 15% margin, in run fold-220 it
+# buffered 27 read-select nets across the Farrow register file where one net
+# (u_farrow/u_history/net5552) was over, and the router could not fit them.
+repair_design -slew_margin 0 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 progress "repair done"

@@ -37,6 +37,7 @@ progress "design loaded"
 set before [eco_lib::net_records]
 set placed_before [eco_lib::placements]
 global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0 -verbose
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 eco_lib::legalize $placed_before

@@ -252,3 +252,24 @@ first round's own changes stay held to 1%, but the second round's first
 routing, which takes every net near the markers, is now held to 10%
 (``flow/eco2.tcl``), so that it reroutes the region's nets together, as the
 base run's detailed routing did.
+
+With the 10% limit the second round rerouted the 6,742 nets. Its first
+routing reached 2,555 markers after pass 1 and stopped in pass 2 at a pin
+without access point (DRT-1231, ``u_farrow/u_multiply_h1/partial2[22]/SI``),
+so its second routing took 11,314 nets in grown windows. That routing did
+not converge and was stopped in pass 7:
+
+.. code-block:: text
+
+   pass        0       1      2      3      4      5      6
+   markers  31,596  11,077  9,914  3,466  2,969  2,908  2,859
+
+Every one of the base extraction's 15 slew violations lies on one net,
+``u_farrow/u_history/net5552`` (30 pins over 33 x 38 um, driven by the
+BUFx5 ``place5553``). The first round's 15% slew margin had taken in 26
+other nets near the limit, whose extraction is final as long as the repair
+leaves them alone. The first round now repairs slew to the limit itself
+(the capacitance keeps its 15%), and the second round repairs slew and
+capacitance to the limit on its extraction with cut resistances, which is
+sign-off's model, before its timing repair (``flow/eco.tcl``,
+``flow/eco2.tcl``). Both rounds were run again on the same base layout.
