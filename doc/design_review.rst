@@ -536,6 +536,15 @@ before the work, and gave these findings.
        fixed neighbours, their wires left 932 markers after 32 passes, and
        the second round, which reroutes every net near the markers (6,742,
        or 7.9% of the signal nets), stopped at its 1% limit (FLW-0954).
-     - The second round's first routing is held to 10% of the signal nets
-       (``flow/eco2.tcl``); the first round keeps its 1%.
-     - Run fold-220's second ECO round (runs/fold-220.rst).
+     - Open. The 15% slew margin of the first round took in 26 nets near
+       the limit, though only one net (``u_farrow/u_history/net5552``)
+       was over it. The first round now repairs slew to the limit, and
+       the second round repairs slew and capacitance to the limit on its
+       extraction with cut resistances. The second round's first routing
+       is held to 10% of the signal nets (``flow/eco2.tcl``); the first
+       round keeps its 1%.
+     - Run fold-220 (runs/fold-220.rst): the second round at 10% rerouted
+       the 6,742 nets and stalled at 2,859 markers; with the slew repaired
+       to the limit the first round changed 160 nets and ended with 251
+       markers spread over the block. The second round on those is not
+       finished.

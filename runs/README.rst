@@ -247,12 +247,12 @@ estimate.
 
    * - fold-220
      - 220.32 x 108.0
-     - detailed routing and the ECO; gfix-220's placement with the tree stage of 2d6ae47 (the 64 word and entry gates drive their leaf buffers themselves); global-route gate-level simulation 22 of 22
+     - detailed routing and the first ECO round; gfix-220's placement with the tree stage of 2d6ae47 (the 64 word and entry gates drive their leaf buffers themselves); global-route gate-level simulation 22 of 22
      - +10.1 after the clock tree step; -35.9 at global route (one endpoint, a cell moved 13.5 um by the last legalization); -37.75 on the base run's extraction
      - -35.9 at global route
      - +8.0 after the clock tree step; +8.0 at global route
      - 0.0991 (gate-220's placement), none at global route
-     - 0 router markers after pass 11 (642 after pass 3)
+     - 0 router markers after pass 11 (642 after pass 3); first ECO round 251 markers, second round not finished
      - 13,868 um^2, 58%
      - `fold-220.rst <fold-220.rst>`_
 

@@ -273,3 +273,27 @@ leaves them alone. The first round now repairs slew to the limit itself
 capacitance to the limit on its extraction with cut resistances, which is
 sign-off's model, before its timing repair (``flow/eco.tcl``,
 ``flow/eco2.tcl``). Both rounds were run again on the same base layout.
+
+The first round again, with the slew repaired to the limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+   [INFO FLW-0951] 81 new cells, 2 resized, 0 moved
+   [INFO FLW-0953] 160 nets to reroute, limit 856 (1.0% of 85670 signal nets)
+   [WARNING FLW-0952] attempt 1 stopped at pin u_farrow/u_history/word_write\[5\].stored\[1\]$_DFFE_PP_/SE without access point
+   [INFO FLW-0961] 164 nets rerouted (160 changed, 4 for DRT-1231), 2 routing attempts, 32 detailed routing passes, 251 markers at the end
+
+The second attempt read 587 markers after pass 0, 260 after pass 1 and 251
+from pass 3 to its last pass. The 251 (124 shorts, 85 end-of-line
+keep-out, 17 metal spacing, mostly on M2 and M3) no longer gather in the
+Farrow register file's region but spread over the block, the most in
+x 210 to 220 um, y 50 to 60 um (27). Among their nets are three clock
+leaves that the ECO's port-register clock step changed
+(``clknet_leaf_165_u_farrow/gated_clock`` 12 markers,
+``clknet_leaf_9_u_output/data_clock`` 10, ``clknet_leaf_5_u_output/data_clock``
+8). Release 1.0's first round ended with 22 markers.
+
+The second round started on these 251 markers at 21:57 and was still
+routing when the session ended; its result, the final layout and its
+sign-off are not yet known.

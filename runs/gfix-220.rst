@@ -225,7 +225,8 @@ started at 13:30 on the same eight threads, to see whether the spread
 clusters route. Its markers after each pass, against gfix-220's: pass 0
 34,317 (32,486), pass 1 10,532 (10,291), pass 2 8,959 (8,655), pass 3 972
 (1,253), and 538 at 90% of pass 4 at 16:11 (670 at the end of gfix-220's
-pass 4; tw-220: 26). It tracks gfix-220 with somewhat fewer markers from
+pass 4; tw-220: 26); pass 4 ended at 324, and the run stopped with the
+session in pass 5. It tracks gfix-220 with somewhat fewer markers from
 pass 3 on, far from release 1.0's base run, so spreading the two clusters
 alone does not make the layout route like release 1.0's; the run was left
 running when the session ended, and its marker boxes were not read.

@@ -18,10 +18,9 @@ written registers by their writes. Its layout, run fold-220, routes with 0
 markers in 11 passes now that the Farrow history word gates and the output
 FIFO entry gates drive their leaf buffers without the tree builder's root
 buffer (runs/fold-220.rst). Its routed-database ECO is not finished: the
-first round left 932 markers in the Farrow register file's region, and the
-second round was rerouting the nets around them when this was written. No
-layout of release 1.1 has a sign-off run yet, and `signoff/pending` holds
-the power goal.
+first round ends with 251 markers, and the second round had not finished
+when this was written. No layout of release 1.1 has a sign-off run yet, and
+`signoff/pending` holds the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -71,11 +70,13 @@ Open:
 
 - `pasilla_chz:goals:power_mw` in `signoff/pending`: no layout of release
   1.1 is signed off, so the goal stands at release 1.0's 125.19 mW.
-- The ECO on fold-220 (design review row 42): the first round's slew
-  buffers on the Farrow register file's read-select nets left 932 markers,
-  and the second round now reroutes every net near them (its first routing
-  held to 10% of the signal nets, not 1%). Its result, the sign-off run and
-  the power at sign-off are still to come.
+- The ECO on fold-220 (design review row 42): with its slew margin the
+  first round buffered 27 read-select nets across the Farrow register file
+  and left 932 markers there. Slew is now repaired to the limit (one net
+  was over it): the first round changed 160 nets and ended with 251
+  markers spread over the block (release 1.0: 22). The second round on
+  those, the final layout, its sign-off and the power at sign-off are still
+  to come.
 - The register tree at its cause (design review rows 27 and 33): on
   fold-220's base extraction, before the ECO, the port registers lie
   within 33.8 ps of the mean arrival at SS (limit 40.7 ps; tw-220: 44.7 ps)
