@@ -294,6 +294,10 @@ leaves that the ECO's port-register clock step changed
 ``clknet_leaf_9_u_output/data_clock`` 10, ``clknet_leaf_5_u_output/data_clock``
 8). Release 1.0's first round ended with 22 markers.
 
-The second round started on these 251 markers at 21:57 and was still
-routing when the session ended; its result, the final layout and its
-sign-off are not yet known.
+The second round started on these 251 markers at 21:57. Its repair on the
+extraction with cut resistances changed 2 nets, and its first routing took
+2,381 nets near the markers (2.8% of the signal nets, over the old 1%
+limit). That routing read 8,104 markers after pass 0 and 865 after pass 1,
+and was still in pass 2 when the session ended, which stops every run. Its
+result, the final layout and its sign-off are not yet known; the next run
+starts from the first round's database, which is kept.

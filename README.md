@@ -18,8 +18,8 @@ written registers by their writes. Its layout, run fold-220, routes with 0
 markers in 11 passes now that the Farrow history word gates and the output
 FIFO entry gates drive their leaf buffers without the tree builder's root
 buffer (runs/fold-220.rst). Its routed-database ECO is not finished: the
-first round ends with 251 markers, and the second round had not finished
-when this was written. No layout of release 1.1 has a sign-off run yet, and
+first round ends with 251 markers, and the second round's routing was at
+865 markers after its second pass when the session ended. No layout of release 1.1 has a sign-off run yet, and
 `signoff/pending` holds the power goal.
 
 <img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
