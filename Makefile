@@ -58,10 +58,12 @@ cts: flow-cts
 route: flow-route
 final: flow-finish
 
-# Routed-database ECO in two rounds (variants eco and eco2): port-register
-# clock step, timing and slew repair, then a timing touch-up on an
-# extraction with cut resistances and a reroute around the first round's
-# markers. Sign-off, the own checks and the views read eco2's final layout.
+# Routed-database ECO in three rounds (variants eco, eco2 and eco3): timing
+# and slew repair; then, on an extraction with cut resistances, the clock
+# tree's slew repair, a timing touch-up and a reroute around the first
+# round's markers; then the same on the second round's extraction, rerouting
+# only its own changes. Sign-off, the own checks and the views read eco3's
+# final layout.
 eco: final
 	$(MAKE) --no-print-directory flow-eco
 
@@ -79,7 +81,7 @@ signoff-ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Hand-off views of the final layout
-VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/eco2
+VIEWS_RESULTS := $(CURDIR)/build/flow/results/asap7/pasilla_chz/eco3
 VIEWS_OUT := $(CURDIR)/build/views
 
 views: eco

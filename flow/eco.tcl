@@ -26,7 +26,8 @@ set placed_before [eco_lib::placements]
 # change from here on.
 global_route -start_incremental
 source $::env(FLOW_DIR)/eco_clock.tcl
-set port_pins [eco_clock::run]
+set port_pins [eco_clock::port_register_pins]
+eco_clock::report "no clock step" [eco_clock::offsets $port_pins]
 # Repair slew to the limit itself: the base extraction is final for every
 # net that the repair leaves alone. With a 15% margin, in run fold-220 it
 # buffered 27 read-select nets across the Farrow register file where one net
@@ -35,7 +36,7 @@ repair_design -slew_margin 0 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 progress "repair done"
-eco_clock::report "after the clock step and the repair (changed nets without wire parasitics)" [eco_clock::offsets $port_pins]
+eco_clock::report "after the repair (changed nets without wire parasitics)" [eco_clock::offsets $port_pins]
 
 # Lock the cells that the repair left alone, and legalize the rest
 # A threshold-voltage swap keeps the cell's outline and pins, so it is locked

@@ -17,8 +17,18 @@
 # marker. Further rounds reroute around what markers are left, in a window
 # that grows by half a micron a round.
 #
+# Before the repair, a register clock pin over sign-off's clock slew limit
+# moves onto a nearby leaf of its own branch (eco_clock::repair_sink_slew),
+# and the loads of a clock net over the SDC's clock-path limit get a clock
+# buffer of their own (eco_clock::repair_tree_slew).
+#
+# The third round (variant eco3) runs this script again on the second
+# round's routed database and its extraction, with the second round's
+# marker report, which is empty once its routing is clean: it then reroutes
+# only the nets that its own repair changes.
+#
 # Inputs: ECO2_SOURCE (routed database, fillers placed), ECO2_SPEF,
-# ECO2_MARKERS (the first round's marker report), ECO_SDC. Output:
+# ECO2_MARKERS (the previous round's marker report), ECO_SDC. Output:
 # 5_route.odb and 5_5_eco2_drc.rpt in this variant's results and reports.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -37,6 +47,9 @@ progress "design loaded"
 set before [eco_lib::net_records]
 set placed_before [eco_lib::placements]
 global_route -start_incremental
+source $::env(FLOW_DIR)/eco_clock.tcl
+eco_clock::repair_sink_slew 60
+eco_clock::repair_tree_slew 80
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose

@@ -1,24 +1,18 @@
-# Port registers' clock in the routed-database ECO
+# Clock tree in the routed-database ECO
 
 # Sign-off holds every register on a port path within 5% of the period
 # (40.7 ps) of the mean register clock arrival, at every corner, with each
-# arrival taken midway between early and late. On the placement and global
-# route estimates the flow cannot see where the extraction puts them: in run
-# tw-220 the input capture registers, on the ungated register tree, read
-# +42.6 ps at SS at global route, the output registers -38.5 ps and scan
-# chain ends in the Farrow stage -35.0 ps (sbox-220 read -45.7 ps on its
-# extraction). This step measures them on the routed wires' extraction and
-# moves only their clock leaves:
-# - a late leaf's buffer is fed from one tree level further up, which takes
-#   one buffer and its wire off the path;
-# - an early port register gets a clock buffer of its own leaf in front of
-#   its clock pin.
+# arrival taken midway between early and late. Up to release 1.0 the first
+# ECO round measured the port registers on the base run's extraction and
+# moved their clock leaves (a clock step). In run fold-220, sign-off read
+# the base layout without it at 33.8 ps at SS, 25.1 at TT and 20.5 at FF,
+# with no hold miss at an input port, so the step is gone: the first round
+# only reports the port registers' offsets (port_register_pins, offsets,
+# report). The later rounds repair the tree's slew (repair_sink_slew,
+# repair_tree_slew).
 # Expects the design loaded with both corners and the extraction read.
 
 namespace eval eco_clock {
-  # Offsets beyond this many seconds are moved; the limit is 40.7 ps
-  variable target 25e-12
-  variable buffer_cell BUFx4_ASAP7_75t_L
   # Wire capacitance per micron of a changed clock net, in farads: the
   # fitted placement estimate of flow/layer_rc.tcl (0.204 fF/um), close to
   # M5's and M6's
@@ -81,6 +75,181 @@ proc eco_clock::port_register_pins {} {
   return [dict values $pins]
 }
 
+# Move register clock pins over the clock slew limit onto a leaf
+# Sign-off holds every register's clock pin to 60 ps of slew at the typical
+# corner (signoff 1.6d's clock_slew_ps for asap7); the SDC's clock-path limit
+# of 80 ps, which the flow repairs to, is looser. In run fold-220 the tree
+# builder left one flop (u_samples/frames_seen[1]) on a branch net,
+# clknet_4_5_0_clk_regs, 47 um from its BUFx24: 60.4 ps at TT in sign-off,
+# the only register over the limit, and 63.1 ps at SS. The ECO loads the slow
+# and fast corners, and a clock pin's slew is at least as high at SS as at
+# TT, so pins are held to the limit at the slow corner. A pin over it moves
+# to the output net of the nearest clock buffer that its own net feeds, one
+# buffer later on the same branch, if that buffer stands within reach (um) of
+# the pin; the timing repair that follows sees the new arrival. A pin on a
+# leaf (no buffer on its net) is reported and left: on the same layout two
+# history word flops on their gates' leaves read 61.0 and 63.8 ps at SS, and
+# under 60 ps at TT in sign-off. A farther buffer would add its wire back:
+# at a limit of 34 ps, the nearest buffer on a clock gate's net was a delay
+# buffer 72 um away.
+proc eco_clock::repair_sink_slew {limit_ps {reach 20.0}} {
+  variable changed_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [sta::time_ui_sta $limit_ps]
+  set over 0
+  set moved 0
+  foreach pin [get_pins -hierarchical -filter "is_clock" *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set slew [sta::time_ui_sta [get_property $pin slew_max]]
+    if {$slew <= $limit} {
+      continue
+    }
+    incr over
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set nearest NULL
+    set distance 0
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      set here [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+      if {$nearest eq "NULL" || $here < $distance} {
+        set nearest $buffer
+        set distance $here
+      }
+    }
+    set leaf [expr {$nearest eq "NULL" || $distance > $reach ? "NULL" : [[$nearest findITerm Y] getNet]}]
+    if {$leaf eq "NULL"} {
+      utl::warn FLW 988 [format "clock pin %s: %.1f ps at the slow corner on %s, no clock buffer on its net within %.0f um to move it to" \
+        [get_full_name $pin] [expr {$slew * 1e12}] [$net getName] $reach]
+      continue
+    }
+    lappend changed_nets [$net getName] [$leaf getName]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+    utl::info FLW 987 [format "clock pin %s: %.1f ps at the slow corner on %s, moved to %s of %s, %.1f um away" \
+      [get_full_name $pin] [expr {$slew * 1e12}] [$net getName] [$leaf getName] [$nearest getName] $distance]
+  }
+  utl::info FLW 989 "clock pins over $limit_ps ps of slew at the slow corner: $over, moved onto a leaf: $moved"
+  if {$moved} {
+    estimate_changed_nets
+  }
+  return $moved
+}
+
+# Input pins on the clock tree, from the clock port through buffers,
+# inverters and clock gates, as {net {iterm ...}} of db objects
+proc eco_clock::tree_loads {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm clk] getNet]]
+  set seen [dict create]
+  set result [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      dict lappend result $net $iterm
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $result
+}
+
+# Buffer the far loads of clock nets over the clock-path slew limit
+# The SDC limits every clock-path transition to 80 ps, and the project's own
+# check (scripts/clock_slew.tcl) reads it at every pin of the tree. In run
+# fold-220 the word gate u_farrow/u_history/word_write[35].u_cg (an ICGx5,
+# the largest plain gate) drove two leaf buffers 14 and 23 um away and a
+# far-load buffer: 84.8 and 86.7 ps at the two leaf buffers' inputs at SS on
+# the flow's extraction of the second ECO round, the only pins over the
+# limit (43.2 and 16.1 ps with this repair, on the same extraction). A net's loads over the limit get a clock buffer of their own, placed
+# at their centroid (the ECO's legalization moves it onto a free site), which
+# the net's driver then drives in their place; they come one buffer later,
+# which the timing repair that follows sees.
+proc eco_clock::repair_tree_slew {limit_ps {cell BUFx12f_ASAP7_75t_L}} {
+  variable changed_nets
+  set block [ord::get_db_block]
+  set limit [sta::time_ui_sta $limit_ps]
+  set inserted 0
+  set count 0
+  dict for {net loads} [tree_loads] {
+    set over {}
+    set worst 0.0
+    foreach iterm $loads {
+      set slew [sta::time_ui_sta [get_property [sta_pin $iterm] slew_max]]
+      if {$slew > $limit} {
+        lappend over $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$over eq {}} {
+      continue
+    }
+    incr count [llength $over]
+    set xs {}
+    set ys {}
+    foreach iterm $over {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    # A later round finds this round's buffers: take the next free number
+    set number 0
+    while {[$block findInst eco_clkslew_$number] ne "NULL" || [$block findNet eco_clkslewnet_$number] ne "NULL"} {
+      incr number
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_clkslew_$number]
+    set buffered [odb::dbNet_create $block eco_clkslewnet_$number]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $over {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    lappend changed_nets [$net getName] [$buffered getName]
+    incr inserted
+    utl::info FLW 990 [format "clock net %s: %d of %d loads over %s ps at the slow corner (worst %.1f ps), behind %s" \
+      [$net getName] [llength $over] [llength $loads] $limit_ps [expr {$worst * 1e12}] [$buffer getName]]
+  }
+  utl::info FLW 991 "clock-tree pins over $limit_ps ps of slew at the slow corner: $count, clock buffers inserted: $inserted"
+  if {$inserted} {
+    estimate_changed_nets
+  }
+  return $inserted
+}
+
 # {corner seconds} midway between early and late at a pin, for clock clk
 proc eco_clock::arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -120,145 +289,7 @@ proc eco_clock::report {label offsets} {
   return $worst
 }
 
-# The buffer that drives a net, or NULL
-proc eco_clock::driving_buffer {net} {
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set inst [$driver getInst]
-  if {![[$inst getMaster] isCore] || ![string match BUF* [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  return $inst
-}
 
 proc eco_clock::sta_pin {iterm} {
   return [sta::find_pin [$iterm getName /]]
-}
-
-# Shift of a leaf's arrivals when its buffer is fed from its parent's input
-# {corner seconds}, negative, or {} where the tree has no parent buffer.
-proc eco_clock::lift {leaf_buffer} {
-  set parent [driving_buffer [[$leaf_buffer findITerm A] getNet]]
-  if {$parent eq "NULL"} {
-    return {}
-  }
-  set here [arrival [sta_pin [$leaf_buffer findITerm A]]]
-  set above [arrival [sta_pin [$parent findITerm A]]]
-  if {$here eq {} || $above eq {}} {
-    return {}
-  }
-  return [list $parent [dict map {corner time} $here {expr {[dict get $above $corner] - $time}}]]
-}
-
-# Move the port registers' clock leaves
-proc eco_clock::run {} {
-  variable target
-  variable buffer_cell
-  variable changed_nets
-  set block [ord::get_db_block]
-  set pins [port_register_pins]
-  set offsets [offsets $pins]
-  report "before the clock step" $offsets
-
-  # Group the port registers by clock leaf
-  set leaves [dict create]
-  dict for {pin corners} $offsets {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend leaves [[$iterm getNet] getName] [list $pin $iterm $corners]
-  }
-
-  # Feed each late leaf from one level up, where that brings it nearer
-  set lifted 0
-  set buffered 0
-  dict for {leaf members} $leaves {
-    set late 0.0
-    set early 0.0
-    foreach member $members {
-      dict for {corner offset} [lindex $member 2] {
-        set late [expr {max($late, $offset)}]
-        set early [expr {min($early, $offset)}]
-      }
-    }
-    if {$late > $target} {
-      set leaf_buffer [driving_buffer [$block findNet $leaf]]
-      if {$leaf_buffer eq "NULL"} {
-        utl::warn FLW 981 "late leaf $leaf has no buffer driver, left alone"
-        continue
-      }
-      set lifted_by [lift $leaf_buffer]
-      if {$lifted_by eq {}} {
-        utl::warn FLW 981 "late leaf $leaf has no parent buffer, left alone"
-        continue
-      }
-      lassign $lifted_by parent shift
-      set new_late -1.0
-      set new_early 1.0
-      foreach member $members {
-        dict for {corner offset} [lindex $member 2] {
-          set moved [expr {$offset + [dict get $shift $corner]}]
-          set new_late [expr {max($new_late, $moved)}]
-          set new_early [expr {min($new_early, $moved)}]
-        }
-      }
-      if {max(abs($new_late), abs($new_early)) >= $late} {
-        utl::info FLW 982 [format "leaf %s stays: %.1f ps late, %.1f ps from the mean one level up" \
-          $leaf [expr {$late * 1e12}] [expr {max(abs($new_late), abs($new_early)) * 1e12}]]
-        continue
-      }
-      set input [$leaf_buffer findITerm A]
-      set new_net [[$parent findITerm A] getNet]
-      lappend changed_nets [[$input getNet] getName] [$new_net getName]
-      $input disconnect
-      $input connect $new_net
-      incr lifted
-      utl::info FLW 983 [format "leaf %s fed from %s: %.1f to %.1f ps late (predicted)" \
-        $leaf [$new_net getName] [expr {$late * 1e12}] [expr {$new_late * 1e12}]]
-    } elseif {$early < -$target} {
-      # One buffer in front of the early port registers of this leaf
-      set loads {}
-      set xs {}
-      set ys {}
-      foreach member $members {
-        set early_here 0.0
-        dict for {corner offset} [lindex $member 2] {
-          set early_here [expr {min($early_here, $offset)}]
-        }
-        if {$early_here < -$target} {
-          lappend loads [lindex $member 0]
-          lassign [[[lindex $member 1] getInst] getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      # Placed at the registers' centroid; the ECO's legalization moves it
-      # onto a free site. The database is edited directly, since the
-      # resizer's own insertion needs estimates on every net.
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_clkbuf_$buffered]
-      set net [odb::dbNet_create $block eco_clknet_$buffered]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$block findNet $leaf]
-      [$buffer findITerm Y] connect $net
-      lappend changed_nets $leaf [$net getName]
-      foreach load $loads {
-        set iterm [sta::sta_to_db_pin $load]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      $buffer setPlacementStatus PLACED
-      incr buffered
-      utl::info FLW 984 [format "leaf %s: %d early port registers behind a %s, %.1f ps early before" \
-        $leaf [llength $loads] $buffer_cell [expr {$early * 1e12}]]
-    }
-  }
-  utl::info FLW 985 "clock step: $lifted leaves fed from one level up, $buffered clock buffers inserted"
-  estimate_changed_nets
-  report "after the clock step (predicted)" [offsets $pins]
-  return $pins
 }

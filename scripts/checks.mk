@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_MAKEFILE := $(CHECKS_PROJECT)/scripts/checks.mk
-CHECKS_RESULTS ?= $(CHECKS_PROJECT)/build/flow/results/asap7/pasilla_chz/eco2
+CHECKS_RESULTS ?= $(CHECKS_PROJECT)/build/flow/results/asap7/pasilla_chz/eco3
 CHECKS_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 CHECKS_DESIGN ?= $(CHECKS_ODB)
 CHECKS_CHAINS ?= $(wildcard $(CHECKS_RESULTS)/scan_chains.txt)

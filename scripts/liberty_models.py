@@ -38,6 +38,7 @@ class Cell:
         self.three_state = {}
         self.storage = []
         self.statetable = False
+        self.gating = None
 
 
 def default_library_files():
@@ -104,10 +105,14 @@ def parse_groups(text, start, end, where):
 def cell_from_group(group, source):
     name, args, attributes, children = group
     cell = Cell(args, source)
+    cell.gating = attributes.get("clock_gating_integrated_cell")
     for child in children:
         kind, child_args, child_attributes, _ = child
         if kind == "pin":
             direction = child_attributes.get("direction")
+            if direction == "internal" and cell.gating:
+                # The clock gate's latch node, modelled by gating_model()
+                continue
             if direction not in ("input", "output", "inout"):
                 raise LibertyError(f"{source}: pin {args}/{child_args} has direction {direction}")
             cell.pins[child_args] = direction
@@ -219,8 +224,35 @@ def preset_value(code, where):
     return values[code]
 
 
+def gating_model(cell, where):
+    # An integrated clock gate whose enable latch is open while the clock is
+    # low, with the test enable ORed ahead of it (Liberty's
+    # latch_posedge_precontrol). The latch is modelled as a flop on the
+    # falling edge, as in sim/cells/ICGx1_ASAP7_75t_R.v: equal to the latch
+    # as long as ENA and SE settle before the rising edge, and free of races
+    # with the flops that the gated clock drives.
+    if cell.gating != "latch_posedge_precontrol":
+        raise LibertyError(f"{where} is a clock gate of kind {cell.gating}, which these models do not cover")
+    if cell.pins != {"GCLK": "output", "CLK": "input", "ENA": "input", "SE": "input"}:
+        raise LibertyError(f"{where}: clock gate pins {sorted(cell.pins.items())} are not CLK, ENA, SE and GCLK")
+    return "\n".join([
+        f"module {cell.name} (GCLK, CLK, ENA, SE);",
+        "  output GCLK;",
+        "  input CLK;",
+        "  input ENA;",
+        "  input SE;",
+        "  reg enable_latch;",
+        "  always @(negedge CLK)",
+        "    enable_latch <= ENA | SE;",
+        "  assign GCLK = CLK & enable_latch;",
+        "endmodule",
+    ]) + "\n"
+
+
 def verilog_model(cell):
     where = f"{cell.source} cell {cell.name}"
+    if cell.gating:
+        return gating_model(cell, where)
     if cell.statetable:
         raise LibertyError(f"{where} is described by a statetable; give it a model of its own")
     if any(direction == "inout" for direction in cell.pins.values()):

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/pasilla_chz/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pasilla_chz/eco2/6_final.odb"
-gds = "build/flow/results/asap7/pasilla_chz/eco2/6_final.gds"
+odb = "build/flow/results/asap7/pasilla_chz/eco3/6_final.odb"
+gds = "build/flow/results/asap7/pasilla_chz/eco3/6_final.gds"
 
 # Register files, with the project's own simulation models
 [[macro]]
