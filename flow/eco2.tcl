@@ -42,17 +42,19 @@ eco_lib::report_state "first round's routed database, extracted with cut resista
 progress "design loaded"
 
 # Repair to a small margin
-# The extraction is sign-off's model, so the margins cover only the nets that
-# the repair changes, which have no wire parasitics until routed.
+# The extraction is sign-off's model. The nets that the repair changes have
+# no extracted parasitics until routed: each gets its wire capacitance back
+# between repair passes, and pin swaps are skipped (flow/eco_wire.tcl).
 set before [eco_lib::net_records]
 set placed_before [eco_lib::placements]
+source $::env(FLOW_DIR)/eco_wire.tcl
+eco_wire::record
 global_route -start_incremental
 source $::env(FLOW_DIR)/eco_clock.tcl
 eco_clock::repair_sink_slew 60
 eco_clock::repair_tree_slew 80
 repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+eco_wire::repair $before 5 5
 eco_lib::legalize $placed_before
 eco_lib::count_changes $placed_before
 eco_lib::report_state "after the repair, changed nets without wire parasitics"

@@ -128,7 +128,8 @@ $(FLOW_ECO2_RESULTS)/5_4_eco.spef: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_PROJEC
 	EXTRACT_ODB=$(FLOW_ECO_RESULTS)/5_route.odb EXTRACT_SPEF=$@ \
 	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/extract_cut.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
-$(FLOW_ECO2_RESULTS)/5_route.odb: $(FLOW_ECO2_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl $(FLOW_ECO_SCRIPTS)
+$(FLOW_ECO2_RESULTS)/5_route.odb: $(FLOW_ECO2_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl \
+	$(FLOW_PROJECT)/flow/eco_wire.tcl $(FLOW_ECO_SCRIPTS)
 	cp $(FLOW_ECO_RESULTS)/5_route.sdc $(FLOW_ECO2_RESULTS)/5_route.sdc
 	cp $(FLOW_ECO_RESULTS)/1_2_yosys.v $(FLOW_ECO2_RESULTS)/1_2_yosys.v
 	cp $(FLOW_ECO_RESULTS)/scan_chains.txt $(FLOW_ECO2_RESULTS)/scan_chains.txt
@@ -152,7 +153,8 @@ $(FLOW_ECO3_RESULTS)/5_4_eco.spef: $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_PROJE
 	EXTRACT_ODB=$(FLOW_ECO2_RESULTS)/5_route.odb EXTRACT_SPEF=$@ \
 	  $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/extract_cut.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract
 
-$(FLOW_ECO3_RESULTS)/5_route.odb: $(FLOW_ECO3_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl $(FLOW_ECO_SCRIPTS)
+$(FLOW_ECO3_RESULTS)/5_route.odb: $(FLOW_ECO3_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl \
+	$(FLOW_PROJECT)/flow/eco_wire.tcl $(FLOW_ECO_SCRIPTS)
 	cp $(FLOW_ECO2_RESULTS)/5_route.sdc $(FLOW_ECO3_RESULTS)/5_route.sdc
 	cp $(FLOW_ECO2_RESULTS)/1_2_yosys.v $(FLOW_ECO3_RESULTS)/1_2_yosys.v
 	cp $(FLOW_ECO2_RESULTS)/scan_chains.txt $(FLOW_ECO3_RESULTS)/scan_chains.txt
