@@ -430,8 +430,12 @@ before the work, and gave these findings.
        and TT at global route. Its tree stage's netlist fails sign-off's
        gate-level simulation on sub-bank beats from three of four starts,
        as does a tree stage with release 1.0's step on the same RTL
-       (runs/gtree-220.rst), so no routed run has judged the step yet. The
-       ECO's clock step stays, and this finding stays open.
+       (runs/gtree-220.rst). Run fold-220: sign-off (``--only
+       clocks,slack``) on the routed base layout, before any ECO, read port
+       skew 33.8, 25.1 and 20.5 ps at SS, TT and FF and no hold miss at an
+       input port, so the ECO's clock step is removed (``flow/eco.tcl``,
+       ``flow/eco_clock.tcl``); the whole sign-off of the layout without it
+       is run fold-220-nostep (runs/fold-220.rst).
    * - 34
      - Power averaged over idle time. Judged over the whole workload run,
        gated clocks count its last 1,115 cycles of idle input and drain as
@@ -536,15 +540,59 @@ before the work, and gave these findings.
        fixed neighbours, their wires left 932 markers after 32 passes, and
        the second round, which reroutes every net near the markers (6,742,
        or 7.9% of the signal nets), stopped at its 1% limit (FLW-0954).
-     - Open. The 15% slew margin of the first round took in 26 nets near
+     - Closed. The 15% slew margin of the first round took in 26 nets near
        the limit, though only one net (``u_farrow/u_history/net5552``)
        was over it. The first round now repairs slew to the limit, and
        the second round repairs slew and capacitance to the limit on its
        extraction with cut resistances. The second round's first routing
        is held to 10% of the signal nets (``flow/eco2.tcl``); the first
        round keeps its 1%.
-     - Run fold-220 (runs/fold-220.rst): the second round at 10% rerouted
-       the 6,742 nets and stalled at 2,859 markers; with the slew repaired
-       to the limit the first round changed 160 nets and ended with 251
-       markers spread over the block. The second round on those is not
-       finished.
+     - Run fold-220 (runs/fold-220.rst): with the clock step, the first
+       round ended with 251 markers and the second round rerouted 2,381
+       nets to 0 markers in 8 passes; without the step, 178 markers and
+       2,000 nets (run fold-220-nostep).
+   * - 43
+     - Timing after the second ECO round's routing. Its repair estimated
+       setup +7.16 ps, then its routing moved 2,381 nets, and the final
+       report and sign-off of fold-220-eco2 read -14.2 ps at SS on 4
+       endpoints (``u_farrow/history_second`` through a BUFx5 with 88
+       loads). Nothing repaired timing after that routing.
+     - A third round (variant ``eco3``) runs ``flow/eco2.tcl`` again on
+       the second round's database and its extraction with the cut
+       resistances, and reroutes only its own changes. Sign-off, the views
+       and the own checks read its layout.
+     - Run fold-220-nostep (runs/fold-220.rst).
+   * - 44
+     - Register clock pin over sign-off's clock slew. Sign-off holds
+       registers' clock pins to 60 ps at TT; the SDC's clock-path limit,
+       to which the flow repairs, is 80 ps. The tree builder left
+       ``u_samples/frames_seen[1]`` on a branch net 47 um from its
+       BUFx24: 60.4 ps at TT on fold-220's base layout and on
+       fold-220-eco2.
+     - The second and third ECO rounds move a register clock pin over
+       60 ps at SS onto the nearest clock buffer on its own net within
+       20 um (``eco_clock::repair_sink_slew``). Pins on leaves are left
+       and reported (two history word flops at 61.0 and 63.8 ps at SS,
+       under 60 at TT).
+     - Sign-off's ``clocks`` group on fold-220-nostep.
+   * - 45
+     - Clock-path slew behind a folded word gate. On fold-220-eco2 the
+       project's clock slew check read 84.8 and 86.7 ps at SS (limit
+       80 ps) at two leaf buffers 14 and 23 um from the ICGx5 gate of
+       ``u_farrow/u_history/word_write[35]``; sign-off does not read
+       buffer inputs.
+     - The second and third ECO rounds give a clock net's loads over
+       80 ps at SS a BUFx12f of their own (``eco_clock::repair_tree_slew``):
+       43.2 ps at the gate and 16.1 ps at the leaf buffers on the same
+       extraction.
+     - ``check-clock-slew`` on fold-220-nostep.
+   * - 46
+     - Scan check on new clock gates. The scan shift simulation builds its
+       cell models from Liberty and stopped at ICGx3's internal latch pin:
+       release 1.1 brings ICGx3 to ICGx5 word gates and ICGx6p67DC and
+       ICGx8DC register-file gates, and no final netlist of the gated RTL
+       had been through it.
+     - ``scripts/liberty_models.py`` models every clock gate of Liberty's
+       ``latch_posedge_precontrol`` kind as ``sim/cells/ICGx1_ASAP7_75t_R.v``
+       does, and refuses any other kind of gate or other pins.
+     - ``check-scan-shift`` on fold-220-eco2: 8 of 8 chains.

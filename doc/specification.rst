@@ -583,7 +583,15 @@ pin, each macro buffer is a BUFx12f, each register-file gate is sized up the
 ICG range until its output is within 64 ps at SS (ICGx8DC, about 55 ps into
 the pin), and after the tree is built every
 clock driver whose load pins exceed 64 ps at SS on estimated wires is sized
-up, which leaves a fifth of the limit for extraction.
+up, which leaves a fifth of the limit for extraction. Sign-off holds every
+register's clock pin to 60 ps at TT as well. On the routed layout, the
+second and third ECO rounds move a register clock pin over 60 ps at SS onto
+the nearest clock buffer of its own net within 20 um, and give the loads of
+a clock net over 80 ps at SS a BUFx12f of their own (``flow/eco_clock.tcl``).
+
+The ECO does not move port registers' clocks: the tree meets the port skew
+limit of 5% of the period (40.7 ps) as built (run fold-220's base layout:
+33.8 ps at SS, 25.1 ps at TT and 20.5 ps at FF in sign-off).
 
 Power
 -----

@@ -294,10 +294,209 @@ leaves that the ECO's port-register clock step changed
 ``clknet_leaf_9_u_output/data_clock`` 10, ``clknet_leaf_5_u_output/data_clock``
 8). Release 1.0's first round ended with 22 markers.
 
-The second round started on these 251 markers at 21:57. Its repair on the
-extraction with cut resistances changed 2 nets, and its first routing took
-2,381 nets near the markers (2.8% of the signal nets, over the old 1%
-limit). That routing read 8,104 markers after pass 0 and 865 after pass 1,
-and was still in pass 2 when the session ended, which stops every run. Its
-result, the final layout and its sign-off are not yet known; the next run
-starts from the first round's database, which is kept.
+The second round's repair on the extraction with cut resistances changed 2
+nets (one pin swap), and its first routing took 2,381 nets near the 251
+markers (2.8% of the signal nets, over the old 1% limit). Stopped once by
+the end of a session in its pass 2, it was run again from the first round's
+kept database and repeated the stopped run's counts exactly (eight threads):
+
+.. code-block:: text
+
+   pass        0     1     2    3    4   5   6   7
+   markers  9,568   954   633   88   40   1   1   0
+
+   [INFO FLW-0950] after the repair, changed nets without wire parasitics: setup 7.16 ps, hold 7.86 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0975] 1 rounds, 2381 nets rerouted, 0 markers, run time 1895 s
+
+(The counts given for the stopped run, 8,104 and 865, were the router's
+progress lines at the end of each pass, not its totals.)
+
+Sign-off of fold-220-eco2
+-------------------------
+
+``signoff run signoff/pasilla_chz.toml --record`` on the second round's
+final layout (with the clock step): SIGNOFF FAIL, 26 groups passed, with
+three failures:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.014182 ns (at least 0), u_farrow/history_second$_SDFF_PP0_/QN to u_farrow/difference_h[15]$_DFF_P_/D; 4 of 28920 endpoints miss, by 0.0483 ns in all
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 60.386 ps (at most 60), u_samples/frames_seen[1]$_SDFFE_PP0P_/CLK; 1 of 14147 pins over
+   PASS  power        3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   FAIL  goals        6 of 7 items passed
+           fail pending/power_mw: nothing fails under the pending row pasilla_chz:goals:power_mw: remove the row
+   figures: ... power_mw=90.797 ... setup_slack_ns=-0.014182 hold_slack_ns=0.00711 ...
+
+The power in the steady window is 90.80 mW, under the goal of 100 mW; the
+goal's pending row is the third failure.
+
+* **Setup.** The second round's 2,381 rerouted nets moved the parasitics
+  of paths that its repair had just estimated at +7.16 ps: the flow's own
+  final report read -14.18 ps, as sign-off did. The worst path runs from
+  ``u_farrow/history_second`` through ``u_farrow/place7279`` (a BUFx5 with 88
+  loads, 128 ps of transition at SS) into ``difference_h[15]``. Nothing
+  repaired timing after that routing. A third round (variant ``eco3``,
+  ``flow/flow.mk``) now runs ``flow/eco2.tcl`` again on the second round's
+  database and its extraction with the cut resistances: with no markers
+  left it reroutes only the nets that its own repair changes.
+* **Clock slew at TT.** Sign-off holds registers' clock pins to 60 ps at
+  TT (signoff 1.6d's ``clock_slew_ps`` for asap7); the SDC's clock-path
+  limit, which the flow repairs to, is 80 ps. The tree builder left
+  ``u_samples/frames_seen[1]`` on a branch net, ``clknet_4_5_0_clk_regs``,
+  47 um from its BUFx24 (60.4 ps at TT, 63.1 ps at SS). The base layout
+  has the same pin at the same slew, so the ECO did not cause it. The
+  second round now moves a register clock pin over 60 ps at SS onto the
+  nearest clock buffer's output on its own net, if one stands within 20 um
+  (``eco_clock::repair_sink_slew``; here ``clknet_leaf_23_clk_regs``,
+  6.1 um away: 17.8 ps after the move on the same extraction).
+
+The project's own checks on the same layout (``make own-checks``) failed
+twice:
+
+* ``check-clock-slew``: at SS two pins of the tree were over the SDC's
+  80 ps, both inputs of leaf buffers behind the folded word gate
+  ``u_farrow/u_history/word_write[35].u_cg`` (an ICGx5, the largest plain
+  gate): 84.8 and 86.7 ps, 14 and 23 um from the gate. The second round now
+  also gives a clock net's loads over 80 ps at SS a BUFx12f of their own at
+  their centroid (``eco_clock::repair_tree_slew``): 43.2 ps at the gate's
+  output and 16.1 ps at the two leaf buffers on the same extraction.
+* ``check-scan-shift``: the scan simulation builds its cell models from
+  Liberty and stopped at the first clock gate other than ICGx1 (``pin
+  ICGx3_ASAP7_75t_R/IQ has direction internal``): the tree stage's ICGx3 to
+  ICGx5 word gates and the register files' ICGx6p67DC and ICGx8DC gates are
+  new in release 1.1. ``scripts/liberty_models.py`` now models every clock
+  gate of Liberty's ``latch_posedge_precontrol`` kind as
+  ``sim/cells/ICGx1_ASAP7_75t_R.v`` does, and refuses any other kind.
+
+Sign-off without the clock step
+-------------------------------
+
+``signoff run --only clocks,slack`` on the base run's final layout, before
+any ECO and so without the clock step (a configuration that differs from
+``signoff/pasilla_chz.toml`` only in the ``odb`` and ``gds`` paths, kept
+outside the project):
+
+.. code-block:: text
+
+   port_skew/func/SS/clk: 0.033797 ns (at most 0.04069), u_farrow/u_history/word_write[24].stored[30]$_DFFE_PP_/CLK at 0.3892, mean 0.3554; 0 of 91 port registers over
+   port_skew/func/TT/clk: 0.025149 ns (at most 0.04069), u_output/m_axis_tdata[22]$_SDFF_PP1_/CLK at 0.2387, mean 0.2639; 0 of 91 port registers over
+   port_skew/func/FF/clk: 0.02054 ns (at most 0.04069), u_output/m_axis_tdata[22]$_SDFF_PP1_/CLK at 0.1915, mean 0.212; 0 of 91 port registers over
+   fail setup/func/SS: -0.037748 ns, stage[4].u_stage/inner.partial_read[14]$_SDFF_PN0_/QN to stage[4].u_stage/sum[19]$_DFF_P_/D; 5 of 28920 endpoints miss
+   fail hold/func/FF: -0.00231 ns, u_farrow/difference_r[7]$_DFF_P_/QN to u_farrow/u_history/word_write[42].stored[22]$_DFFE_PP_/SI; 3 of 28920 endpoints miss
+   clock_skew_ns=0.101267 port_skew_ns=0.0338
+
+On the routed layout without the step, sign-off's port skew is 33.8 ps at
+SS, 25.1 at TT and 20.5 at FF, within the 40.7 ps limit at every corner,
+and no hold miss starts at an input port: the three hold misses are scan
+inputs inside the Farrow history, which the ECO's hold repair buffers. The
+step is dropped from the first ECO round on this measurement
+(``flow/eco.tcl``); the run that proves the ECO without it is fold-220-nostep
+below.
+
+Run fold-220-nostep
+-------------------
+
+fold-220's base layout through the ECO of commit 84179a7 (no clock step,
+both slew repairs, changed nets' wire capacitance given back, third round),
+eight threads, in ``/var/cache/pasilla-chz/r13/flow`` (a copy of r12a's base
+results). The first round ran the ECO without the step and the second round
+without the wire-capacitance passes; the second round was then run again,
+after the third round of that code read the same pin swap's optimism (the
+second round's routed layout at -17.10 ps in its final report, its repair
+estimating +7.85 ps from one pin swap).
+
+.. code-block:: text
+
+   round 1 (flow/eco.tcl)
+   [INFO FLW-0980] no clock step: 91 port registers, worst 33.8 ps from the mean arrival (u_farrow/u_history/word_write[24].stored[30]$_DFFE_PP_/CLK at slow)
+   [INFO FLW-0951] 49 new cells, 2 resized, 0 moved
+   [INFO FLW-0961] 103 nets rerouted (99 changed, 4 for DRT-1231), 2 routing attempts, 32 detailed routing passes, 178 markers at the end
+   round 2 (flow/eco2.tcl)
+   [INFO FLW-0950] first round's routed database, extracted with cut resistances: setup 0.73 ps, hold 8.00 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0987] clock pin u_samples/frames_seen[1]$_SDFFE_PP0P_/CLK: 63.1 ps at the slow corner on clknet_4_5_0_clk_regs, moved to clknet_leaf_23_clk_regs of clkbuf_leaf_23_clk_regs, 6.1 um away
+   [INFO FLW-0990] clock net u_farrow/u_history/word_write\[35\].word_clock: 2 of 3 loads over 80 ps at the slow corner (worst 86.4 ps), behind eco_clkslew_0
+   [INFO FLW-0950] repair pass 2, 6 changed nets with their wire capacitance: setup 7.16 ps, hold 5.70 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0975] 1 rounds, 2001 nets rerouted, 0 markers, run time 2261 s
+   round 3 (flow/eco2.tcl, variant eco3)
+   [INFO FLW-0950] first round's routed database, extracted with cut resistances: setup 7.27 ps, hold 7.12 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0975] 1 rounds, 0 nets rerouted, 0 markers, run time 1083 s
+
+The markers per detailed-routing pass:
+
+.. code-block:: text
+
+   round 1, attempt 2   505  189  191  178  ... 178 (32 passes)
+   round 2            9,139  995  587   54    9    5    5    0
+
+With the step (fold-220-eco2) the first round ended with 251 markers; the
+three clock leaves that the step had changed are gone from the list. The
+second round's one setup move was a resize in place of the pin swap, and its
+layout read +7.27 ps at SS on its own extraction after the reroute, where
+fold-220-eco2 read -14.2 ps. The third round found nothing to repair, and
+its detailed routing, with no net to reroute, still spent 18 minutes on a
+pass over the whole block. The second and third rounds' log line "first
+round's routed database" names the database that they read in the second
+round only. Two history word flops on leaves of their gates read 61.0 and
+64.0 ps at SS, with no buffer on their nets to move them to (FLW-0988); they
+read under 60 ps at TT in sign-off.
+
+Sign-off of fold-220-nostep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pasilla_chz.toml --record`` on variant eco3's final
+layout passed every group except ``goals``, which asked for the power goal's
+pending row to be removed, since nothing failed under it:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   FAIL  goals        6 of 7 items passed
+           fail pending/power_mw: nothing fails under the pending row pasilla_chz:goals:power_mw: remove the row
+   figures: ... cell_area_um2=12690 wire_length_um=5.174e+05 power_mw=90.756 period_ns=0.8138 setup_slack_ns=0.007266 hold_slack_ns=0.007119 ...
+
+The row was removed, and the record run that follows is the release's.
+
+Clock tree on the final layout (``make -f scripts/checks.mk
+clock-tree-report``, the flow's extraction of variant eco3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay min / mean / max (ps)
+     - skew (ps)
+     - port skew (ps), limit 40.7
+     - least register-file lead (ps), limit 30 at FF
+   * - SS
+     - 321.3 / 355.8 / 422.8
+     - 101.5
+     - 34.8
+     - 58.3
+   * - FF
+     - 190.0 / 212.2 / 253.4
+     - 63.4
+     - 20.6
+     - 34.6
+   * - TT
+     - 237.4 / 264.1 / 314.8
+     - 77.4
+     - 25.2
+     - 43.2
+
+The latest registers (67.0 ps after the mean at SS) are the configuration
+staging registers behind ``u_config/register[13].u_staging_gate``, on a
+branch through four of the tree's delay buffers (``delaybuf_27_clk`` to
+``delaybuf_30_clk``); none is a port register. The tree holds 2,627 buffers and
+inverters and 174 clock gates (1,647 BUFx12 and 28 BUFx12f among them).
+
+The clock-net spacing check (``make -f scripts/checks.mk
+check-clock-spacing``) reads 216 of 8,256 wire shapes of the 199 ruled
+clock nets closer to a neighbour than the rule, all on M2 to M6 (release
+1.0's tw-220-eco2: 61 of 9,172). The ECO still takes the rule off before
+its routing, and the second round rerouted 2,001 nets beside them.
