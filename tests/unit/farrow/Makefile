@@ -28,7 +28,7 @@ lint:
 history:
 	mkdir -p $(BUILD)/history
 	$(VERILATOR) $(TB_FLAGS) --top-module history_tb -Mdir $(BUILD)/history \
-	  history_tb.v $(ROOT)/rtl/farrow_history.v $(ROOT)/rtl/farrow_history_select.v $(ROOT)/rtl/clock_gate.v $(CELLS)
+	  history_tb.v $(RTL_DIR)/farrow_history.v $(RTL_DIR)/farrow_history_select.v $(RTL_DIR)/clock_gate.v $(CELLS)
 	$(PYTHON) history_test.py --sim $(BUILD)/history/Vhistory_tb --work $(BUILD)/history --seed $(SEED)
 
 farrow:
@@ -43,10 +43,15 @@ multiplier:
 	  multiplier_tb.v $(ROOT)/rtl/fraction_multiplier.v
 	$(PYTHON) multiplier_test.py --sim $(BUILD)/multiplier/Vmultiplier_tb --work $(BUILD)/multiplier --seed $(SEED)
 
-# Faulty copies of the Farrow stage, which the testbench assertions must stop
+# Faulty copies of the Farrow stage, which the testbench assertions must stop,
+# and of its history, which the history test must stop
 FAULTY := $(sort $(wildcard $(ROOT)/tests/cases/mutant_farrow_*.patch))
+FAULTY_HISTORY := $(sort $(wildcard $(ROOT)/tests/cases/mutant_history_*.patch))
 
 faulty:
 	set -e; for patch in $(FAULTY); do \
 	  ../faulty_run.sh $$patch $(BUILD)/faulty/$$(basename $$patch .patch) $(ROOT) farrow; \
+	done; \
+	for patch in $(FAULTY_HISTORY); do \
+	  ../faulty_run.sh $$patch $(BUILD)/faulty/$$(basename $$patch .patch) $(ROOT) history; \
 	done

@@ -10,8 +10,8 @@ module history_tb;
   always #0.5 clk = ~clk;
 
   // Stimulus, one line a cycle
-  reg [95:0] stimulus [0:65535];
-  reg [95:0] line;
+  reg [96:0] stimulus [0:65535];
+  reg [96:0] line;
   integer cycles;
   integer cycle;
   integer log;
@@ -24,7 +24,7 @@ module history_tb;
 
   farrow_history u_history (
     .clk(clk),
-    .reset(1'b0),
+    .reset(line[96]),
     .scan_en(1'b0),
     .read_address0(line[5:0]),
     .read_address1(line[11:6]),

@@ -16,6 +16,14 @@ def make_stimulus(rng, cycles):
     for address in range(WORDS):
         lines.append(dict(read=(0, 0, 0), write0=(1, address, rng.getrandbits(32)), write1=(0, 0, 0)))
     while len(lines) < cycles:
+        # Reset now and then, with data on both write ports and neither
+        # enabled: every word's gate is open, and every word must hold
+        if rng.random() < 0.01:
+            for _ in range(rng.randint(1, 4)):
+                lines.append(dict(read=tuple(rng.randrange(WORDS) for _ in range(3)),
+                                  write0=(0, rng.randrange(WORDS), rng.getrandbits(32)),
+                                  write1=(0, rng.randrange(WORDS), rng.getrandbits(32)), reset=1))
+            continue
         read = tuple(rng.randrange(WORDS) for _ in range(3))
         enable0 = rng.random() < 0.6
         enable1 = rng.random() < 0.6
@@ -37,7 +45,8 @@ def pack(line):
     value = read0 | read1 << 6 | read2 << 12
     value |= data0 << 18 | address0 << 50 | enable0 << 56
     value |= data1 << 57 | address1 << 89 | enable1 << 95
-    return "%024x" % value
+    value |= line.get("reset", 0) << 96
+    return "%025x" % value
 
 
 def expected_reads(lines):
@@ -95,7 +104,8 @@ def main():
                 if mismatches <= 10:
                     print("FAIL cycle %d: read %s, expected %s" % (
                         cycle, " ".join("%08x" % v for v in observed), " ".join("%08x" % v for v in want)))
-    print("history: %d cycles checked, %d with both ports on one word" % (checked, collisions))
+    resets = sum(1 for line in lines if line.get("reset"))
+    print("history: %d cycles checked, %d with both ports on one word, %d in reset" % (checked, collisions, resets))
     failed = mismatches
     if checked < len(lines) - WORDS - 2:
         print("FAIL only %d of %d cycles were checked" % (checked, len(lines)))
