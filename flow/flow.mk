@@ -118,50 +118,44 @@ $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/fl
 	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Second ECO round (variant eco2)
-# It repairs against an extraction of the first round's layout with the cut
-# resistances, and reroutes its own changes and the nets near the first
-# round's last markers (flow/eco2.tcl).
+# Later ECO rounds, each in a variant of its own
+# A round extracts the previous round's routed database with the cut
+# resistances, repairs on that extraction and reroutes its own changes and
+# the nets near the previous round's last markers (flow/eco2.tcl).
+# Arguments: variant, previous variant, the previous round's marker report,
+# extraction log, round log.
+define eco_round
+$$(FLOW_BUILD)/results/asap7/pasilla_chz/$(1)/5_4_eco.spef: $$(FLOW_BUILD)/results/asap7/pasilla_chz/$(2)/5_route.odb \
+	$$(FLOW_PROJECT)/flow/extract_cut.tcl $$(FLOW_PROJECT)/flow/cut_resistance.tcl
+	mkdir -p $$(dir $$@)
+	EXTRACT_ODB=$$< EXTRACT_SPEF=$$@ \
+	  $$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/extract_cut.tcl RUN_LOG_NAME_STEM=$(4)
+
+$$(FLOW_BUILD)/results/asap7/pasilla_chz/$(1)/5_route.odb: $$(FLOW_BUILD)/results/asap7/pasilla_chz/$(1)/5_4_eco.spef \
+	$$(FLOW_PROJECT)/flow/eco2.tcl $$(FLOW_PROJECT)/flow/eco_clock.tcl $$(FLOW_PROJECT)/flow/eco_wire.tcl $$(FLOW_ECO_SCRIPTS)
+	cp $$(FLOW_BUILD)/results/asap7/pasilla_chz/$(2)/5_route.sdc $$(dir $$@)5_route.sdc
+	cp $$(FLOW_BUILD)/results/asap7/pasilla_chz/$(2)/1_2_yosys.v $$(dir $$@)1_2_yosys.v
+	cp $$(FLOW_BUILD)/results/asap7/pasilla_chz/$(2)/scan_chains.txt $$(dir $$@)scan_chains.txt
+	ECO2_SOURCE=$$(FLOW_BUILD)/results/asap7/pasilla_chz/$(2)/5_route.odb ECO2_SPEF=$$< \
+	  ECO2_MARKERS=$$(FLOW_BUILD)/reports/asap7/pasilla_chz/$(2)/$(3) \
+	  ECO_SDC=$$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
+	  $$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(FLOW_PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=$(5)
+endef
+
+# Second round (variant eco2), on the first round's layout
 FLOW_ECO2_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/eco2
-$(FLOW_ECO2_RESULTS)/5_4_eco.spef: $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_PROJECT)/flow/extract_cut.tcl $(FLOW_PROJECT)/flow/cut_resistance.tcl
-	mkdir -p $(FLOW_ECO2_RESULTS)
-	EXTRACT_ODB=$(FLOW_ECO_RESULTS)/5_route.odb EXTRACT_SPEF=$@ \
-	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/extract_cut.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+$(eval $(call eco_round,eco2,eco,5_4_eco_drc.rpt,5_4_eco_extract,5_5_eco2))
 
-$(FLOW_ECO2_RESULTS)/5_route.odb: $(FLOW_ECO2_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl \
-	$(FLOW_PROJECT)/flow/eco_wire.tcl $(FLOW_ECO_SCRIPTS)
-	cp $(FLOW_ECO_RESULTS)/5_route.sdc $(FLOW_ECO2_RESULTS)/5_route.sdc
-	cp $(FLOW_ECO_RESULTS)/1_2_yosys.v $(FLOW_ECO2_RESULTS)/1_2_yosys.v
-	cp $(FLOW_ECO_RESULTS)/scan_chains.txt $(FLOW_ECO2_RESULTS)/scan_chains.txt
-	ECO2_SOURCE=$(FLOW_ECO_RESULTS)/5_route.odb ECO2_SPEF=$(FLOW_ECO2_RESULTS)/5_4_eco.spef \
-	  ECO2_MARKERS=$(FLOW_BUILD)/reports/asap7/pasilla_chz/eco/5_4_eco_drc.rpt \
-	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
-	  $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
-
-# Third ECO round (variant eco3)
+# Third round (variant eco3)
 # The second round's routing around the first round's markers moves many
 # nets after its repair: in run fold-220 it rerouted 2,381 and the final
 # report and sign-off then read setup -14.2 ps at SS on 4 endpoints, where its
-# repair had estimated +7.2 ps. This round runs flow/eco2.tcl again, on the
-# second round's routed database and its extraction with the cut resistances.
-# With the second round's routing clean it reroutes only the nets that its
-# own repair changes, and more only around markers that those leave. Its
-# final layout is the one that is signed off.
+# repair had estimated +7.2 ps. The third round repairs again on the second
+# round's layout. With the second round's routing clean it reroutes only the
+# nets that its own repair changes, and more only around markers that those
+# leave. Its final layout is the one that is signed off.
 FLOW_ECO3_RESULTS = $(FLOW_BUILD)/results/asap7/pasilla_chz/eco3
-$(FLOW_ECO3_RESULTS)/5_4_eco.spef: $(FLOW_ECO2_RESULTS)/5_route.odb $(FLOW_PROJECT)/flow/extract_cut.tcl $(FLOW_PROJECT)/flow/cut_resistance.tcl
-	mkdir -p $(FLOW_ECO3_RESULTS)
-	EXTRACT_ODB=$(FLOW_ECO2_RESULTS)/5_route.odb EXTRACT_SPEF=$@ \
-	  $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/extract_cut.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract
-
-$(FLOW_ECO3_RESULTS)/5_route.odb: $(FLOW_ECO3_RESULTS)/5_4_eco.spef $(FLOW_PROJECT)/flow/eco2.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl \
-	$(FLOW_PROJECT)/flow/eco_wire.tcl $(FLOW_ECO_SCRIPTS)
-	cp $(FLOW_ECO2_RESULTS)/5_route.sdc $(FLOW_ECO3_RESULTS)/5_route.sdc
-	cp $(FLOW_ECO2_RESULTS)/1_2_yosys.v $(FLOW_ECO3_RESULTS)/1_2_yosys.v
-	cp $(FLOW_ECO2_RESULTS)/scan_chains.txt $(FLOW_ECO3_RESULTS)/scan_chains.txt
-	ECO2_SOURCE=$(FLOW_ECO2_RESULTS)/5_route.odb ECO2_SPEF=$(FLOW_ECO3_RESULTS)/5_4_eco.spef \
-	  ECO2_MARKERS=$(FLOW_BUILD)/reports/asap7/pasilla_chz/eco2/5_5_eco2_drc.rpt \
-	  ECO_SDC=$(FLOW_PROJECT)/constraints/pasilla_chz.sdc \
-	  $(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_6_eco3
+$(eval $(call eco_round,eco3,eco2,5_5_eco2_drc.rpt,5_5_eco2_extract,5_6_eco3))
 
 $(FLOW_ECO3_RESULTS)/6_final.gds: $(FLOW_ECO3_RESULTS)/5_route.odb $(addprefix $(FLOW_PROJECT)/flow/,final_report_pre.tcl \
 	final_report_cut.tcl cut_resistance.tcl)
