@@ -596,3 +596,18 @@ before the work, and gave these findings.
        ``latch_posedge_precontrol`` kind as ``sim/cells/ICGx1_ASAP7_75t_R.v``
        does, and refuses any other kind of gate or other pins.
      - ``check-scan-shift`` on fold-220-eco2: 8 of 8 chains.
+   * - 47
+     - Mutant survivors of the gated RTL. Sign-off's default draw on
+       fold-220-nostep catches 28 of 30 and 18 of 20 mutants (release 1.0:
+       30 of 30 and 19 of 20). Besides release 1.0's survivor in a tap
+       stage's gate enable, three live: an inverted clock at the FFT's gate,
+       a register-file write gate's enable stuck at 1, and a history word's
+       port-1 write condition stuck at 1, which writes the word in reset.
+     - The history unit test resets the register file with data on its
+       write ports and requires every word to hold. The write gate's
+       enable stuck at 1 changes only clock power, and the held-open copy
+       of ``make equiv``'s RAM proof rejects it. No test kills the inverted
+       FFT gate clock, which in zero-delay simulation only moves the FFT's
+       registers to the other edge.
+     - ``make unit``: the history test fails on
+       ``tests/cases/mutant_history_port1_held.patch`` (FAIL cycle 89).

@@ -10,12 +10,13 @@ and all eight run on the same clock. You place and connect the instances at
 the top level from the views below. The port behaviour is given in the
 interface description and the function in the specification.
 
-The figures in these notes are measured on run tw-220-eco2: run tw-220's
-routed layout after the two rounds of the routed-database ECO (``make eco``,
-variant ``eco2``), the layout that sign-off, the views and the trial top
-read. Cell counts come from ``scripts/cell_counts.tcl`` and port slacks from
-``scripts/port_slacks.tcl`` on its final database; the rest from its sign-off
-run and its views.
+The figures in these notes are measured on run fold-220-nostep: run
+fold-220's routed layout after the three rounds of the routed-database ECO
+(``make eco``, variants ``eco``, ``eco2`` and ``eco3``), the layout that
+sign-off, the views and the trial top read. Cell counts come from
+``scripts/cell_counts.tcl`` and port slacks from ``scripts/port_slacks.tcl``
+on its final database, and the latest registers from its clock-tree report.
+The rest come from its sign-off run and its views.
 
 Size
 ----
@@ -25,20 +26,20 @@ Size
    :widths: 40 60
 
    * - Item
-     - tw-220-eco2
+     - fold-220-nostep
    * - Outline (die)
      - 224.64 x 112.32 um, 25,231.6 um\ :sup:`2`, long side east to west
    * - Core
      - 220.32 x 108.0 um, 2.16 um inside every edge
    * - Standard cells
-     - 86,709 placed cells, 12,674.6 um\ :sup:`2`, with 14,147 scan flops,
-       94 clock gates, 1,520 clock-tree buffers and 1,207 hold buffers
+     - 86,211 placed cells, 12,689.8 um\ :sup:`2`, with 14,147 scan flops,
+       174 clock gates, 1,615 clock-tree buffers and 1,117 hold buffers
    * - Macros
      - 8 register files, 1,081.0 um\ :sup:`2`
    * - Taps, decap and fill
-     - 3,488 taps, 44,987 decap cells and 45,299 fill cells
+     - 3,488 taps, 44,768 decap cells and 45,033 fill cells
    * - Utilization
-     - 58.2% of the core (standard cells, taps and macros)
+     - 58.3% of the core (standard cells, taps and macros)
 
 The counts are taken from the final database of the run.
 
@@ -94,8 +95,8 @@ that holds the netlist and the standard-cell Liberty of any corner, without
 the project's variables. The port delays count from the clock pin of the
 register nearest the mean clock arrival at SS (``-reference_pin``). Sign-off
 chooses that register at each corner, so at FF the SDC times the port paths
-slightly apart from sign-off (worst hold 5.2 ps against 5.1 ps on tw-220-eco2,
-both on ``s_axis_tdata[24]``, by ``scripts/port_slacks.tcl`` with
+slightly apart from sign-off (worst hold 9.2 ps against 8.7 ps on
+fold-220-nostep, both on ``scan_in[0]``, by ``scripts/port_slacks.tcl`` with
 ``PORT_SLACK_SDC``).
 
 Timing model
@@ -118,24 +119,27 @@ block's ports this arrival, counted from the block's ``clk`` pin.
      - Mean register arrival
      - Sign-off mean, ``clk`` driven by ``BUFx2_ASAP7_75t_R``
    * - SS
-     - 268.3 to 478.8 ps
-     - 369.4 ps
-     - 378.6 ps
+     - 254.5 to 421.0 ps
+     - 346.1 ps
+     - 355.8 ps
    * - TT
-     - 200.9 to 355.3 ps
-     - 275.0 ps
-     - 281.0 ps
+     - 189.2 to 313.9 ps
+     - 257.8 ps
+     - 264.1 ps
    * - FF
-     - 163.1 to 284.8 ps
-     - 221.3 ps
-     - 225.6 ps
+     - 152.2 to 252.9 ps
+     - 207.8 ps
+     - 212.2 ps
 
 The figures are for a rising edge. The model's arcs are single values, so a
 slow edge on ``clk`` at your top level delays every register by more than the
-model shows. A ``BUFx2_ASAP7_75t_R`` on the pin adds 9.2 ps at SS. Drive
-``clk`` from a strong buffer close to the pin. The latest registers, about
-110 ps after the mean at SS, are on the tree's ungated branch; they are on
-no port path.
+model shows. A ``BUFx2_ASAP7_75t_R`` on the pin adds 9.7 ps at SS. Drive
+``clk`` from a strong buffer close to the pin. The latest registers, 67.0 ps
+after the mean at SS in the clock-tree report, are the staging registers of
+``u_config/register[13]`` behind their clock gate. They are on no port path.
+The tree as built clocks every port register within the specification's
+port skew limit. Sign-off reads the worst at 34.8 ps from the mean at SS,
+25.2 ps at TT and 20.6 ps at FF.
 
 The model is of the functional mode only, so ``scan_en`` has no arc. Time the
 shift mode flat, from the netlist, the SPEF and ``pasilla_chz_shift.sdc``.
@@ -157,16 +161,16 @@ east edges and on M5 on the south edge.
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``,
        ``s_axis_tlast``
      - West
-     - y = 4.5 to 18.3
+     - y = 4.3 to 18.0
    * - ``m_axis_tdata``
      - East
-     - y = 2.6 to 58.4
+     - y = 2.5 to 58.3
    * - ``m_axis_tvalid``
      - East
-     - y = 101.8
+     - y = 101.9
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - South
-     - x = 100.3 to 124.3
+     - x = 100.3 to 124.2
 
 You should place the down-converter that feeds ``s_axis_*`` beside the west
 edge, because its output has no register and its budget includes the top-level
@@ -249,7 +253,7 @@ clock gate, so it must be held at 0 in functional operation. The block's clock
 tree starts at the ``clk`` pin on the south edge. Timing is signed off in both
 modes at SS (0.63 V, 100 C), TT and FF, with 5% on-chip variation, 25 ps of
 setup uncertainty and 8 ps of hold uncertainty. The clock pin's load is
-1.45 fF at SS (one clock buffer).
+1.54 fF at SS (one clock buffer).
 
 Reset
 -----
@@ -317,32 +321,32 @@ every output drives 10 fF. The minimum delay is 0 on every port.
      - 530 ps
      -
      - 258.8 ps
-     - 15.2 ps
-     - 5.1 ps
+     - 24.5 ps
+     - 13.5 ps
    * - ``rst_n``
      - 400 ps
      -
      - 388.8 ps
-     - 145.0 ps
-     - 25.3 ps
+     - 191.1 ps
+     - 9.1 ps
    * - ``scan_in``
      - 400 ps
      -
      - 388.8 ps
-     - 145.3 ps
+     - 150.1 ps
      - 8.7 ps
    * - ``m_axis_*``
      -
      - 370 ps
      - 418.8 ps
-     - 233.8 ps
-     - 42.7 ps
+     - 237.5 ps
+     - 29.7 ps
    * - ``scan_out``
      -
      - 400 ps
      - 388.8 ps
-     - 143.9 ps
-     - 45.5 ps
+     - 132.3 ps
+     - 38.8 ps
 
 The time left inside is the period less the budget and the 25 ps setup
 uncertainty. The slacks are those of the block's worst port path in each
@@ -354,7 +358,7 @@ registers at its west edge and drives ``m_axis_*`` from an output register at
 its east edge.
 
 Timed through the SS model in the trial top, the worst ``s_axis_*`` setup
-slack is 75.4 ps instead of 15.2 ps. The model leaves out the SDC's 5%
+slack is 81.7 ps instead of 24.5 ps. The model leaves out the SDC's 5%
 derates (its arcs are the same without them), and on a port path these act on
 the block's clock tree as well as on the data path. Take the flat figures as
 binding.
@@ -372,33 +376,35 @@ connects to the block's M9 straps, which are its supply pins (10 for
    :widths: 50 50
 
    * - Item
-     - tw-220-eco2, sign-off at TT, workload run
+     - fold-220-nostep, sign-off at TT, steady window of the workload run
    * - Total power
-     - 115.5 mW
+     - 90.8 mW
    * - Register files
-     - 78.1 mW
+     - 48.2 mW
    * - Clock tree
-     - 10.8 mW
+     - 11.1 mW
    * - Flops
-     - 14.9 mW
+     - 16.1 mW
    * - Logic
-     - 11.8 mW
+     - 15.4 mW
    * - Leakage (in the above)
      - 1.3 mW
 
 Sign-off counts each register file at 3 mW, the figure that the
-specification assumes for the array, plus the 6.8 mW that its typical Liberty
-gives for its pins at the workload's activity. The workload is the
-testbench's sustained multi-tone run (3,719 ns at 1228.8 MHz).
+specification assumes for the array, plus the power that its typical
+Liberty gives for its pins at the workload's activity (3.5 mW for a tap RAM
+and 1.7 mW for a sub-bank RAM). The workload is the testbench's sustained
+multi-tone run (3,719 ns at 1228.8 MHz), and the power is its average over
+the steady window that the specification defines (Power).
 
 Static IR drop is limited to 2.5% on each rail, and the drops of the SoC grid
 and of the block's grid add. The block's grid may drop 2.1% (14.7 mV at
 0.7 V) from its M9 pins, and the SoC grid 0.4% (2.8 mV) from its supply to
-every M9 pin of each instance. Sign-off measured 1.98% on ``VDD`` and 1.87%
-on ``VSS`` on tw-220-eco2 with ideal supplies on the M9 pins, worst at the
-register files along the north edge, judged at 2.5% then; the locked
-limits now hold the block to its 2.1% share, and sign-off judges it there.
-For eight instances the SoC grid carries about 0.92 W.
+every M9 pin of each instance. Sign-off measured 1.33% (9.3 mV) on ``VDD``
+and 1.27% (8.9 mV) on ``VSS`` on fold-220-nostep with ideal supplies on the
+M9 pins, worst at the register files along the north edge, and judges the
+block's grid at its 2.1% share. For eight instances the SoC grid carries
+about 0.73 W at the workload.
 
 Estimates
 ---------

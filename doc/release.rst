@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Pasilla-CHZ is tag ``v1.1``: the layout of run
+fold-220-nostep and the views written from it. It keeps every target of
+release 1.0 and brings the power at the workload, at TT over the
+workload's steady window (76.09 to 2810.46 ns, specification, Power), from
+125.19 mW to 90.76 mW, under the project's goal of 100 mW.
+
+* The RTL gates each register file's read and write clocks by the port's
+  enable, reads each tap word once per slot pair, and gives the Farrow
+  history words and channel accumulators clock gates of their own
+  (runs/power-220.rst gives the table that each change cites).
+* The tree stage folds the root buffers of the 48 history word gates and
+  the 16 output FIFO entry gates into the gates (run fold-220), which
+  cleared the gated RTL's routing hot spots.
+* The routed-database ECO has three rounds and no longer moves port
+  registers' clocks, since the tree as built meets port skew. Its second
+  and third rounds repair the clock tree's slew and judge their repairs
+  with the changed nets' wire capacitance given back (runs/fold-220.rst).
+
+Sign-off, the record run and the release run read variant ``eco3`` of
+fold-220's build.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item (specification's limit)
+     - Limit
+     - fold-220-nostep
+   * - Setup, func mode
+     - 1228.8 MHz (0.8138 ns) at SS, 5% OCV, 25 ps uncertainty
+     - +7.3 ps at SS, +105.6 ps at TT, +147.2 ps at FF
+   * - Setup, shift mode
+     - 200 MHz
+     - +4.19 ns at SS
+   * - Hold
+     - met at every corner, 8 ps uncertainty
+     - +7.1 ps at FF, +12.7 ps at TT, +23.1 ps at SS
+   * - Port skew
+     - 40.7 ps from the mean register arrival
+     - 34.8 ps at SS, 25.2 ps at TT, 20.6 ps at FF
+   * - Clock slew at register clock pins
+     - 60 ps at TT
+     - 58.2 ps
+   * - Slew and capacitance
+     - Liberty, and 0.32 ns
+     - worst slew 0.3179 ns at SS; capacitance met
+   * - Static IR drop
+     - 2.1% per rail for the block's grid
+     - 1.332% on ``VDD``, 1.274% on ``VSS``
+   * - Power at the workload's steady window, TT
+     - 100 mW (the project's goal)
+     - 90.76 mW
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's classes
+     - pass; 0 detailed-router markers
+   * - Function
+     - bit-exact against the model on every beat
+     - 11 of 11 testbench runs on RTL; gate-level simulation of the
+       synthesized and final netlists, 22 of 22
+   * - Throughput and latency
+     - frame interval 32 cycles, latency at most 180 cycles, 0 dropped
+       beats, at most 570 output beats in 1,000 cycles
+     - 32, 134, 0 and 479
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100% and 100%; 28 of 30 and 18 of 20
+   * - Size
+     - outline 2:1, long side east to west
+     - die 224.64 x 112.32 um, 86,211 placed cells, 12,689.8 um\ :sup:`2`
+       of cells, 58.3% utilization, 8 register files
+
+The project's own checks on the same layout all pass: register-file read
+slack +330.7 ps at SS, register-file area 14.8% of the standard-cell area,
+SLVT share 22.16%, register-file clock lead at least 34.6 ps at FF and
+58.3 ps at SS, clock-path transition at most 76.4 ps at SS, eight scan
+chains of 1,768 or 1,769 flops each shifting a pattern through, and the
+reset check (0 of 80,096 checks failed, all 158 flop clock gates open in
+reset).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes every view from the final database of variant
+``eco3``. The committed LEF, Liberty and SDC views were rebuilt from it, and
+the record run's ``rebuilt`` check found each equal to the one built. The
+built GDS, netlist and SPEF of the record run's build:
+
+.. code-block:: text
+
+   6d44892d187452f6d9806af345a9e9e98a08bc415f04d7c2a8fa6cdfec0706bc  142943416  pasilla_chz.gds
+   5c6d88e75bb31aef52d4b9ed46d59d700fffdc6e5466dc940fbe5bc338622836   22237874  pasilla_chz.v
+   4a42bcf5fc6c830a2ca7313f3e41bc6ae0d092c78f743dbf3572a7042c5d80a7  157442263  pasilla_chz.spef
+
+The committed views:
+
+.. code-block:: text
+
+   84bf30b76d3121c6ed8e918c22edc3b5017035536e491a57dd5d58bb6c20ff64  pasilla_chz.lef
+   9808ca5e85493c34ca4cb21b4e2e11197217075085028b70721c3e8ab35bb394  pasilla_chz_SS.lib
+   95a8cef2003cee6aee80484cbee5e16646a67d1375e3c965c643c5b35eb3c1c3  pasilla_chz_TT.lib
+   6bcf062f511c8d8d5223a3c49ede93e3f2a94905f4bf364e2ade6efba55d3a28  pasilla_chz_FF.lib
+   1c6ca6ac11911b591fba2e970522f82629b1f4869bd029ccfe42b526b5eb4d89  pasilla_chz_func.sdc
+   07b67e824c21c5d78c73b3ebe75464c5bf774504f1b6966f16f3d9a8612fa4d0  pasilla_chz_shift.sdc
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` runs the flow, the three ECO rounds, the views, a whole
+``signoff run`` and the own checks. Release 1.1's layout was not built in
+one call from a clean clone. Its base run (fold-220) started from gfix-220's
+placement with the tree stage of commit 2d6ae47, whose inputs up to
+placement equal this release's; the ECO rounds then ran in a second build
+folder holding a copy of that base run's results. Detailed routing of the
+base run took 1 h 18 min, and the three ECO rounds about
+46, 38 and 18 minutes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's limitations below stand, apart from the IR drop, which
+sign-off now judges at the block's 2.1%, and the ECO's clock step, which is
+gone. In addition:
+
+Mutant survivors
+   Sign-off's default draw leaves four mutants alive: an inverted clock at
+   the FFT's clock gate (``rtl/clock_gate.v`` line 10), which in zero-delay
+   simulation only moves the FFT's registers to the other edge; a
+   register-file write gate's enable stuck at 1 (``rtl/ram_clock_gate.v``
+   line 11), which changes only clock power and which the held-open copy of
+   ``make equiv``'s RAM proof rejects; a Farrow history word's port-1 write
+   condition stuck at 1 (``rtl/farrow_history.v`` line 141), which writes
+   the word in reset, where the stage never reads it before writing it
+   again; and the tap-stage gate enable of release 1.0 (``rtl/tap_stage.v``
+   line 46). The history unit test now resets the register file with data
+   on its write ports and requires every word to hold, and it fails on a
+   copy with the third mutant (``tests/cases/mutant_history_port1_held.patch``,
+   ``make unit``). No test kills the first.
+
+Clock-net spacing
+   The ECO takes the tree's non-default rule off before its routing, and
+   216 of the 8,256 wire shapes of the 199 ruled clock nets sit closer to a
+   neighbour than the rule (``check-clock-spacing``; release 1.0: 61 of
+   9,172). Sign-off holds them to the LEF's spacing, which they meet.
+
+Clock tree lateness
+   The latest registers arrive 67 ps after the mean at SS (skew 101.5 ps),
+   the configuration staging registers on a branch through four delay
+   buffers. None is on a port path.
+
+Log message ids
+   The ECO's clock slew messages reuse the ids FLW-0987 and FLW-0989 to
+   FLW-0991 of the first round's rule message and the tree stage's clock pin
+   messages. Their texts tell them apart.
+
 Release 1.0
 -----------
 

@@ -508,7 +508,9 @@ including the eight macros (1,081 um\ :sup:`2` by their LEF outlines), with
 floorplan step removes, so the trial placement (run ``trial-1``) held 79,553
 cells (taps excluded) in 11,885 um\ :sup:`2`. With the clock tree, 9,137 hold
 buffers and timing repair, run ``route-220`` holds 94,576 instances at global
-routing.
+routing. Release 1.1's gated RTL synthesizes to 82,193 cells with 174 clock
+gates, and its layout (run fold-220-nostep) has 86,211 placed cells (the
+sign-off command's ``placed_cells``) in 12,689.8 um\ :sup:`2`.
 
 The planning estimate of about 50,000 placed cells and 8,800 flip-flops was
 low. The largest differences are the Farrow register file (48 x 32 bits with
@@ -605,7 +607,7 @@ block's grid may drop at most 2.1% (14.7 mV at 0.7 V) from its M9 pins, taken
 as ideal supplies, and the SoC grid at most 0.4% (2.8 mV) from its supply to
 every M9 pin of each instance. Sign-off judges the block's grid at its
 2.1% share. SLVT cells are limited to 32% of
-the cells; the signed-off layout has 22.36%.
+the cells; release 1.1's layout has 22.16%.
 
 The block's power is judged at TT on the workload run of the testbench, over
 its steady window. The window opens at the clock edge that ends cycle 92,
@@ -616,7 +618,8 @@ the edge that ends cycle ``c`` at (``c`` + 1.5) x 0.8138 ns in the
 testbench, that is 76.09 ns to 2810.46 ns, 3,360 cycles of sustained input.
 The 1,115 cycles of the run after it, idle input and drain, are left out, so
 stopped clocks in idle units count no savings. The block must draw at most
-100 mW in that window (release 1.1). Release 1.0 drew 125.19 mW there.
+100 mW in that window (release 1.1). Release 1.0 drew 125.19 mW there,
+and release 1.1 draws 90.76 mW (run fold-220-nostep).
 
 .. list-table:: Power grid (``flow/pdn.tcl``)
    :header-rows: 1

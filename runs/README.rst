@@ -252,8 +252,18 @@ estimate.
      - -35.9 at global route
      - +8.0 after the clock tree step; +8.0 at global route
      - 0.0991 (gate-220's placement), none at global route
-     - 0 router markers after pass 11 (642 after pass 3); first ECO round 251 markers, second round not finished
+     - 0 router markers after pass 11 (642 after pass 3); with the clock step the first ECO round ended at 251 markers and the second at 0 (fold-220-eco2: setup -14.2 ps and clock slew 60.4 ps at TT in sign-off)
      - 13,868 um^2, 58%
+     - `fold-220.rst <fold-220.rst>`_
+   * - fold-220-nostep
+     - 220.32 x 108.0
+     - fold-220's routed database through three ECO rounds without the clock step (variant eco3); whole sign-off run, SIGNOFF PASS; release 1.1
+     - round 2: +7.16 estimated, +7.27 on its extraction after its reroute; round 3 changed nothing; +7.27 at sign-off
+     - 0 at sign-off
+     - +7.12 on round 2's extraction; +7.1 at sign-off (FF)
+     - not placed again
+     - round 1 178 markers, round 2 0 after 8 passes; sign-off drc passes
+     - 12,690 um^2 of cells, 58.3%
      - `fold-220.rst <fold-220.rst>`_
 
    * - hist-220
@@ -334,8 +344,10 @@ What the closure of release 1.0 did, each class in its run records:
        routing ends with 22 markers between new nets and unchanged
        neighbours. Round 2: 1 threshold-voltage swap and 4 hold buffers on
        an extraction with cut resistances, 301 nets rerouted around the
-       markers, 0 markers
-     - runs/eco-220.rst
+       markers, 0 markers. Release 1.1 (fold-220-nostep): no clock step,
+       slew repaired to the limit, the clock tree's slew repaired, changed
+       nets judged with their wire capacitance, and a third round
+     - runs/eco-220.rst, runs/fold-220.rst
    * - hold buffers
      - 8,279 of 9,109 on scan hops between clock leaves in grid-220; chains
        restitched after the tree, 1,207 hold buffers in tw-220-eco2

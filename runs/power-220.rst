@@ -550,3 +550,79 @@ BUFx2, RVT) draw 0.144 mW; the 19,088 SLVT cells leak 0.233 mW of the
 about 0.2 mW here; the clock tree's 1,711 BUFx12 draw 10.83 mW, most of C4,
 and the 245 tree cells under the history word gates (240 of them BUFx12)
 only 0.086 mW, since those gates are open on about 2% of cycles. None of these was changed.
+
+Release 1.1's layout (fold-220-nostep)
+--------------------------------------
+
+The same script on release 1.1's final layout, with sign-off's activity of
+its record run in the same window and the flow's final extraction of
+variant ``eco3``:
+
+.. code-block:: text
+
+   make -f scripts/checks.mk power-table CHECKS_THREADS=3 \
+     CHECKS_POWER_LABEL=fold-220-nostep \
+     CHECKS_POWER_COMPARE=/var/cache/pasilla-chz/p11/h2/window/power_table
+
+It passed its own checks (instances against ``report_power`` 0.002%, traced
+internal power 0.046%, every register file's pin split 0.000%, classes and
+units against sign-off's total 0.001%) and read 90.756 mW, as sign-off did
+(``power_mw`` 90.756). In mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.0 (tw-220-eco2)
+     - gfix-220 (global-route estimate)
+     - 1.1 (fold-220-nostep)
+   * - register-file clock pins (C1)
+     - 52.880
+     - 22.810
+     - 22.810
+   * - register-file data pins and read nets (C2)
+     - 0.228
+     - 0.325
+     - 0.312
+   * - register-file arrays (C3)
+     - 24.000
+     - 24.000
+     - 24.000
+   * - clock-tree buffers and inverters (C4)
+     - 12.983
+     - 11.329
+     - 10.850
+   * - clock gates (C5)
+     - 0.062
+     - 0.257
+     - 0.258
+   * - flop clock pins (C6)
+     - 12.581
+     - 9.933
+     - 9.934
+   * - flop data, outputs and output nets (C7)
+     - 6.066
+     - 6.260
+     - 6.157
+   * - logic and signal buffers (C8)
+     - 15.069
+     - 15.600
+     - 15.112
+   * - leakage (C9)
+     - 1.324
+     - 1.324
+     - 1.323
+   * - total
+     - 125.191
+     - 91.837
+     - 90.756
+
+The register files' clocks and the flop gating read as on the global-route
+estimate: each tap RAM's clock pins draw 3.29 mW (1.64 mW at 49.6 to 49.9%
+of cycles for each), each sub-bank RAM's 1.53 mW, and the eight files
+48.15 mW with their arrays. The clock tree's buffers and inverters (2,674,
+the tree stage's folded gates and the ECO's one slew buffer among them)
+draw 10.85 mW, 2.13 mW less than release 1.0's, since the trees behind the
+history word gates and the register-file gates toggle only when their
+gates open. The global-route estimate was within 1.1 mW of the extracted
+figure.

@@ -8,89 +8,84 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block of 224.64 x 112.32 um with
 eight register-file macros.
 
-**Status.** Release 1.0 (commit 3f457f7, tag `v1.0`, run tw-220-eco2) is
-signed off: `signoff run signoff/pasilla_chz.toml --release` said SIGNOFF
-PASS on it. Release 1.1, which must bring the power at the workload from
-125.19 mW to at most 100 mW over the workload's steady window, is in
-progress on main and not signed off. Its RTL gates the register files'
-clocks by their read and write enables and the Farrow stage's rarely
-written registers by their writes. Its layout, run fold-220, routes with 0
-markers in 11 passes now that the Farrow history word gates and the output
-FIFO entry gates drive their leaf buffers without the tree builder's root
-buffer (runs/fold-220.rst). Its routed-database ECO is not finished: the
-first round ends with 251 markers, and the second round's routing was at
-865 markers after its second pass when the session ended. No layout of release 1.1 has a sign-off run yet, and
-`signoff/pending` holds the power goal.
+**Status.** Release 1.1 (tag `v1.1`, run fold-220-nostep) is signed off:
+`signoff run signoff/pasilla_chz.toml` said SIGNOFF PASS on it, and the
+power at the workload's steady window is 90.76 mW against the goal of
+100 mW (release 1.0: 125.19 mW). Its RTL gates the register files' clocks
+by their read and write enables and the Farrow stage's rarely written
+registers by their writes. The tree stage folds the root buffers of the
+Farrow history word gates and the output FIFO entry gates into the gates,
+and the routed-database ECO no longer moves port registers' clocks
+(runs/fold-220.rst). Release 1.0 (commit 3f457f7, tag `v1.0`, run
+tw-220-eco2) still builds from its tag.
 
-<img src="runs/tw-220-eco2-routing.png" width="560" alt="Routed layout of release 1.0 (run tw-220-eco2): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
+<img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
 ## Targets and results
 
-The figures are those of release 1.0's release run on tw-220-eco2 at commit
-3f457f7 (runs/release-1.0.rst, doc/release.rst), apart from the power in the
-steady window, which `signoff run --only power` measured on the same layout
-with main's configuration (run so-power-base, runs/power-220.rst).
+Release 1.1's figures are those of the sign-off record run on
+fold-220-nostep (runs/fold-220.rst, runs/signoff.csv) and the project's own
+checks on the same layout. Release 1.0's are those of its release run on
+tw-220-eco2 (runs/release-1.0.rst), apart from the power in the steady
+window, which `signoff run --only power` measured on that layout with
+release 1.1's configuration (run so-power-base, runs/power-220.rst).
 
-| target (specification) | limit | release 1.0 (tw-220-eco2) |
-|---|---|---|
-| clock, setup | 1228.8 MHz (0.8138 ns) at SS, 5% OCV, 25 ps uncertainty | +4.5 ps at SS; shift mode +4.19 ns |
-| clock, hold | met at SS and FF, 8 ps uncertainty | +5.1 ps at FF |
-| port skew | within 40.7 ps of the mean register arrival | 22.4 ps at most over SS, TT and FF |
-| slew and capacitance | Liberty, and 0.32 ns | worst 0.3154 ns at SS; capacitance met |
-| static IR drop | 2.5% per rail, of which the block's grid 2.1% | 1.976% on VDD, 1.873% on VSS (judged at 2.5% then) |
-| power, workload's steady window at TT | at most 100 mW (release 1.1) | 125.19 mW, of which the register files 78.1 mW |
-| DRC, LVS, routing | no marker beyond a stock block's classes | pass; 0 router markers |
-| function | bit-exact against the model on every beat | 11 of 11 runs on RTL, gate-level simulation 22 of 22 |
-| frame interval, latency, dropped beats, output rate | 32 cycles, 180 cycles, 0, 570 beats per 1,000 cycles | 32, 134, 0, 479 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100%, 100%; 30 of 30, 19 of 20 |
-| register-file read slack, area share | at least 0 at SS; under 35% | +342.5 ps; 14.6% |
-| SLVT share | at most 32% | 22.36% |
-| register-file clock lead | at least 30 ps at FF | 33.6 ps |
-| outline | 2:1, long side east to west | 224.64 x 112.32 um, 58.2% utilization |
+| target (specification) | limit | release 1.0 (tw-220-eco2) | release 1.1 (fold-220-nostep) |
+|---|---|---|---|
+| clock, setup | 1228.8 MHz (0.8138 ns) at SS, 5% OCV, 25 ps uncertainty | +4.5 ps at SS; shift mode +4.19 ns | +7.3 ps at SS; shift mode +4.19 ns |
+| clock, hold | met at SS and FF, 8 ps uncertainty | +5.1 ps at FF | +7.1 ps at FF |
+| port skew | within 40.7 ps of the mean register arrival | 22.4 ps at most over SS, TT and FF | 34.8 ps at SS, 25.2 at TT, 20.6 at FF |
+| clock slew at registers | 60 ps at TT (sign-off), 80 ps on the clock path at every corner (SDC) | met | 58.2 ps at TT; 76.4 ps on the clock path at SS |
+| slew and capacitance | Liberty, and 0.32 ns | worst 0.3154 ns at SS; capacitance met | worst 0.3179 ns at SS; capacitance met |
+| static IR drop | 2.5% per rail, of which the block's grid 2.1% | 1.976% on VDD, 1.873% on VSS (judged at 2.5% then) | 1.332% on VDD, 1.274% on VSS |
+| power, workload's steady window at TT | at most 100 mW (release 1.1) | 125.19 mW, of which the register files 78.1 mW | 90.76 mW |
+| DRC, LVS, routing | no marker beyond a stock block's classes | pass; 0 router markers | pass; 0 router markers |
+| function | bit-exact against the model on every beat | 11 of 11 runs on RTL, gate-level simulation 22 of 22 | 11 of 11 runs on RTL, gate-level simulation 22 of 22 |
+| frame interval, latency, dropped beats, output rate | 32 cycles, 180 cycles, 0, 570 beats per 1,000 cycles | 32, 134, 0, 479 | 32, 134, 0, 479 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | 100%, 100%; 28 of 30, 18 of 20 |
+| register-file read slack, area share | at least 0 at SS; under 35% | +342.5 ps; 14.6% | +330.7 ps; 14.8% |
+| SLVT share | at most 32% | 22.36% | 22.16% |
+| register-file clock lead | at least 30 ps at FF | 33.6 ps | 34.6 ps |
+| outline | 2:1, long side east to west | 224.64 x 112.32 um, 58.2% utilization | 224.64 x 112.32 um, 58.3% utilization, 86,211 placed cells |
 
 ## Closed and open
 
-Closed for release 1.1 on main: the new lock (the block is judged at its
-2.1% IR share, so the stand-in drop check is retired), the steady power
-window and its goal, the power table of release 1.0 (runs/power-220.rst),
-the gated RTL with its proofs and unit checks (`make equiv`, `make unit`),
-the clock step for gated register-file clocks, a clock-tree report by
-corner (`make -f scripts/checks.mk clock-tree-report`), the tree stage's
-repair of clock pins that the tree builder drops, with its test (`make
-test-clock-pins`), and four findings of release 1.0's review: netlist names
-free of the checkout path (a clone in another folder gave the same netlist,
-placement, tree and global-route DEF byte for byte), the base run's
-extraction with cut resistances, the second ECO round's stop seen to fail,
-and the clock-net spacing loss measured (runs/eco-221.rst). The routing
-hot spots of the gated RTL are closed at the tree stage (run fold-220,
-design review row 41). The design review table (doc/design_review.rst,
-rows 31 to 42) gives each finding's test or run.
+Closed for release 1.1: the new lock (the block is judged at its 2.1% IR
+share, so the stand-in drop check is retired), the steady power window and
+its goal, the power table of release 1.0 and of release 1.1's layout
+(runs/power-220.rst), the gated RTL with its proofs and unit checks (`make
+equiv`, `make unit`), the gates in front of the register-file clock pins,
+the tree stage's repair of clock pins that the tree builder drops (`make
+test-clock-pins`), the routing hot spots of the gated RTL (run fold-220),
+and the ECO without the port-register clock step: sign-off read the routed
+base layout within the port skew limit and with no hold miss at an input,
+and the final layout passes. The ECO now repairs the clock tree's slew,
+gives the nets that its repair changes their wire capacitance back before
+judging them, and ends with a third round that reroutes only its own
+changes. A clock-tree report by corner (`make -f scripts/checks.mk
+clock-tree-report`) measures skew, insertion delay, port skew, the register
+files' lead and the tree's power. The design review table
+(doc/design_review.rst, rows 31 to 47) gives each finding's test or run.
 
 Open:
 
-- `pasilla_chz:goals:power_mw` in `signoff/pending`: no layout of release
-  1.1 is signed off, so the goal stands at release 1.0's 125.19 mW.
-- The ECO on fold-220 (design review row 42): with its slew margin the
-  first round buffered 27 read-select nets across the Farrow register file
-  and left 932 markers there. Slew is now repaired to the limit (one net
-  was over it): the first round changed 160 nets and ended with 251
-  markers spread over the block (release 1.0: 22). The second round on
-  those, the final layout, its sign-off and the power at sign-off are still
-  to come.
-- The register tree at its cause (design review rows 27 and 33): on
-  fold-220's base extraction, before the ECO, the port registers lie
-  within 33.8 ps of the mean arrival at SS (limit 40.7 ps; tw-220: 44.7 ps)
-  and the register files lead by at least 34.6 ps at FF, but no sign-off
-  run has judged a layout without the ECO's port-register clock step, so
-  the step stays.
+- The ungated register tree's lateness at its cause (design review row 27):
+  the latest registers arrive 67 ps after the mean at SS, skew 101.5 ps;
+  none is a port register.
+- The ECO still takes the clock tree's non-default rule off before routing:
+  216 of 8,256 ruled clock-wire shapes of fold-220-nostep sit closer to a
+  neighbour than the rule (release 1.0: 61 of 9,172).
 - The final DEF and netlist of a fresh clone have not been compared with
-  main's: the global route stage's database differs from run to run in its
-  internal ids (not in its DEF), and no second detailed route was run.
-- The ECO still takes the clock tree's non-default rule off before routing
-  (61 ruled clock shapes of tw-220-eco2 closer than the rule).
-- A new mutant survivor in the default draw, a register-file write gate's
-  enable stuck at 1, changes only clock power; the held-open copy of
-  `make equiv`'s RAM proof catches it.
+  main's for release 1.1, and `make signoff` has not been run from a fresh
+  clone of it.
+- Mutant survivors in sign-off's default draw (28 of 30 and 18 of 20
+  caught). A register-file write gate's enable stuck at 1 changes only
+  clock power, and the held-open copy of `make equiv`'s RAM proof catches
+  it. A history word written in reset is caught by the history unit test.
+  No test kills an inverted clock at the FFT's gate, which in zero-delay
+  simulation only moves its registers to the other edge (doc/release.rst).
+- The ECO's new log messages reuse the ids FLW-0987 and FLW-0989 to
+  FLW-0991 of other stages' messages.
 - Limitations of the design itself (filter droop and stopband of the
   96-tap prototype, typical-only register-file views, assumed register-file
   array power, register-file bus pins that sign-off's power leaves out):
@@ -130,7 +125,7 @@ Verilator 5, Icarus Verilog, SymbiYosys with z3, and Python 3 with NumPy.
 |---|---|
 | `doc/specification.rst` | the specification |
 | `doc/interface.rst` | what is seen at the ports and registers |
-| `doc/integration.rst` | notes for the top-level owner, on release 1.0's views |
+| `doc/integration.rst` | notes for the top-level owner, on release 1.1's views |
 | `doc/design_review.rst` | the review table, with each finding's test or run |
 | `doc/release.rst` | release notes: figures, checksums, known limitations |
 | `runs/README.rst` | every implementation run, and the closure history of release 1.0 |
