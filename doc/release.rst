@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of Pasilla-CHZ is tag ``v1.1``: the layout of run
+Release 1.1 of Pasilla-CHZ is commit dcac94a (tag ``v1.1``): the layout of run
 fold-220-nostep and the views written from it. It keeps every target of
 release 1.0 and brings the power at the workload, at TT over the
 workload's steady window (76.09 to 2810.46 ns, specification, Power), from
@@ -22,8 +22,11 @@ workload's steady window (76.09 to 2810.46 ns, specification, Power), from
   and third rounds repair the clock tree's slew and judge their repairs
   with the changed nets' wire capacitance given back (runs/fold-220.rst).
 
-Sign-off, the record run and the release run read variant ``eco3`` of
-fold-220's build.
+The release run, ``signoff run signoff/pasilla_chz.toml --release`` at
+commit dcac94a on variant ``eco3`` of that build, says SIGNOFF PASS: 30
+groups pass, record among them, and its 49 inputs and its figures equal the
+record run's apart from a simulation's run time (runs/release-1.1.rst). The
+commits after dcac94a add only this record.
 
 Figures
 ~~~~~~~
