@@ -8,16 +8,17 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block of 224.64 x 112.32 um with
 eight register-file macros.
 
-**Status.** Release 1.1 (tag `v1.1`, run fold-220-nostep) is signed off:
-`signoff run signoff/pasilla_chz.toml` said SIGNOFF PASS on it, and the
+**Status.** Release 1.1 (commit dcac94a, tag `v1.1`, run fold-220-nostep)
+is signed off: `signoff run signoff/pasilla_chz.toml --release` said SIGNOFF
+PASS on it (runs/release-1.1.rst), and the
 power at the workload's steady window is 90.76 mW against the goal of
 100 mW (release 1.0: 125.19 mW). Its RTL gates the register files' clocks
 by their read and write enables and the Farrow stage's rarely written
 registers by their writes. The tree stage folds the root buffers of the
 Farrow history word gates and the output FIFO entry gates into the gates,
 and the routed-database ECO no longer moves port registers' clocks
-(runs/fold-220.rst). Release 1.0 (commit 3f457f7, tag `v1.0`, run
-tw-220-eco2) still builds from its tag.
+(runs/fold-220.rst). Release 1.0 is commit 3f457f7 (tag `v1.0`, run
+tw-220-eco2).
 
 <img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
