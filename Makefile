@@ -34,6 +34,7 @@ unit:
 	$(MAKE) -C tests/unit/fft16 $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-fft16)
 	$(MAKE) -C tests/unit/farrow $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-farrow)
 	$(MAKE) -C tests/unit/subbank $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-subbank)
+	$(MAKE) -C tests/unit/gates $(if $(BUILD),BUILD=$(abspath $(BUILD))/rtl-gates)
 
 # Top-level testbench on the RTL
 bench:

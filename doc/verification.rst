@@ -158,11 +158,18 @@ do not change them. Each survivor is answered under ``tests/unit``:
      - ``fft16.v``: ``read_enable`` high in every cycle of a read
      - Caught by the FFT unit test (``make -C tests/unit/fft16 fft16``),
        which reports each extra read
+   * - default on release 1.1, 14
+     - ``clock_gate.v``: clock input of the gate cell inverted
+     - ``clock_gate_tb`` (``make -C tests/unit/gates clock-gate``) asserts
+       that every rising edge of ``gated_clock`` falls at a rising edge of
+       ``clk``, that ``gated_clock`` is low while ``clk`` is low, and that a
+       cycle pulses exactly when ``enable | scan_en`` was latched high
 
 Each assertion was seen to fail once on a faulty copy of the RTL
 (``tests/cases/mutant_*.patch``, target ``faulty`` of each unit folder). Each
 survivor was also applied by hand to a copy of the RTL and its unit test run
-again: mutant 102 fails, and the others pass, as their equivalence predicts.
+again: mutant 102 and the inverted clock input fail, and the others pass, as
+their equivalence predicts.
 The proof of mutant 101 covers tap stage 0. That a later stage ignores the
 slot fields of cycles without a slot was not proved, because the property
 solver did not finish within 20 minutes. It rests on the front-end unit test,
