@@ -11,8 +11,11 @@ The testbench runs named below (workload, config, fresh, fullscale,
 rate_limits, slot_b, reset, spacing and random) are runs of the top-level
 testbench ``tb/pasilla_chz_tb.sv`` with vectors from ``model/gen_vectors.py``.
 The table names the coverage only, and the results are kept with the runs in
-``runs/``. Sign-off timing on a routed layout has not been run yet, so the
-hold check of finding 9 rests on the flow's own estimate so far.
+``runs/``. Sign-off timing has been run on the routed layouts of releases
+1.0 and 1.1, and both passed with hold met at every corner (doc/release.rst,
+runs/release-1.0.rst and runs/release-1.1.rst). The register files have only
+a typical Liberty view, so the fast-corner hold at the macro inputs that
+finding 9 concerns is still an estimate in sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,38 @@
 Release notes
 =============
 
+Each release of Pasilla-CHZ is a commit of the branch main. Only main
+travels with the repository and a clone carries no tags, so each release is
+named by its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Date
+     - Layout run
+     - Release sign-off
+   * - 1.1
+     - dcac94a
+     - 2026-12-27
+     - fold-220-nostep (variant ``eco3``)
+     - SIGNOFF PASS, 30 groups pass
+   * - 1.0
+     - 3f457f7
+     - 2026-12-25
+     - tw-220-eco2 (variant ``eco2``)
+     - SIGNOFF PASS, 30 groups pass
+
+To build an earlier release, check out its commit in a clone of its own
+(``git checkout 3f457f7`` for release 1.0) and run the same make commands
+as on main, for example ``make signoff`` for the whole flow, the views and
+sign-off.
+
 Release 1.1
 -----------
 
-Release 1.1 of Pasilla-CHZ is commit dcac94a (tag ``v1.1``): the layout of run
+Release 1.1 of Pasilla-CHZ is commit dcac94a: the layout of run
 fold-220-nostep and the views written from it. It keeps every target of
 release 1.0 and brings the power at the workload, at TT over the
 workload's steady window (76.09 to 2810.46 ns, specification, Power), from
@@ -26,7 +54,7 @@ The release run, ``signoff run signoff/pasilla_chz.toml --release`` at
 commit dcac94a on variant ``eco3`` of that build, says SIGNOFF PASS: 30
 groups pass, record among them, and its 49 inputs and its figures equal the
 record run's apart from a simulation's run time (runs/release-1.1.rst). The
-commits after dcac94a add only this record.
+commit after dcac94a (a084904) adds only this record.
 
 Figures
 ~~~~~~~
@@ -160,21 +188,22 @@ Clock tree lateness
    buffers. None is on a port path.
 
 Log message ids
-   The ECO's clock slew messages reuse the ids FLW-0987 and FLW-0989 to
-   FLW-0991 of the first round's rule message and the tree stage's clock pin
-   messages. Their texts tell them apart.
+   In this release the ECO's clock slew messages reuse the ids FLW-0987 and
+   FLW-0989 to FLW-0991 of the first round's rule message and the tree
+   stage's clock pin messages, and their texts tell them apart. On main
+   after the release they have ids of their own, FLW-0997 to FLW-1000.
 
 Release 1.0
 -----------
 
-Release 1.0 of Pasilla-CHZ is commit 3f457f7 (tag ``v1.0``): the layout of
-run tw-220-eco2 and the views written from it. Its build inputs (RTL,
+Release 1.0 of Pasilla-CHZ is commit 3f457f7: the layout of run
+tw-220-eco2 and the views written from it. Its build inputs (RTL,
 constraints, flow, scripts, sign-off configuration and committed views) are
-those of commit 6375d04; commit 3f457f7 added only documents and run
-records, and the commits after it only the release's name and run
-records. Run
-tw-220-eco2 is run tw-220 (RTL of commit f297752) after both rounds of the
-routed-database ECO (``make eco``, ``flow/eco.tcl`` and ``flow/eco2.tcl``).
+those of commit 6375d04. Commit 3f457f7 added only documents and run
+records, and the three commits after it (f642d64, 46f1ac7 and 9d6fb2b) only
+the release's name and run records. Run tw-220-eco2 is run tw-220 (RTL of
+commit f297752) after both rounds of the routed-database ECO (``make eco``,
+``flow/eco.tcl`` and ``flow/eco2.tcl``).
 
 The release run is ``signoff run signoff/pasilla_chz.toml --release`` on that
 layout in a clean checkout of commit 3f457f7. It says SIGNOFF PASS: 30

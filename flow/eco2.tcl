@@ -25,7 +25,8 @@
 # The third round (variant eco3) runs this script again on the second
 # round's routed database and its extraction, with the second round's
 # marker report, which is empty once its routing is clean: it then reroutes
-# only the nets that its own repair changes.
+# only the nets that its own repair changes, and skips detailed routing when
+# that repair changes none.
 #
 # Inputs: ECO2_SOURCE (routed database, fillers placed), ECO2_SPEF,
 # ECO2_MARKERS (the previous round's marker report), ECO_SDC. Output:
@@ -57,7 +58,7 @@ repair_design -slew_margin 0 -cap_margin 0 -verbose
 eco_wire::repair $before 5 5
 eco_lib::legalize $placed_before
 eco_lib::count_changes $placed_before
-eco_lib::report_state "after the repair, changed nets without wire parasitics"
+eco_lib::report_state "after the repair, changed nets with wire capacitance only (extracted before the repair, or estimated for new nets)"
 set changed [eco_lib::changed_nets $before [eco_lib::net_records]]
 progress "repair done, [llength $changed] nets changed"
 
@@ -101,6 +102,18 @@ for {set round 1} {$round == 1 || [llength $markers] > 0 || $access_pins ne {}} 
     global_route -start_incremental
   }
   utl::info FLW 974 "round $round: [llength $markers] markers, [llength $access_pins] pins without access point, [llength $nets] nets to reroute"
+
+  # Skip the router when nothing changed
+  # A detailed routing pass over the whole design takes about 18 minutes even
+  # with no net to route. The previous round's report had no marker, so this
+  # round writes an empty one for the next round to read.
+  if {$round == 1 && $nets eq {} && $markers eq {} && $access_pins eq {}} {
+    global_route -end_incremental
+    close [open $drc_report w]
+    utl::info FLW 939 "round 1: no net changed and no marker, detailed routing skipped"
+    break
+  }
+
   lappend rerouted {*}$nets
   eco_lib::unroute $nets
   global_route -end_incremental

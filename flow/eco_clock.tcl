@@ -10,38 +10,24 @@
 # only reports the port registers' offsets (port_register_pins, offsets,
 # report). The later rounds repair the tree's slew (repair_sink_slew,
 # repair_tree_slew).
-# Expects the design loaded with both corners and the extraction read.
+# Expects the design loaded with both corners and the extraction read, and
+# flow/eco_lib.tcl sourced.
+
+source $::env(FLOW_DIR)/clock_walk.tcl
 
 namespace eval eco_clock {
-  # Wire capacitance per micron of a changed clock net, in farads: the
-  # fitted placement estimate of flow/layer_rc.tcl (0.204 fF/um), close to
-  # M5's and M6's
-  variable cap_per_um 0.204e-15
   variable changed_nets {}
 }
 
 # Give each changed clock net a wire capacitance
 # A net whose pins change loses its extracted parasitics, and the timer
-# would then see it without wire. Its capacitance is estimated from the
-# half-perimeter of its pins' cells, 1.2 times for the branches; the wire's
-# resistance is left out, a few picoseconds on these nets.
+# would then see it without wire.
 proc eco_clock::estimate_changed_nets {} {
-  variable cap_per_um
   variable changed_nets
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   foreach name [lsort -unique $changed_nets] {
     set net [$block findNet $name]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
-                       ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
-    set farads [expr {1.2 * $length * $cap_per_um}]
+    lassign [eco_lib::wire_estimate $net] length farads
     set pin [sta::find_pin [[lindex [$net getITerms] 0] getName /]]
     set_load [sta::format_capacitance $farads 6] [get_nets -of_objects $pin]
     utl::info FLW 986 [format "changed clock net %s: %.1f um of pins' half-perimeter, %.2f fF of wire" \
@@ -139,48 +125,14 @@ proc eco_clock::repair_sink_slew {limit_ps {reach 20.0}} {
     $iterm disconnect
     $iterm connect $leaf
     incr moved
-    utl::info FLW 987 [format "clock pin %s: %.1f ps at the slow corner on %s, moved to %s of %s, %.1f um away" \
+    utl::info FLW 997 [format "clock pin %s: %.1f ps at the slow corner on %s, moved to %s of %s, %.1f um away" \
       [get_full_name $pin] [expr {$slew * 1e12}] [$net getName] [$leaf getName] [$nearest getName] $distance]
   }
-  utl::info FLW 989 "clock pins over $limit_ps ps of slew at the slow corner: $over, moved onto a leaf: $moved"
+  utl::info FLW 998 "clock pins over $limit_ps ps of slew at the slow corner: $over, moved onto a leaf: $moved"
   if {$moved} {
     estimate_changed_nets
   }
   return $moved
-}
-
-# Input pins on the clock tree, from the clock port through buffers,
-# inverters and clock gates, as {net {iterm ...}} of db objects
-proc eco_clock::tree_loads {} {
-  set block [ord::get_db_block]
-  set queue [list [[$block findBTerm clk] getNet]]
-  set seen [dict create]
-  set result [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      dict lappend result $net $iterm
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set output NULL
-      if {[regexp {^(BUF|INV)} $master]} {
-        set output [$inst findITerm Y]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [$inst findITerm GCLK]
-      }
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  return $result
 }
 
 # Buffer the far loads of clock nets over the clock-path slew limit
@@ -200,7 +152,7 @@ proc eco_clock::repair_tree_slew {limit_ps {cell BUFx12f_ASAP7_75t_L}} {
   set limit [sta::time_ui_sta $limit_ps]
   set inserted 0
   set count 0
-  dict for {net loads} [tree_loads] {
+  dict for {net loads} [clock_walk::loads $block {^(BUF|INV)}] {
     set over {}
     set worst 0.0
     foreach iterm $loads {
@@ -240,10 +192,10 @@ proc eco_clock::repair_tree_slew {limit_ps {cell BUFx12f_ASAP7_75t_L}} {
     $buffer setPlacementStatus PLACED
     lappend changed_nets [$net getName] [$buffered getName]
     incr inserted
-    utl::info FLW 990 [format "clock net %s: %d of %d loads over %s ps at the slow corner (worst %.1f ps), behind %s" \
+    utl::info FLW 999 [format "clock net %s: %d of %d loads over %s ps at the slow corner (worst %.1f ps), behind %s" \
       [$net getName] [llength $over] [llength $loads] $limit_ps [expr {$worst * 1e12}] [$buffer getName]]
   }
-  utl::info FLW 991 "clock-tree pins over $limit_ps ps of slew at the slow corner: $count, clock buffers inserted: $inserted"
+  utl::info FLW 1000 "clock-tree pins over $limit_ps ps of slew at the slow corner: $count, clock buffers inserted: $inserted"
   if {$inserted} {
     estimate_changed_nets
   }

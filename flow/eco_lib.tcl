@@ -4,6 +4,7 @@ namespace eval eco_lib {
   variable footprints [dict create]
   variable footprint_keys [dict create]
   variable start_time [clock seconds]
+  variable wire_cap_per_um 0.204e-15
 }
 
 # Start a round: threads, clock, and a progress command with its message id
@@ -208,6 +209,26 @@ proc eco_lib::check_reroute_limit {count percent} {
   if {$count > $limit} {
     utl::error FLW 954 "the ECO would reroute $count nets, more than $percent% of the $signal_nets signal nets ($limit); stopped before routing"
   }
+}
+
+# Estimate the wire of a net whose pins changed; returns {microns farads}
+# The length is the half-perimeter of the pins' cells, and the capacitance
+# 1.2 times that length for the branches at the fitted placement estimate of
+# flow/layer_rc.tcl (0.204 fF/um, close to M5's and M6's). The resistance is
+# left out, a few picoseconds on these nets.
+proc eco_lib::wire_estimate {net} {
+  variable wire_cap_per_um
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  return [list $length [expr {1.2 * $length * $wire_cap_per_um}]]
 }
 
 # Find a net or a pin by a name that the router or a report may have escaped

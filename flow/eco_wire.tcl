@@ -16,7 +16,6 @@
 # Expects the design loaded with the extraction read.
 
 namespace eval eco_wire {
-  variable cap_per_um 0.204e-15
   variable recorded [dict create]
 }
 
@@ -55,10 +54,8 @@ proc eco_wire::sta_net {net} {
 # Give each named net its wire capacitance back; returns the count estimated
 # from the cells' half-perimeter
 proc eco_wire::restore {names} {
-  variable cap_per_um
   variable recorded
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set estimated 0
   set restored 0
   foreach name $names {
@@ -70,16 +67,7 @@ proc eco_wire::restore {names} {
       set farads [dict get $recorded $name]
       incr restored
     } else {
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
-                         ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
-      set farads [expr {1.2 * $length * $cap_per_um}]
+      set farads [lindex [eco_lib::wire_estimate $net] 1]
       incr estimated
     }
     set sta_net [sta_net $net]

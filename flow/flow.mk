@@ -107,7 +107,7 @@ flow-eco:
 
 # Scripts that every ECO round reads
 FLOW_ECO_SCRIPTS = $(addprefix $(FLOW_PROJECT)/flow/,eco_lib.tcl parasitics.tcl layer_rc.tcl final_report_pre.tcl \
-	final_report_cut.tcl cut_resistance.tcl)
+	final_report_cut.tcl cut_resistance.tcl clock_walk.tcl)
 
 $(FLOW_ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.spef $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/eco_clock.tcl $(FLOW_ECO_SCRIPTS)
 	mkdir -p $(FLOW_ECO_RESULTS)

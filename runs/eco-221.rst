@@ -4,8 +4,9 @@ ECO eco-221
 Three findings of release 1.0's review, on run tw-220-eco2 and the base
 layout that it starts from: the clock nets' spacing after the ECO, the base
 run's final extraction, and the second round's untested stop. Every run
-below worked on copies of tw-220's databases in
-``/var/cache/pasilla-chz/p11/h4``, at four threads.
+below worked at four threads on copies of tw-220's databases (variants
+``base`` and ``eco2`` of ``make eco``), in a work folder of their own
+(``p11/h4``).
 
 Clock-net spacing
 -----------------
@@ -68,7 +69,7 @@ on M2 are a 1 um run 18 nm from a signal wire.
 Why the router reads 564 markers
 --------------------------------
 
-The probe of dd86cd8 (``/var/cache/pasilla-chz/drt-probe``) routed the
+The probe of dd86cd8 (folder ``drt-probe``) routed the
 unchanged base database with the rule on and read 564 Metal Spacing markers,
 193 on M1 and 371 on M2, unchanged after the second pass. The router that
 built these wires tapers a ruled net near each of its pins, routing it there
@@ -172,11 +173,12 @@ The second round's target no longer overrides ``PRE_FINAL_REPORT_TCL``.
    "finish__timing__setup__ws": -10.0332,
    "finish__timing__hold__ws": -4.48425,
 
-Sign-off's figures for the same layout are in its report
-``/var/cache/pasilla-chz/so-base-out`` (the run of runs/tw-220.rst, whose
--10.0 ps and -2.4 ps it holds). The first ECO round loads the base database
-with this extraction read for each corner (``eco_lib::load``); a session
-that loads it so and reports each corner (``probe/corner_slack.tcl``) reads:
+Sign-off's figures for the same layout are in the report of its ``signoff
+run signoff/pasilla_chz.toml --record`` on the base variant (the run of
+runs/tw-220.rst, whose -10.0 ps and -2.4 ps it holds). The first ECO round
+loads the base database with this extraction read for each corner
+(``eco_lib::load``); a session that loads it so and reports each corner
+(``probe/corner_slack.tcl``) reads:
 
 .. list-table::
    :header-rows: 1

@@ -2,10 +2,9 @@ Run fold-220
 ============
 
 Release 1.1's second layout attempt. gfix-220's placement (the RTL of
-c6d7eaa, gate-220's stages up to placement, copied from
-``/var/cache/pasilla-chz/r11d``) taken through the tree stage of commit
-2d6ae47 and everything after it, eight threads, in
-``/var/cache/pasilla-chz/r12a/flow``.
+c6d7eaa, gate-220's stages up to placement, copied from gfix-220's build
+folder) taken through the tree stage of commit 2d6ae47 and everything after
+it, eight threads, in a build folder of its own (``FLOW_BUILD``).
 
 The change
 ----------
@@ -122,7 +121,7 @@ pass.
 Detailed routing
 ----------------
 
-``make eco FLOW_BUILD=/var/cache/pasilla-chz/r12a/flow`` from 17:08, eight
+``make eco`` with ``FLOW_BUILD`` naming that folder, from 17:08, eight
 threads. The router's markers after each pass, against gfix-220 (stopped)
 and release 1.0's base run tw-220, with fold-220's minutes:
 
@@ -401,11 +400,12 @@ Run fold-220-nostep
 
 fold-220's base layout through the ECO of commit 84179a7 (no clock step,
 both slew repairs, changed nets' wire capacitance given back, third round),
-eight threads, in ``/var/cache/pasilla-chz/r13/flow`` (a copy of r12a's base
-results). The first round ran the ECO without the step and the second round
-without the wire-capacitance passes; the second round was then run again,
-after the third round of that code read the same pin swap's optimism (the
-second round's routed layout at -17.10 ps in its final report, its repair
+eight threads, in a second build folder (``FLOW_BUILD``) that holds a copy
+of fold-220's base results (``results/asap7/pasilla_chz/base``). The first
+round ran the ECO without the step and the second round without the
+wire-capacitance passes; the second round was then run again, after the
+third round of that code read the same pin swap's optimism (the second
+round's routed layout at -17.10 ps in its final report, its repair
 estimating +7.85 ps from one pin swap).
 
 .. code-block:: text

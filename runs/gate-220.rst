@@ -6,8 +6,8 @@ read once per slot pair, and the Farrow history words and channel
 accumulators behind gates of their own on the free-running clock (commit
 c6d7eaa), the clock step for the gated register-file clocks (d6759ba), and
 synthesis from paths relative to the project (ce31d86). Floorplan, placement
-settings and the rest of the flow are tw-220's. Eight threads, in
-``/var/cache/pasilla-chz/r11/flow``.
+settings and the rest of the flow are tw-220's. Eight threads, with
+``FLOW_BUILD`` naming a build folder of its own.
 
 .. code-block:: text
 

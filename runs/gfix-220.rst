@@ -3,10 +3,10 @@ Run gfix-220
 
 Release 1.1's layout. The RTL of c6d7eaa (register-file clocks gated by
 their read and write enables, the Farrow history words and accumulators
-gated by their writes), the committed flow of 633f44b, eight threads, in
-``/var/cache/pasilla-chz/r11d/flow``. Its stages up to placement are
-gate-220's (copied), its tree and global route stages are recorded in
-runs/gtree-220.rst. This record takes it from global routing through
+gated by their writes), the committed flow of 633f44b, eight threads,
+with ``FLOW_BUILD`` naming a build folder of its own. Its stages up to
+placement are gate-220's (copied), its tree and global route stages are
+recorded in runs/gtree-220.rst. This record takes it from global routing through
 detailed routing, the ECO and sign-off.
 
 Global route, before routing
@@ -71,10 +71,9 @@ the latest port register is a history word at a scan chain's end
 Reproduction in another folder
 ------------------------------
 
-A clone of 4ad452e in ``/var/cache/pasilla-chz/f11/src`` (build folder
-``/var/cache/pasilla-chz/f11/build``) ran ``make flow-grt`` at the same
-eight threads, from an empty build. Against gfix-220, whose stages up to
-placement were built from ``/work/main``:
+A clone of 4ad452e in another folder ran ``make flow-grt`` at the same
+eight threads, with ``FLOW_BUILD`` naming an empty build folder. Against
+gfix-220, whose stages up to placement were built from main's checkout:
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +95,8 @@ placement were built from ``/work/main``:
      - differs in the order of two ``set_timing_derate`` lines
 
 The global route stage is not repeatable byte for byte in its database even
-in one folder: run again in ``/work/main`` on gfix-220's tree stage
-database (``/var/cache/pasilla-chz/ctsref``), it gave a third
+in one folder: run again in main's checkout on a copy of gfix-220's tree
+stage database, it gave a third
 ``5_1_grt.odb`` of another length, with the same DEF, netlist, guides and
 SDC as gfix-220, and the same slacks (setup +10.11 ps, hold +6.21 ps). So the
 checkout folder no longer reaches the layout, and the database's internal
@@ -108,9 +107,9 @@ route takes the 31 GB that gfix-220's route held.
 Detailed routing
 ----------------
 
-``make eco FLOW_BUILD=/var/cache/pasilla-chz/r11d/flow`` from 09:07, eight
-threads. The router's markers after each pass, against release 1.0's base
-run (tw-220) with its minutes:
+``make eco`` with ``FLOW_BUILD`` naming gfix-220's build folder, from 09:07,
+eight threads. The router's markers after each pass, against release 1.0's
+base run (tw-220) with its minutes:
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +183,8 @@ root buffer beside it. The markers of the second spot lie in 4 x 6 um
 185 in tw-220, of the same kinds.
 
 Three changes to the tree stage were tried on gfix-220's placement, none of
-them committed; their patches are kept outside the project with the runs
-(``/var/cache/pasilla-chz/diag``):
+them committed; their patches are kept outside the project with the
+runs:
 
 - Word gates off the tree, each hung on the nearest ungated leaf and sized
   to drive its 32 flops itself (folder ``r11e``): 47 of the 48 gates went up
@@ -209,7 +208,7 @@ them committed; their patches are kept outside the project with the runs
   89.2 ps), and the port skew rose to 82.5 ps at SS, two registers over the
   40.7 ps limit (``word_write[33].stored[3]`` at a scan chain's end), which
   the ECO's clock step would have to take back.
-- Run gpre-220 (``/var/cache/pasilla-chz/r11f``): the same 64 gates padded
+- Run gpre-220 (folder ``r11f``): the same 64 gates padded
   before the builder, their trees' buffers not. After the tree stage, on
   placement parasitics: setup +9.2 ps (gfix-220: +10.1), hold +8.0 ps, port
   skew 24.8 ps at SS (22.2), register skew 91.9 ps (80.1); the first spot's

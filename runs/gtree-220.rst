@@ -5,7 +5,7 @@ Gate-220's RTL and placement (the database up to ``3_place.odb`` copied
 from gate-220, whose stages up to placement read the committed flow), then
 the clock tree and global route stages of the committed flow with the
 register tree step of d163a1b and ``flow/grt_pre.tcl`` of 7ef3005. Eight
-threads, in ``/var/cache/pasilla-chz/r11b/flow``.
+threads, with ``FLOW_BUILD`` naming a build folder of its own.
 
 .. code-block:: text
 
@@ -91,13 +91,13 @@ workload run failed on that netlist: at cycle 511 a sub-bank beat of tag
      - every run that was read passes (workload, config, slot_b, review
        from the all-ones start and two random starts)
 
-The failures depend on the start, so a state element that the sub-bank
-reads keeps its power-up value. They come from the tree stage, but not from
-the new register tree step: the same placement taken through the tree stage
-with release 1.0's step (run gcts-220, ``/var/cache/pasilla-chz/r11c``, its
-``4_1_cts.odb`` of 07:50) fails the same runs in the same way (config,
-fresh and fullscale from the all-ones start and two random starts; 13 of
-the 44 final-netlist runs pass). The two tree stage netlists that pass were
+The failures depend on the start, so a state element that the sub-bank reads
+keeps its power-up value. They come from the tree stage, but not from the
+new register tree step: the same placement taken through the tree stage with
+release 1.0's step (run gcts-220, its ``4_1_cts.odb`` of 07:50) fails the
+same runs in the same way (config, fresh and fullscale from the all-ones
+start and two random starts; 13 of the 44 final-netlist runs pass). The two
+tree stage netlists that pass were
 built from earlier RTL: without the Farrow history and accumulator gates
 (the clock step's trial), and with them behind the Farrow stage's own gate
 (gate-220's first attempt). A walk of every clock pin's gating chain then found the cause of the
@@ -119,7 +119,7 @@ the 16 register-file gates that ``flow/cts_pre.tcl`` takes off and
 clock pin that the builder left on no net onto the nearest leaf of the
 ungated tree, which carries the same clock, and stops the stage (FLW-0992)
 if any clock pin is still on no net at its end. On gtree-220's placement
-(run gfix-220, ``/var/cache/pasilla-chz/r11d``) it reconnected that one pin:
+(run gfix-220) it reconnected that one pin:
 
 .. code-block:: text
 

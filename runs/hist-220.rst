@@ -6,8 +6,8 @@ placement step, to find why the sub-bank filter's one-cycle products read
 -20.5 ps on placement parasitics after the clock tree and -285.4 ps on
 global-route parasitics before repair in slice-220. Neither run was routed
 in detail. Figures are the flow's own (setup at SS, hold at FF) unless a
-script under ``/var/cache`` is named, which is a scratch analysis on the
-run's database that the repository does not keep.
+scratch script is named, which is an analysis on the run's database that
+the repository does not keep.
 
 What slice-220 showed
 ---------------------

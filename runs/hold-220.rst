@@ -4,8 +4,9 @@ hold-220: the hold buffers of run grid-220 by class
 The clock tree step of run grid-220 inserted 9,109 hold buffers, 9.6% of the
 94,492 instances of ``4_cts.odb``. This record sorts them by the kind of path
 they repair, measures why each kind falls short of the flow's 15 ps margin and
-estimates what each fix would save. Everything was read from the stable copy
-of grid-220 in ``/var/cache/pasilla-chz/grid-220``. You repeat it with:
+estimates what each fix would save. Everything was read from a stable copy
+of grid-220's results, which the script reads from ``$HOLD_RUN/results``.
+With ``HOLD_RUN`` set to such a copy, you repeat it with:
 
 .. code-block:: sh
 

@@ -4,8 +4,8 @@ Run power-220
 Power of tw-220-eco2, the signed-off layout of release 1.0, split by unit,
 by class and by clock gate, at TT with sign-off's workload activity over
 the steady window that the project now judges. The figures come from
-``scripts/power_table.tcl`` and ``scripts/power_table.py``; the work
-folders are ``/var/cache/pasilla-chz/p11/h2/window`` and ``.../whole``.
+``scripts/power_table.tcl`` and ``scripts/power_table.py``, each run in a
+work folder of its own (``CHECKS_BUILD`` below).
 
 What was read
 -------------
@@ -17,24 +17,25 @@ session defines no clock, takes the drive and loads of the ports from the
 project SDC in the func mode (the 95 lines it writes are those of
 sign-off's ``ports.sdc``), and reads a copy of the register-file Liberty
 whose read arc is combinational. The activity is that of sign-off run
-so-power-base (``/var/cache/pasilla-chz/p11/so-power-base/activity/activity.tcl``,
-76.09 to 2810.46 ns, 3,360 cycles of 0.8138 ns); it sets all 313,384 signal
+so-power-base (``signoff run signoff/pasilla_chz.toml --only power --out
+build/so-power-base``, whose ``activity/activity.tcl`` covers 76.09 to
+2810.46 ns, 3,360 cycles of 0.8138 ns); it sets all 313,384 signal
 pins. The array power of each register file, 3 mW, is ``[power] macro_mw``
 of ``signoff/pasilla_chz.limits.toml``. For comparison the same was run on
-the whole-run activity of the release's sign-off
-(``/var/cache/pasilla-chz/tw-build/signoff/pasilla_chz/activity/activity.tcl``).
+the whole-run activity of the release's sign-off (``make signoff``, which
+writes ``build/signoff/pasilla_chz/activity/activity.tcl``).
 
 .. code-block:: text
 
    make -f scripts/checks.mk power-table CHECKS_THREADS=4 \
-     CHECKS_BUILD=/var/cache/pasilla-chz/p11/h2/whole \
-     CHECKS_ACTIVITY=/var/cache/pasilla-chz/tw-build/signoff/pasilla_chz/activity/activity.tcl \
+     CHECKS_BUILD=build/power/whole \
+     CHECKS_ACTIVITY=build/signoff/pasilla_chz/activity/activity.tcl \
      CHECKS_POWER_LABEL=whole-run CHECKS_POWER_WINDOW=
    make -f scripts/checks.mk power-table CHECKS_THREADS=4 \
-     CHECKS_BUILD=/var/cache/pasilla-chz/p11/h2/window \
-     CHECKS_ACTIVITY=/var/cache/pasilla-chz/p11/so-power-base/activity/activity.tcl \
+     CHECKS_BUILD=build/power/window \
+     CHECKS_ACTIVITY=build/so-power-base/activity/activity.tcl \
      CHECKS_POWER_LABEL=window \
-     CHECKS_POWER_COMPARE=/var/cache/pasilla-chz/p11/h2/whole/power_table
+     CHECKS_POWER_COMPARE=build/power/whole/power_table
 
 Both runs passed. The window's total, 101.189 mW from ``report_power`` and
 24 mW of arrays, is 125.191 mW, where so-power-base reported 125.19 mW
@@ -440,7 +441,7 @@ expected, with exit status 1:
 .. code-block:: text
 
    power_table: 03:42:03 activity annotates 0 of 313384 pins (0.00%)
-   FAIL: activity annotates 0.00% of the pins; 313384 have none (see /var/cache/pasilla-chz/p11/h2/test/tests/power_table/unannotated.txt)
+   FAIL: activity annotates 0.00% of the pins; 313384 have none (see .../tests/power_table/unannotated.txt)
    power_table: FAIL
 
 Release 1.1's gated RTL at global route (estimate)
@@ -451,19 +452,19 @@ not measured its power. The same script gives an estimate on its global
 route: ``scripts/power_table.tcl`` with ``CHECK_PARASITICS=global_route``
 estimates the wires from the global-route guides with the flow's layer
 values, in place of reading an extraction. The activity is that of a
-``signoff run --only power`` on gfix-220's ``5_1_grt.odb``
-(``/var/cache/pasilla-chz/f11/so-grt-power/activity/activity.tcl``, the same
-window), whose own power step then stopped for want of routed wires.
+``signoff run --only power --out build/so-grt-power`` on gfix-220's
+``5_1_grt.odb`` (the same window), whose own power step then stopped for
+want of routed wires. ``FLOW_BUILD`` below names gfix-220's build folder.
 
 .. code-block:: text
 
    make -f scripts/checks.mk power-table CHECKS_THREADS=3 \
-     CHECKS_ODB=/var/cache/pasilla-chz/r11d/flow/results/asap7/pasilla_chz/base/5_1_grt.odb \
+     CHECKS_ODB=$FLOW_BUILD/results/asap7/pasilla_chz/base/5_1_grt.odb \
      CHECKS_SPEF= CHECKS_PARASITICS=global_route \
-     CHECKS_ACTIVITY=/var/cache/pasilla-chz/f11/so-grt-power/activity/activity.tcl \
-     CHECKS_BUILD=/var/cache/pasilla-chz/f11/pt-gfix-grt \
+     CHECKS_ACTIVITY=build/so-grt-power/activity/activity.tcl \
+     CHECKS_BUILD=build/power/gfix-grt \
      CHECKS_POWER_LABEL=gfix-220-global-route \
-     CHECKS_POWER_COMPARE=/var/cache/pasilla-chz/p11/h2/window/power_table
+     CHECKS_POWER_COMPARE=build/power/window/power_table
 
 It passed its own checks (instances against ``report_power`` 0.002%, traced
 internal power 0.046%, every register file's pin split 0.000%) and read
@@ -562,7 +563,7 @@ variant ``eco3``:
 
    make -f scripts/checks.mk power-table CHECKS_THREADS=3 \
      CHECKS_POWER_LABEL=fold-220-nostep \
-     CHECKS_POWER_COMPARE=/var/cache/pasilla-chz/p11/h2/window/power_table
+     CHECKS_POWER_COMPARE=build/power/window/power_table
 
 It passed its own checks (instances against ``report_power`` 0.002%, traced
 internal power 0.046%, every register file's pin split 0.000%, classes and

@@ -2,8 +2,8 @@ Release 1.1: release run
 ========================
 
 ``signoff run signoff/pasilla_chz.toml --release`` with its own output folder
-and ``-j 6``, in main's checkout at commit dcac94a (tag ``v1.1``) with
-nothing uncommitted, on the build of run fold-220-nostep (variant ``eco3``).
+and ``-j 6``, in main's checkout at commit dcac94a with nothing uncommitted,
+on the build of run fold-220-nostep (variant ``eco3``).
 It took 22 minutes, beside a CI rehearsal in a fresh clone.
 
 .. code-block:: text

@@ -4,9 +4,9 @@ Run tree-220: the port registers' clock at global route
 Design review row 27. The clock tree was measured with the new
 ``scripts/clock_tree_report.tcl`` (``make -f scripts/checks.mk
 clock-tree-report``) on release 1.0's layout (tw-220, base variant) and on
-gate-220, the main run in ``/var/cache/pasilla-chz/r11``, and a change of
-``flow/register_tree.tcl`` and ``flow/grt_pre.tcl`` was tried on copies of
-gate-220's databases, four threads, one session at a time. Every figure
+gate-220 (``CHECKS_ODB`` naming a database of its build folder), and a
+change of ``flow/register_tree.tcl`` and ``flow/grt_pre.tcl`` was tried on
+copies of gate-220's databases, four threads, one session at a time. Every figure
 below is an arrival midway between early and late, one corner per session,
 with the functional-mode SDC; port skew is the worst port register's
 distance from the mean register arrival, as sign-off takes it (limit

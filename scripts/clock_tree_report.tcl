@@ -398,32 +398,16 @@ if {[llength $macro_leads]} {
 }
 
 # Count the tree's cells and their power
-# The walk from the clock port takes buffers, inverters and clock gates.
-set queue [list [[$block findBTerm clk] getNet]]
-set seen {}
+# The walk from the clock port takes buffers, inverters, hold buffers and
+# clock gates.
+source $project/flow/clock_walk.tcl
+set tree_buffers {^(BUF|INV|HB)}
 set tree_cells {}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set output [$inst findITerm Y]
-    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set output [$inst findITerm GCLK]
-    } else {
-      continue
-    }
-    dict set tree_cells [$inst getName] $master
-    if {[$output getNet] ne "NULL"} {
-      lappend queue [$output getNet]
+dict for {net loads} [clock_walk::loads $block $tree_buffers] {
+  foreach iterm $loads {
+    if {[clock_walk::next_pin $iterm $tree_buffers] ne "NULL"} {
+      set inst [$iterm getInst]
+      dict set tree_cells [$inst getName] [[$inst getMaster] getName]
     }
   }
 }

@@ -8,7 +8,7 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block of 224.64 x 112.32 um with
 eight register-file macros.
 
-**Status.** Release 1.1 (commit dcac94a, tag `v1.1`, run fold-220-nostep)
+**Status.** Release 1.1 (commit dcac94a, run fold-220-nostep)
 is signed off: `signoff run signoff/pasilla_chz.toml --release` said SIGNOFF
 PASS on it (runs/release-1.1.rst), and the
 power at the workload's steady window is 90.76 mW against the goal of
@@ -17,8 +17,8 @@ by their read and write enables and the Farrow stage's rarely written
 registers by their writes. The tree stage folds the root buffers of the
 Farrow history word gates and the output FIFO entry gates into the gates,
 and the routed-database ECO no longer moves port registers' clocks
-(runs/fold-220.rst). Release 1.0 is commit 3f457f7 (tag `v1.0`, run
-tw-220-eco2).
+(runs/fold-220.rst). Release 1.0 is commit 3f457f7 (run tw-220-eco2).
+Each release builds from its commit (doc/release.rst).
 
 <img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -83,10 +83,9 @@ Open:
   caught). A register-file write gate's enable stuck at 1 changes only
   clock power, and the held-open copy of `make equiv`'s RAM proof catches
   it. A history word written in reset is caught by the history unit test.
-  No test kills an inverted clock at the FFT's gate, which in zero-delay
-  simulation only moves its registers to the other edge (doc/release.rst).
-- The ECO's new log messages reuse the ids FLW-0987 and FLW-0989 to
-  FLW-0991 of other stages' messages.
+  An inverted clock at the FFT's gate, which in zero-delay simulation only
+  moves its registers to the other edge, fails the clock gate unit test
+  (`make -C tests/unit/gates`).
 - Limitations of the design itself (filter droop and stopband of the
   96-tap prototype, typical-only register-file views, assumed register-file
   array power, register-file bus pins that sign-off's power leaves out):
