@@ -27,9 +27,9 @@ CHECKS_CASES = $(CHECKS_PROJECT)/tests/cases
 CHECKS_TEST_BUILD = $(CHECKS_BUILD)/tests
 
 CHECKS_LIST = check-scan-shift check-reset check-history-area check-history-read-slack \
-              check-slvt-share check-outline check-clock-slew check-macro-clock
+              check-slvt-share check-outline check-clock-slew check-macro-clock check-clock-tree
 CHECKS_TESTS = test-scan-shift test-reset test-history-area test-history-read-slack \
-               test-slvt-share test-outline test-clock-slew test-macro-clock
+               test-slvt-share test-outline test-clock-slew test-macro-clock test-clock-tree
 
 .PHONY: own-checks test-own-checks clock-tree-fixture power-table test-power-table $(CHECKS_LIST) $(CHECKS_TESTS)
 
@@ -89,11 +89,47 @@ check-clock-spacing:
 # Clock insertion delay, skew and port registers by corner
 # CHECKS_PARASITICS = placement or global_route measures a database without
 # an extraction; left empty, the report reads CHECKS_SPEF where one is set.
+# The report also judges skew and insertion delay at CHECKS_LIMIT_CORNER,
+# so it fails where they are over the limits. CHECKS_CORNERS left empty
+# measures SS, FF and TT.
 CHECKS_PARASITICS ?=
-.PHONY: clock-tree-report
+CHECKS_CORNERS ?=
+CHECKS_SKEW_LIMIT ?= 50
+CHECKS_INSERTION_LIMIT ?= 340
+CHECKS_LIMIT_CORNER ?= SS
+CHECKS_TREE_LIMITS = CHECK_SKEW_LIMIT=$(CHECKS_SKEW_LIMIT) CHECK_INSERTION_LIMIT=$(CHECKS_INSERTION_LIMIT) \
+                     CHECK_LIMIT_CORNER=$(CHECKS_LIMIT_CORNER)
+.PHONY: clock-tree-report clock-tree-levels
 clock-tree-report:
 	$(call run_check,clock_tree,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+	  CHECK_CORNERS="$(CHECKS_CORNERS)" $(CHECKS_TREE_LIMITS) \
 	  CHECK_WORK=$(CHECKS_BUILD)/clock_tree CHECK_THREADS=$(CHECKS_THREADS) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_tree_report.tcl)
+
+# Clock tree by level, gated subtrees, delay buffers and root nets
+# CHECKS_CORNERS is SS when left empty; CHECKS_PATH_COUNT sets how many of
+# the earliest and the latest registers get their tree paths.
+CHECKS_PATH_COUNT ?= 20
+clock-tree-levels:
+	$(call run_check,clock_tree_levels,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+	  CHECK_CORNERS="$(CHECKS_CORNERS)" CHECK_PATH_COUNT=$(CHECKS_PATH_COUNT) \
+	  CHECK_WORK=$(CHECKS_BUILD)/clock_tree_levels CHECK_THREADS=$(CHECKS_THREADS) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_tree_levels.tcl)
+
+# Clock skew and insertion delay against the specification
+# The limits hold on the final extraction, so the check fails without
+# CHECKS_SPEF unless CHECKS_PARASITICS names an estimate.
+check-clock-tree:
+	$(call run_check,check_clock_tree,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(or $(CHECKS_PARASITICS),spef) \
+	  CHECK_CORNERS="$(CHECKS_CORNERS)" $(CHECKS_TREE_LIMITS) \
+	  CHECK_WORK=$(CHECKS_BUILD)/check_clock_tree CHECK_THREADS=$(CHECKS_THREADS) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_tree_report.tcl)
+
+# Run the late-branch case at the limit corner only
+test-clock-tree:
+	@mkdir -p $(CHECKS_TEST_BUILD)
+	CHECK_ODB=$(CHECKS_TREE_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+	  CHECK_CASE=$(CHECKS_CASES)/clock_tree_late_branch.tcl CHECK_CORNERS=$(CHECKS_LIMIT_CORNER) $(CHECKS_TREE_LIMITS) \
+	  CHECK_WORK=$(CHECKS_TEST_BUILD)/clock_tree CHECK_THREADS=$(CHECKS_THREADS) $(CHECKS_EXPECT) \
+	  $(CHECKS_CASES)/clock_tree_late_branch.tcl $(CHECKS_TEST_BUILD)/clock_tree_late_branch.log \
+	  $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/clock_tree_report.tcl
 
 # Run every check on its bad input, each of which must fail
 test-own-checks:

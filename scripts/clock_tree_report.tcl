@@ -59,6 +59,21 @@ set corners [setting CHECK_CORNERS "SS FF TT"]
 set latest_count [setting CHECK_LATEST 5]
 set threads [setting CHECK_THREADS 4]
 
+# Read the specification's limits
+# They hold at one corner, SS, on the final layout's extraction; the other
+# corners are reported only.
+set skew_limit [setting CHECK_SKEW_LIMIT 50]
+set insertion_limit [setting CHECK_INSERTION_LIMIT 340]
+set limit_corner [setting CHECK_LIMIT_CORNER SS]
+foreach {name value} [list CHECK_SKEW_LIMIT $skew_limit CHECK_INSERTION_LIMIT $insertion_limit] {
+  if {![string is double -strict $value] || $value <= 0} {
+    fail "$name is $value, not a time in ps"
+  }
+}
+if {$limit_corner ni $corners} {
+  fail "the limit corner $limit_corner is not among the corners measured ($corners)"
+}
+
 # Run each corner in a session of its own
 if {![info exists ::env(CHECK_CORNER)]} {
   set work [file normalize [setting CHECK_WORK clock_tree]]
@@ -71,14 +86,28 @@ if {![info exists ::env(CHECK_CORNER)]} {
     set status [catch {exec env CHECK_CORNER=$corner CHECK_PARASITICS=$parasitics CHECK_WORK=$work \
                           openroad -no_init -no_splash -exit -threads $threads [info script] > $log 2>@1} message]
     set handle [open $log]
+    set failed 0
+    set verdicts 0
     foreach line [split [read $handle] \n] {
       if {[regexp {^(clock_tree:|FAIL:|\[ERROR)} $line] && ![regexp {^clock_tree: (FAIL|done)$} $line]} {
         puts $line
       }
+      if {[string match "FAIL: *" $line]} {
+        set failed 1
+      }
+      if {[regexp "^clock_tree: $corner: (skew|insertion delay) \\S+ ps against \\S+ ps: (PASS|FAIL)\$" $line]} {
+        incr verdicts
+      }
     }
     close $handle
-    if {$status} {
+    if {$status && !$failed} {
       puts "FAIL: $corner did not finish (see $log)"
+    }
+    if {$corner eq $limit_corner && $verdicts != 2} {
+      puts "FAIL: $corner gave $verdicts of 2 verdicts on the limits (see $log)"
+      set status 1
+    }
+    if {$status} {
       incr failures
     }
   }
@@ -164,6 +193,19 @@ say "$corner: $parasitics parasitics, [llength $arrivals] register clock pins"
 say "$corner: insertion delay min [ps $earliest] mean [ps $mean] max [ps $latest] ps"
 say "$corner: skew [ps [expr {$latest - $earliest}]] ps (max - min); mean - min [ps [expr {$mean - $earliest}]],\
   max - mean [ps [expr {$latest - $mean}]], standard deviation [ps $deviation] ps"
+
+# Judge the limits
+set over_limits 0
+if {$corner eq $limit_corner} {
+  foreach {label measured limit} [list skew [expr {$latest - $earliest}] $skew_limit "insertion delay" $latest $insertion_limit] {
+    set verdict [expr {[ps $measured] <= $limit ? "PASS" : "FAIL"}]
+    say [format "%s: %s %s ps against %.1f ps: %s" $corner $label [ps $measured] $limit $verdict]
+    if {$verdict eq "FAIL"} {
+      puts [format "FAIL: %s: %s %s ps exceeds the %s limit of %.1f ps (%s parasitics)" $corner $label [ps $measured] $label $limit $parasitics]
+      incr over_limits
+    }
+  }
+}
 
 # Walk a clock pin's tree path up to the clock port
 # Each step is {instance master net}, port side first.
@@ -438,5 +480,9 @@ foreach line [split $report \n] {
     say [format "%s: report_power %s group %.3f mW (internal %.3f, switching %.3f, leakage %.4f), default activity" \
            $corner $group [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
   }
+}
+if {$over_limits} {
+  puts "clock_tree: FAIL"
+  exit 1
 }
 say "done"
