@@ -1,9 +1,12 @@
 # Clock tree preparation
 
-# Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, and the tree is routed on M5
-# and above at 19 ohm/um.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M6 and M7
+# The platform's clock estimate is 51 ohm/um. The tree's inner nets are
+# routed on M6 (horizontal, 11.9 ohm/um) and M7 (vertical, 13.2 ohm/um), and
+# their long wires set the insertion delay. The leaf nets are routed lower
+# but are short, so their delay rests on their capacitance, which is within
+# a tenth of M6's and M7's on M3 to M5.
+set_wire_rc -clock -layers {M6 M7}
 
 # Take the register files' clock gates off the tree
 # Each register file pin has a clock gate of its own (rclk on the read gate,
@@ -31,3 +34,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 941 "took [dict size $::ram_clock_gates] register-file clock gates off the clock tree"
+
+# Build the designed tree
+source $::env(FLOW_DIR)/clock_tree.tcl
+
+# Give the tree's inner nets double spacing
+# Leaf nets keep the default rule: each carries a few flops over a few
+# microns, where the rule would only take tracks.
+create_ndr -name clock_double_spacing -spacing {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
+  -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.032 M8:M9 0.04}
+set ruled [list [[[ord::get_db_block] findBTerm clk] getNet]]
+foreach inst $clock_tree::created {
+  if {[clock_tree::level $inst] in {root trunk quadrant branch bank tap}} {
+    lappend ruled [clock_tree::output_net $inst]
+  }
+}
+foreach net $ruled {
+  assign_ndr -ndr clock_double_spacing -net [$net getName]
+}
+utl::info FLW 1020 "double spacing on [llength $ruled] clock nets"

@@ -31,7 +31,7 @@ CHECKS_LIST = check-scan-shift check-reset check-history-area check-history-read
 CHECKS_TESTS = test-scan-shift test-reset test-history-area test-history-read-slack \
                test-slvt-share test-outline test-clock-slew test-macro-clock test-clock-tree
 
-.PHONY: own-checks test-own-checks clock-tree-fixture power-table test-power-table $(CHECKS_LIST) $(CHECKS_TESTS)
+.PHONY: own-checks test-own-checks clock-tree-fixture power-table test-power-table tree-power $(CHECKS_LIST) $(CHECKS_TESTS)
 
 # Run a check with its log
 # A tool that stops without a verdict still fails the target.
@@ -227,6 +227,17 @@ power-table:
 	$(call run_check,power_table,$(PYTHON) $(CHECKS_PROJECT)/scripts/power_table.py --work $(CHECKS_POWER_WORK) \
 	  --limits $(CHECKS_PROJECT)/signoff/pasilla_chz.limits.toml $(if $(CHECKS_POWER_WINDOW),--window $(CHECKS_POWER_WINDOW)) \
 	  --label $(CHECKS_POWER_LABEL) $(if $(CHECKS_POWER_COMPARE),--compare $(CHECKS_POWER_COMPARE)))
+
+# Power of the clock tree's cells at TT with the activity of another netlist
+# CHECKS_PARASITICS = placement gives a dry run on a database before global
+# routing. CHECKS_TREE_POWER_COMPARE names the work folder of a power table
+# of the same database, parasitics and activity, whose rows C4 and C5 the
+# figures must match.
+CHECKS_TREE_POWER_WORK ?= $(CHECKS_BUILD)/tree_power
+CHECKS_TREE_POWER_COMPARE ?=
+tree-power:
+	$(call run_check,tree_power,CHECK_ODB=$(CHECKS_ODB) CHECK_SPEF=$(CHECKS_SPEF) CHECK_PARASITICS=$(CHECKS_PARASITICS) CHECK_ACTIVITY=$(CHECKS_ACTIVITY) \
+	  CHECK_COMPARE=$(CHECKS_TREE_POWER_COMPARE) CHECK_WORK=$(CHECKS_TREE_POWER_WORK) $(CHECKS_OPENROAD) $(CHECKS_PROJECT)/scripts/tree_power.tcl)
 
 test-power-table:
 	@mkdir -p $(CHECKS_TEST_BUILD)

@@ -123,7 +123,7 @@ if {$parasitics eq "spef"} {
 } else {
   read_sdc $sdc
   source $project/flow/parasitics.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers [setting CHECK_CLOCK_LAYERS {M6 M7}]
   if {$parasitics eq "global_route"} {
     set guided 0
     foreach net [$block getNets] {
