@@ -609,8 +609,115 @@ before the work, and gave these findings.
      - The history unit test resets the register file with data on its
        write ports and requires every word to hold. The write gate's
        enable stuck at 1 changes only clock power, and the held-open copy
-       of ``make equiv``'s RAM proof rejects it. No test kills the inverted
-       FFT gate clock, which in zero-delay simulation only moves the FFT's
-       registers to the other edge.
+       of ``make equiv``'s RAM proof rejects it. The inverted FFT gate
+       clock, which in zero-delay simulation only moves the FFT's registers
+       to the other edge, is answered by finding 53.
      - ``make unit``: the history test fails on
        ``tests/cases/mutant_history_port1_held.patch`` (FAIL cycle 89).
+
+Review of release 1.2's plan and of release 1.1
+-----------------------------------------------
+
+Release 1.2 replaces the tree builder's clock tree with a designed one
+(runs/clock-220.rst). The plan for it, release 1.1 itself and the first
+trials of the new tree gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - No.
+     - Finding and failing case
+     - Fix
+     - Covered by
+   * - 48
+     - Gates fed from the leaf level arrive late. A gate on a leaf net adds
+       its own delay (ICGx5 54 to 69 ps at SS) and, where it cannot drive
+       its flops, a buffer level, so its flops land 50 to 110 ps after the
+       ungated flops of the same leaf.
+     - Every flop is six cells from the port, a gate counting as one: a
+       region gate is cloned per leaf cluster and drives it from the tap
+       level, and an interleaved gate takes the tap's place
+       (``flow/clock_tree.tcl``).
+     - ``check-clock-tree``. Tree stage, trial d of runs/clock-220.rst:
+       region gates and taps within 30 ps of the mean at SS, interleaved
+       gates up to 65.1 ps late (open).
+   * - 49
+     - One centroid for interleaved gates. Each history word's flops spread
+       over the whole register file, so the 48 word gates share one
+       centroid, and stacked there they rebuild the 6 x 9 um box of
+       gfix-220 (392 markers, 289 in it).
+     - The history word gates and the output FIFO entry gates stay beside
+       their decoders where placement put them, with a leaf buffer at each
+       cluster centroid of their flops.
+     - The router's markers in the first detailed routing of the new tree
+       (not run yet).
+   * - 50
+     - Leaf clusters sized to the wrong limit. Sized to 80 ps at SS, flop
+       pins may read 63 to 80 ps, and a flop at 63.1 ps at SS read 60.4 ps
+       at TT and failed sign-off in fold-220-eco2.
+     - Leaf drivers are sized for 50 ps at SS at the flops on the
+       placement estimate, under the 55 ps that the base layout must meet.
+     - Sign-off's clock group at TT and ``check-clock-slew`` at SS on the
+       base layout (not run yet). Tree stage, trial d: 52.7 ps worst leaf.
+   * - 51
+     - Tree power judged at the wrong activity. The tool's default activity
+       ignores the gates' enables.
+     - ``make tree-power`` maps sign-off's workload activity of another
+       netlist onto the tree: ungated nets at the clock's rate, a gate's
+       nets, its clones' and its leaf buffers' at the gate's own activity.
+     - On release 1.1's base layout it equals the power table's rows C4
+       and C5 (10.853 and 0.258 mW).
+   * - 52
+     - Estimates off the extraction. Clock wires were estimated as M5
+       throughout, and global route is off the extraction by tens of
+       picoseconds at SS.
+     - Clock wires are estimated with M6's and M7's own values in the tree
+       stage and in the reports (``set_wire_rc -clock -layers {M6 M7}``),
+       and the inner nets route there.
+     - The clock-tree report at global route against the first routed
+       extraction of the new tree (not run yet).
+   * - 53
+     - Mutant survivor: inverted clock at the FFT's gate. No test killed
+       it, since in zero-delay simulation it only moves the registers to
+       the other edge.
+     - ``clock_gate_tb`` fails when a gated clock rises anywhere but at a
+       rising edge of ``clk``.
+     - ``make -C tests/unit/gates``: the test fails on
+       ``tests/cases/mutant_clock_gate_inverted.patch`` (gated clock rose at
+       500 ps, not at a rising edge of clk).
+   * - 54
+     - ECO hygiene. New messages reused FLW-0987 and FLW-0989 to 0991, a
+       label was stale, a round with no net to reroute still ran an
+       18-minute routing pass, and two blocks were duplicated.
+     - The messages have ids of their own (FLW-0997 to 1000), such a round
+       skips detailed routing (FLW-0939), and one tree walk
+       (``flow/clock_walk.tcl``) and one wire estimate serve both places.
+     - ``duplicates --change``; the skip on stubs of the routing loop. Not
+       yet seen on a routed database.
+   * - 55
+     - Build in one folder. Release 1.1's layout was built in two folders.
+     - Release 1.1 was rebuilt with ``make eco`` from an empty build folder
+       in a fresh clone.
+     - runs/clock-220.rst (its base layout; the byte-for-byte comparison
+       is for release 1.2's layout).
+   * - 56
+     - Stale text and release names. The review's introduction said that
+       sign-off timing had not run on a routed layout, run records named
+       the build machine's folders, and the documents named tags that a
+       clone does not have.
+     - Corrected; releases are named by commit, with a table in
+       doc/release.rst.
+     - Read through.
+   * - 57
+     - Wires of new nets. In the tree stage's session,
+       ``estimate_parasitics -placement`` only updates nets that the timer
+       saw change, so nets that a script creates or rewires through the
+       database keep no wire at all (0 fF on the trunk), and after a batch
+       of size swaps the timer kept old slews at new cells' pins (taps
+       59.5 ps in the session, 107.9 ps in a new one).
+     - ``clock_tree::estimate`` estimates every clock net and clock-gate
+       input by itself, and ``clock_tree::refresh`` makes a full timing
+       update before each measurement.
+     - Trial d: the session and a new session read the same insertion
+       delay (246.4/276.7/341.7 ps at SS).

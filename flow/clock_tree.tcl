@@ -481,7 +481,10 @@ proc clock_tree::size {leaf_target tree_target} {
 # Each driver whose flops arrive on average more than tolerance after the
 # mean of all flops steps up a size, and one that arrives more than
 # tolerance before it steps down, as long as its loads stay within the
-# level's slew target.
+# level's slew target. Within a pass a driver moves one way only, since the
+# steps are coarse and it would otherwise swing about its place. The
+# interleaved gates keep their slew sizes: their banks and leaf buffers
+# balance them.
 proc clock_tree::arrival {pin_name} {
   set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
   if {![dict exists $found clk]} {
@@ -526,6 +529,7 @@ proc clock_tree::balance {leaf_target tree_target tolerance rounds} {
     }
   }
   foreach levels {{bank branch} {tap gate} {gate leaf} {tap gate} {gate leaf}} {
+    set directions {}
     for {set round 1} {$round <= $rounds} {incr round} {
       clock_tree::refresh
       lassign [::clock_arrival::measure clk] clock_name register_pins mean_arrival
@@ -537,7 +541,8 @@ proc clock_tree::balance {leaf_target tree_target tolerance rounds} {
         }
         foreach inst [dict get $drivers $level] {
           set flops [dict get $subtrees [$inst getName]]
-          if {![llength $flops]} {
+          if {![llength $flops] || ([clock_tree::level $inst] eq "gate" &&
+                                    [clock_tree::target $inst $leaf_target $tree_target] != $leaf_target)} {
             continue
           }
           set sum 0.0
@@ -549,10 +554,12 @@ proc clock_tree::balance {leaf_target tree_target tolerance rounds} {
           set family [expr {[string match ICG* [[$inst getMaster] getName]] ? $gates : $buffers}]
           set size [lsearch -exact $family [[$inst getMaster] getName]]
           set next [lindex $family [expr {$size + 1}]]
-          if {$offset > $tolerance && $next ne "" && !([string match *DC* $next] && $target == $leaf_target)} {
+          set last [expr {[dict exists $directions [$inst getName]] ? [dict get $directions [$inst getName]] : ""}]
+          if {$offset > $tolerance && $next ne "" && $last ne "down" &&
+              !([string match *DC* $next] && $target == $leaf_target)} {
             lappend moves [list $inst [$inst getMaster] up]
             $inst swapMaster [[ord::get_db] findMaster $next]
-          } elseif {$offset < -$tolerance && $size > 0} {
+          } elseif {$offset < -$tolerance && $size > 0 && $last ne "up"} {
             lappend moves [list $inst [$inst getMaster] down]
             $inst swapMaster [[ord::get_db] findMaster [lindex $family [expr {$size - 1}]]]
           }
@@ -577,6 +584,7 @@ proc clock_tree::balance {leaf_target tree_target tolerance rounds} {
         if {[clock_tree::worst_load_slew $net] > $limit} {
           $inst swapMaster $master
         } else {
+          dict set directions [$inst getName] $direction
           incr $direction
         }
       }

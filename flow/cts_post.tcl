@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 
 # Register-file clock gates
 # Each macro pin is clocked through its own gate beside the pin, and both
-# gates of a macro hang on a BUFx12f of their own beside them. The buffer is
+# gates of a macro hang on a BUFx24 of their own beside them. The buffer is
 # fed from the nearest quadrant buffer, in the branch buffers' place, so
 # that the macro pins lead the flops by about one tree stage. The register files
 # need 30 ps of lead at FF for their 50 ps hold requirement; every
@@ -14,7 +14,7 @@ source /opt/signoff/sdc.tcl
 set early_limit 30e-12
 set late_limit 50e-12
 set gate_sizes {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L}
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
 proc worst_load_slew {net} {
   set worst 0.0

@@ -39,13 +39,16 @@ utl::info FLW 941 "took [dict size $::ram_clock_gates] register-file clock gates
 source $::env(FLOW_DIR)/clock_tree.tcl
 
 # Give the tree's inner nets double spacing
-# Leaf nets keep the default rule: each carries a few flops over a few
-# microns, where the rule would only take tracks.
+# The tap and leaf nets keep the default rule. With the rule and M6 and M7
+# alone for every clock net above the leaves, global routing of trial d
+# (runs/clock-220.rst) kept overflow after 30 extra iterations and began
+# to drop the rule from tap nets, whose 13 to 17 loads each sit in the
+# crowded cell rows.
 create_ndr -name clock_double_spacing -spacing {M1:M3 0.036 M4:M5 0.048 M6:M7 0.064 M8:M9 0.08} \
   -width {M1:M3 0.018 M4:M5 0.024 M6:M7 0.032 M8:M9 0.04}
 set ruled [list [[[ord::get_db_block] findBTerm clk] getNet]]
 foreach inst $clock_tree::created {
-  if {[clock_tree::level $inst] in {root trunk quadrant branch bank tap}} {
+  if {[clock_tree::level $inst] in {root trunk quadrant branch bank}} {
     lappend ruled [clock_tree::output_net $inst]
   }
 }

@@ -1,10 +1,5 @@
 # Before global routing
 
-# Route the tree's inner nets on M6 and M7
-# The global router gives the clock layer range to every clock net that
-# drives no flop: the trunk, halves, quadrants, taps, banks and the
-# register-file feeds. Leaf nets stay on the signal layers.
-set_routing_layers -clock M6-M7
 
 # Measure the built tree at both corners
 # Clock wires are estimated on M6 and M7, as in the clock tree stage.

@@ -134,6 +134,8 @@ a      binary top tree (halves, quadrants), BUFx4 tops   458.8/503.0/703.7     2
 b      H-tree of four, top BUFx24                        258.8/308.3/545.8     287.0     118.5
 c      per-level estimate, M6/M7 clock wires             246.0/271.9/334.9     88.9      42.5
 d      every clock net estimated, full update per step   246.4/276.7/341.7     95.4      -
+e      one-way balance steps, interleaved gates at their  247.1/272.5/305.9     58.9      46.0
+       slew sizes, register-file buffers BUFx24
 =====  ================================================  ====================  ========  =========
 
 Trials a and b were sized and balanced on timing that the tree stage's
@@ -156,3 +158,27 @@ the mean, and port skew is 32.4 ps at SS. The register files lead the mean
 by 47.6 ps or more at SS and by 27.9 to 38.2 ps at FF in the tree stage's
 own report, so ten of the sixteen macro pins are up to 2.1 ps short of the
 30 ps that they need at FF.
+
+Global routing of trial d, with every clock net above the leaves held to M6
+and M7 (``set_routing_layers -clock M6-M7``) and the double-spacing rule on
+95 nets, the 64 tap nets among them, did not converge: overflow stood after
+30 extra iterations, the router began to drop the rule from tap nets
+(GRT-0273 on ``clknet_clkbuf_tap_132``), and the run was stopped in its
+second set of 30. Release 1.1's tree, whose ruled nets are the builder's
+upper levels, had routed with the clock range M5 to M7 and no overflow
+after 12 extra iterations. The tap nets carry 13 to 17 loads each in the
+crowded cell rows, so they keep the default rule now, and the clock range is
+M5 to M7 again.
+
+In trial e a driver moves one way only within a balance pass, which ended
+the swings of trial d (50 steps up and 54 down in its last rounds), and the
+interleaved gates keep the sizes that their slew needs, so that their bank
+and leaf buffers balance them. Their flops now arrive within 28 ps of the
+mean at TT, and the latest flops at SS are configuration entry registers
+behind a clone of ``u_config/entry[0].u_entry_gate`` (33.4 ps after the
+mean). Skew is 58.9 ps at SS, 49.0 ps at TT and 46.0 ps at FF, the largest
+insertion delay 305.9 ps at SS, and port skew 18.4 ps. The register-file
+buffers as BUFx24 loaded the quadrant nets, and the macro pins lead the
+mean by only 19.4 to 30.7 ps at FF: they will be fed one level higher, from
+the trunk net.
+

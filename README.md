@@ -20,6 +20,13 @@ and the routed-database ECO no longer moves port registers' clocks
 (runs/fold-220.rst). Release 1.0 is commit 3f457f7 (run tw-220-eco2).
 Each release builds from its commit (doc/release.rst).
 
+Main is on its way to release 1.2, whose clock tree is designed rather than
+left to the tree builder (issue 23, runs/clock-220.rst): the tree stage now
+builds a six-level H-tree with per-cluster clones of the region gates by
+script (`flow/clock_tree.tcl`). It has been judged at the tree stage only
+and is not routed yet, so `make signoff` on main does not give a signed-off
+layout; release 1.1 builds from commit dcac94a.
+
 <img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
 ## Targets and results
@@ -70,15 +77,21 @@ files' lead and the tree's power. The design review table
 
 Open:
 
-- The ungated register tree's lateness at its cause (design review row 27):
-  the latest registers arrive 67 ps after the mean at SS, skew 101.5 ps;
-  none is a port register.
+- Release 1.2's clock tree (issue 23): at the tree stage of trial d the
+  skew is 95.4 ps and the largest insertion delay 341.7 ps at SS on the
+  placement estimate (targets 50 and 340 ps on the final extraction),
+  mostly from the interleaved history-word and output-FIFO gates; ten of
+  the sixteen register-file pins lead by 27.9 to 29.4 ps at FF (30 ps
+  needed); global routing has not yet run to the end on the new tree
+  (runs/clock-220.rst). Release 1.1's tree, measured on its rebuilt base
+  layout, has 101.3 ps of skew and insertion delays of 321.0 to 422.2 ps at
+  SS behind 45 delay buffers.
 - The ECO still takes the clock tree's non-default rule off before routing:
   216 of 8,256 ruled clock-wire shapes of fold-220-nostep sit closer to a
   neighbour than the rule (release 1.0: 61 of 9,172).
-- The final DEF and netlist of a fresh clone have not been compared with
-  main's for release 1.1, and `make signoff` has not been run from a fresh
-  clone of it.
+- Release 1.1 was rebuilt from an empty build folder in a fresh clone with
+  `make eco`; its base layout was measured, and its final DEF and netlist
+  have not been compared byte for byte with main's (runs/clock-220.rst).
 - Mutant survivors in sign-off's default draw (28 of 30 and 18 of 20
   caught). A register-file write gate's enable stuck at 1 changes only
   clock power, and the held-open copy of `make equiv`'s RAM proof catches
