@@ -639,9 +639,10 @@ trials of the new tree gave these findings.
        region gate is cloned per leaf cluster and drives it from the tap
        level, and an interleaved gate takes the tap's place
        (``flow/clock_tree.tcl``).
-     - ``check-clock-tree``. Tree stage, trial d of runs/clock-220.rst:
-       region gates and taps within 30 ps of the mean at SS, interleaved
-       gates up to 65.1 ps late (open).
+     - ``check-clock-tree``. Trial e of runs/clock-220.rst: region gates,
+       taps and ungated flops within 35 ps of the mean at SS at global
+       route; the interleaved history word gates' flops 79.2 ps late
+       across their long gate nets (open).
    * - 49
      - One centroid for interleaved gates. Each history word's flops spread
        over the whole register file, so the 48 word gates share one
@@ -659,7 +660,8 @@ trials of the new tree gave these findings.
      - Leaf drivers are sized for 50 ps at SS at the flops on the
        placement estimate, under the 55 ps that the base layout must meet.
      - Sign-off's clock group at TT and ``check-clock-slew`` at SS on the
-       base layout (not run yet). Tree stage, trial d: 52.7 ps worst leaf.
+       base layout (not run yet). Tree stage of trial e: 50.5 ps at the
+       worst flop on the placement estimate.
    * - 51
      - Tree power judged at the wrong activity. The tool's default activity
        ignores the gates' enables.
@@ -667,7 +669,7 @@ trials of the new tree gave these findings.
        netlist onto the tree: ungated nets at the clock's rate, a gate's
        nets, its clones' and its leaf buffers' at the gate's own activity.
      - On release 1.1's base layout it equals the power table's rows C4
-       and C5 (10.853 and 0.258 mW).
+       and C5 (10.853 and 0.258 mW). Trial e at global route: 7.29 mW.
    * - 52
      - Estimates off the extraction. Clock wires were estimated as M5
        throughout, and global route is off the extraction by tens of
@@ -675,8 +677,10 @@ trials of the new tree gave these findings.
      - Clock wires are estimated with M6's and M7's own values in the tree
        stage and in the reports (``set_wire_rc -clock -layers {M6 M7}``),
        and the inner nets route there.
-     - The clock-tree report at global route against the first routed
-       extraction of the new tree (not run yet).
+     - Trial e: the placement estimate took the interleaved gates' nets at
+       their Steiner length, and global route reads their flops 79 ps
+       later than the tree stage at SS and 72 ps at FF. The comparison
+       with the first routed extraction of the new tree is not run yet.
    * - 53
      - Mutant survivor: inverted clock at the FFT's gate. No test killed
        it, since in zero-delay simulation it only moves the registers to

@@ -6,15 +6,17 @@ source /opt/signoff/sdc.tcl
 
 # Register-file clock gates
 # Each macro pin is clocked through its own gate beside the pin, and both
-# gates of a macro hang on a BUFx24 of their own beside them. The buffer is
-# fed from the nearest quadrant buffer, in the branch buffers' place, so
-# that the macro pins lead the flops by about one tree stage. The register files
+# gates of a macro hang on a BUFx12f of their own beside them. The buffers
+# are fed through one bank buffer from the trunk, so that the macro pins
+# lead the flops by about one tree stage: fed from the quadrants, as the
+# branches are, they led by 19.4 to 30.7 ps at FF in trial e of
+# runs/clock-220.rst. The register files
 # need 30 ps of lead at FF for their 50 ps hold requirement; every
 # picosecond of lead beyond that costs setup on paths into the macro.
 set early_limit 30e-12
 set late_limit 50e-12
 set gate_sizes {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L}
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc worst_load_slew {net} {
   set worst 0.0
@@ -110,19 +112,18 @@ dict for {macro_name pair} $macro_gates {
   dict set buffers $macro_name [list $buffer $x $y]
 }
 
-# Feed each macro's buffer from the nearest quadrant buffer
-set quadrants [lmap index {0 1 2 3} {$block findInst clkbuf_quadrant_$index}]
+# Feed the macros' buffers through a bank buffer from the trunk
+# Hung on the trunk net itself, the eight buffers' branches to the north
+# edge took the trunk's loads to 191.8 ps of slew at SS (trial f of
+# runs/clock-220.rst); the bank buffer carries them instead, in the
+# quadrant buffers' place.
+set centre [clock_tree::centroid [lmap entry [dict values $buffers] {list [lindex $entry 1] [lindex $entry 2] {}}]]
+set bank [clock_tree::cell BUFx24_ASAP7_75t_L clkbuf_ram_bank {*}$centre Y]
+[$bank findITerm A] connect [[[$block findInst clkbuf_trunk] findITerm Y] getNet]
+assign_ndr -ndr clock_double_spacing -net [[[$bank findITerm Y] getNet] getName]
 dict for {macro_name entry} $buffers {
   lassign $entry buffer x y
-  set nearest {}
-  foreach quadrant $quadrants {
-    lassign [$quadrant getLocation] quadrant_x quadrant_y
-    set distance [expr {abs($quadrant_x - $x) + abs($quadrant_y - $y)}]
-    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $quadrant]
-    }
-  }
-  [$buffer findITerm A] connect [[[lindex $nearest 1] findITerm Y] getNet]
+  [$buffer findITerm A] connect [clock_tree::output_net $bank]
   lappend clock_tree::created $buffer
 }
 detailed_placement

@@ -72,14 +72,14 @@ The tree holds 1,660 buffers (1,632 BUFx12), 174 clock gates and 1,013
 dummy loads (inverters with an open output that the builder adds for
 balance).
 
-================================  ===============  ======  ======
-base layout, extraction           SS               TT      FF
-================================  ===============  ======  ======
-insertion delay min/mean/max, ps  321.0/355.4/422.2  -     189.9/212.0/253.2
-skew, ps                          101.3            -       63.2
-port skew, ps (limit 40.7)        33.8             -       20.5
-least register-file lead, ps      58.2             -       34.6
-================================  ===============  ======  ======
+================================  =================  =================
+base layout, extraction           SS                 FF
+================================  =================  =================
+insertion delay min/mean/max, ps  321.0/355.4/422.2  189.9/212.0/253.2
+skew, ps                          101.3              63.2
+port skew, ps (limit 40.7)        33.8               20.5
+least register-file lead, ps      58.2               34.6
+================================  =================  =================
 
 With sign-off's workload activity on the same extraction (sign-off's
 ``power`` check on the base layout: 90.756 mW), the power table gives the
@@ -106,7 +106,8 @@ port:
           -> flops
   quadrant -> 8 bank buffers -> 64 interleaved gates (history words, output
              FIFO entries) at their decoder -> leaf buffers -> flops
-  quadrant -> 8 register-file buffers (BUFx12f) -> 16 register-file gates -> macro pins
+  trunk -> register-file bank (BUFx24) -> 8 register-file buffers (BUFx12f)
+          -> 16 register-file gates -> macro pins      (trial g; earlier trials below)
 
 Each level splits its leaf drivers into four groups of equal count across
 the longer side, as an H-tree does, and each buffer stands at the centroid
@@ -114,9 +115,11 @@ of what it serves. Leaf clusters hold up to 24 flops within 24 um (16 for a
 cloned gate, whose ICGx4 and ICGx5 reach 50 ps there). Every driver is sized
 up from the smallest of its family until its loads are within 50 ps at SS
 (flops) or 60 ps (inside the tree); the top four levels are BUFx24. The
-subtrees are then balanced on their mean flop arrival by size steps, and
-the inner nets (trunk to taps, banks) carry the double-spacing rule and
-route on M6 and M7 only.
+subtrees are then balanced on their mean flop arrival by size steps. The
+inner nets (trunk, quadrants, branches, banks) carry the double-spacing
+rule; the first trials also ruled the tap nets and held every clock net
+above the leaves to M6 and M7, which global routing could not meet (trial
+d below), and the clock range is M5 to M7 as in release 1.1.
 
 Tree stage trials
 -----------------
@@ -127,16 +130,15 @@ its own with ``clock-tree-report`` on the placement estimate, clock wires
 on M6 and M7. Release 1.1's own tree stage read 352.8/377.9/432.8 ps and
 80.1 ps of skew at SS on the same estimate with M5's wires.
 
-=====  ================================================  ====================  ========  =========
-trial  change                                            insertion at SS, ps   skew, ps  skew FF
-=====  ================================================  ====================  ========  =========
-a      binary top tree (halves, quadrants), BUFx4 tops   458.8/503.0/703.7     244.9     -
-b      H-tree of four, top BUFx24                        258.8/308.3/545.8     287.0     118.5
-c      per-level estimate, M6/M7 clock wires             246.0/271.9/334.9     88.9      42.5
-d      every clock net estimated, full update per step   246.4/276.7/341.7     95.4      -
-e      one-way balance steps, interleaved gates at their  247.1/272.5/305.9     58.9      46.0
-       slew sizes, register-file buffers BUFx24
-=====  ================================================  ====================  ========  =========
+=====  ===================================================  ====================  ========  =======
+trial  change                                               insertion at SS, ps   skew, ps  skew FF
+=====  ===================================================  ====================  ========  =======
+a      binary top tree (halves, quadrants), BUFx4 tops      458.8/503.0/703.7     244.9     -
+b      H-tree of four, top BUFx24                           258.8/308.3/545.8     287.0     118.5
+c      per-level estimate, M6/M7 clock wires                246.0/271.9/334.9     88.9      42.5
+d      every clock net estimated, full update per step      246.4/276.7/341.7     95.4      -
+e      one-way balance, interleaved gates not balanced      247.1/272.5/305.9     58.9      46.0
+=====  ===================================================  ====================  ========  =======
 
 Trials a and b were sized and balanced on timing that the tree stage's
 session had wrong: ``estimate_parasitics -placement`` only updates nets
@@ -181,4 +183,48 @@ insertion delay 305.9 ps at SS, and port skew 18.4 ps. The register-file
 buffers as BUFx24 loaded the quadrant nets, and the macro pins lead the
 mean by only 19.4 to 30.7 ps at FF: they will be fed one level higher, from
 the trunk net.
+
+
+Global routing of trial e
+-------------------------
+
+With the clock range M5 to M7, trial e routed globally with no overflow
+after 10 extra iterations (release 1.1: 12), and the second repair left
+setup at -1.97 ps on one endpoint and hold at +8.01 ps, on the global-route
+estimate. Measured with ``clock-tree-report`` on that estimate:
+
+================================  =================  =================  =================
+trial e, global route             SS                 TT                 FF
+================================  =================  =================  =================
+insertion delay min/mean/max, ps  259.9/292.8/372.0  194.8/222.6/297.7  155.7/182.6/254.6
+skew, ps                          112.2              102.9              98.9
+port skew, ps (limit 40.7)        24.4               22.7               22.1
+least register-file lead, ps      31.9               22.2               16.5
+================================  =================  =================  =================
+
+Against the tree stage, the region gates, taps and ungated flops move
+little (ungated flops within -32.9 and +35.0 ps of the mean at SS), but the
+interleaved history word gates' flops come 79.2 ps late at SS and 72.0 ps
+at FF. Their path is wire: ``word_write[29]``'s ICGx8DC output reaches its
+leaf buffer's output 115.9 ps later across 36.8 fF of gate net, which runs
+from the decoder over the register file to nine leaf buffers. The
+placement estimate had taken that net at its Steiner length. The same at
+FF (72 ps late) shows the wire rather than the cells, so a size step cannot
+fix it.
+
+The tree's power at TT on sign-off's workload activity of release 1.1's
+base layout, mapped onto this netlist (``make tree-power``, global-route
+estimate): buffers and inverters 3.716 mW (row C4) and clock gates with
+their 634 clones 3.574 mW (row C5), 7.29 mW in all, against 11.11 mW for
+release 1.1's tree on its extraction. Release 1.1's tree read 4% less on
+its extraction than at global route, so this tree is near the 7.0 mW
+target, and a structure that adds cells where the interleaved gates are
+has little room.
+
+Trial f fed the register-file buffers from the trunk net itself: their
+leads at FF came to 31.2 to 38.8 ps (60.4 ps for ``sub_ram[1]``), but the
+eight branches to the north edge took the trunk's loads to 191.8 ps of slew
+at SS and every flop 23 ps later (mean 295.3 ps in the tree stage's
+session). In trial g one BUFx24 bank buffer, fed from the trunk, drives the
+eight register-file buffers.
 

@@ -77,18 +77,18 @@ files' lead and the tree's power. The design review table
 
 Open:
 
-- Release 1.2's clock tree (issue 23): at the tree stage of trial d the
-  skew is 95.4 ps and the largest insertion delay 341.7 ps at SS on the
-  placement estimate (targets 50 and 340 ps on the final extraction),
-  mostly from the interleaved history-word and output-FIFO gates; ten of
-  the sixteen register-file pins lead by 27.9 to 29.4 ps at FF (30 ps
-  needed); global routing has not yet run to the end on the new tree
-  (runs/clock-220.rst). Release 1.1's tree, measured on its rebuilt base
-  layout, has 101.3 ps of skew and insertion delays of 321.0 to 422.2 ps at
-  SS behind 45 delay buffers.
-- The ECO still takes the clock tree's non-default rule off before routing:
-  216 of 8,256 ruled clock-wire shapes of fold-220-nostep sit closer to a
-  neighbour than the rule (release 1.0: 61 of 9,172).
+- Release 1.2's clock tree (issue 23). At the tree stage of trial e the
+  skew is 58.9 ps and the largest insertion delay 305.9 ps at SS on the
+  placement estimate; at global route (no overflow) they are 112.2 and
+  372.0 ps, against 50 and 340 ps on the final extraction. The cause is
+  the interleaved history-word gates, whose long gate nets from the
+  decoder across the register file bring their flops 79.2 ps late at SS.
+  The register files lead by only 16.5 ps at FF at global route (30 ps
+  needed), and the tree's power at global route on mapped sign-off
+  activity is 7.29 mW (target 7.0 on the signed-off layout; release 1.1:
+  11.11). Not routed yet (runs/clock-220.rst). Release 1.1's tree,
+  measured on its rebuilt base layout, has 101.3 ps of skew and insertion
+  delays of 321.0 to 422.2 ps at SS behind 45 delay buffers.
 - Release 1.1 was rebuilt from an empty build folder in a fresh clone with
   `make eco`; its base layout was measured, and its final DEF and netlist
   have not been compared byte for byte with main's (runs/clock-220.rst).
