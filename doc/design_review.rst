@@ -703,8 +703,9 @@ trials of the new tree gave these findings.
      - Build in one folder. Release 1.1's layout was built in two folders.
      - Release 1.1 was rebuilt with ``make eco`` from an empty build folder
        in a fresh clone.
-     - runs/clock-220.rst (its base layout; the byte-for-byte comparison
-       is for release 1.2's layout).
+     - runs/clock-220.rst: its final extraction reads release 1.1's clock
+       figures exactly. The byte-for-byte comparison is for release 1.2's
+       layout.
    * - 56
      - Stale text and release names. The review's introduction said that
        sign-off timing had not run on a routed layout, run records named

@@ -265,6 +265,36 @@ estimate.
      - round 1 178 markers, round 2 0 after 8 passes; sign-off drc passes
      - 12,690 um^2 of cells, 58.3%
      - `fold-220.rst <fold-220.rst>`_
+   * - fold-220-nostep rebuilt
+     - 220.32 x 108.0
+     - release 1.1's flow from an empty build folder in a fresh clone (``make eco``); base layout routed and measured, ECO rounds run after the record
+     - not judged again
+     - not judged again
+     - not judged again
+     - as fold-220
+     - base layout: 0 router markers
+     - as fold-220
+     - `clock-220.rst <clock-220.rst>`_
+   * - clock-220 trial e
+     - 220.32 x 108.0
+     - designed clock tree (``flow/clock_tree.tcl``) on the rebuild's placement; global routing
+     - +10.15 after the clock tree step; -1.97 at global route (one endpoint)
+     - -1.97 at global route
+     - +8.04 after the clock tree step; +8.01 at global route
+     - none at global route
+     - not routed
+     - not measured
+     - `clock-220.rst <clock-220.rst>`_
+   * - clock-220 trial g
+     - 220.32 x 108.0
+     - trial e with the register-file buffers behind a bank from the trunk; tree stage
+     - +10.21 after the clock tree step
+     - 0 after the clock tree step
+     - +8.03 after the clock tree step
+     - not routed globally
+     - not routed
+     - not measured
+     - `clock-220.rst <clock-220.rst>`_
 
    * - hist-220
      - 220.32 x 108.0

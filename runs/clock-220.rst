@@ -6,14 +6,16 @@ Release 1.1's tree
 
 Release 1.1 (fold-220-nostep) was rebuilt from an empty build folder in a
 fresh clone of main at 8d65d77, whose flow inputs are release 1.1's
-(commit dcac94a plus documents), with ``make eco``. Its base layout, routed
-and extracted before any ECO round, was measured with
+(commit dcac94a plus documents), with ``make eco`` in one build folder. Its
+base layout, routed and extracted before any ECO round, was measured with
 ``make -f scripts/checks.mk clock-tree-levels clock-tree-report`` on
-``base/6_final.odb`` and ``6_final.spef`` at SS. The ECO rounds of the same
-build had not finished when this record was written, so the figures below
-are the base layout's. The ECO changes the tree only by its sink and tree
-slew repairs (release 1.1 final: skew 101.5 ps, insertion delay 321.3 to
-422.8 ps at SS), and the base layout reads within a picosecond of that.
+``base/6_final.odb`` and ``6_final.spef`` at SS, and so was its final layout
+(variant ``eco3``) once the three ECO rounds had run. The final extraction
+reads release 1.1's recorded figures exactly: insertion delay
+321.3/355.8/422.8 ps and skew 101.5 ps at SS, skew 63.4 ps at FF, port skew
+34.8 ps at SS and 20.6 ps at FF. The ECO adds one BUFx12f to the tree
+(1,661 buffers), and the tables below are the base layout's, within a
+picosecond of the final's.
 
 Level by level from the port (level = tree cells between the port and the
 net, wire = routed length):
@@ -138,6 +140,7 @@ b      H-tree of four, top BUFx24                           258.8/308.3/545.8   
 c      per-level estimate, M6/M7 clock wires                246.0/271.9/334.9     88.9      42.5
 d      every clock net estimated, full update per step      246.4/276.7/341.7     95.4      -
 e      one-way balance, interleaved gates not balanced      247.1/272.5/305.9     58.9      46.0
+g      register-file buffers behind a bank from the trunk   246.6/273.2/309.1     62.4      47.0
 =====  ===================================================  ====================  ========  =======
 
 Trials a and b were sized and balanced on timing that the tree stage's
@@ -227,4 +230,33 @@ eight branches to the north edge took the trunk's loads to 191.8 ps of slew
 at SS and every flop 23 ps later (mean 295.3 ps in the tree stage's
 session). In trial g one BUFx24 bank buffer, fed from the trunk, drives the
 eight register-file buffers.
+
+In trial g the trunk's loads read 74.3 ps at SS (trial f: 191.8), the bank
+buffer's 70.0 ps, and the register files lead the mean by 38.1 ps or more at
+SS but by 21.5 to 36.5 ps at FF, still short of 30 ps on several pins: the
+ICGx6p67DC and ICGx8DC gates that drive the 25 fF macro pins take most of
+the stage that the bank gains. Skew is 62.4 ps at SS, 51.2 ps at TT and
+47.0 ps at FF, with the largest insertion delay at 309.1 ps at SS. Trial g
+was not routed globally.
+
+Open
+----
+
+The tree is not yet routed, and these stand against the targets:
+
+- The interleaved history word gates' nets, from the decoder across the
+  register file, bring their flops 79.2 ps late at SS at global route
+  (trial e). A fix must shorten those nets without stacking 48 gates at
+  one centroid (design review finding 49), for example a buffer for each
+  word at its flops' centroid fed from a bank one level higher, or gates
+  cloned per half of the array, at the price of power.
+- The register-file lead at FF (30 ps needed, 21.5 ps least in trial g).
+- The tree's power, 7.29 mW at global route in trial e against 7.0 mW on
+  the signed-off layout.
+- The routed extraction of a new tree, and with it the corrections from
+  global route, sink slew on the base layout, the clock rule's spacing
+  after the ECO and the router's markers at the interleaved gates.
+- The rebuild of release 1.1 reproduced its figures, but its DEF, netlist
+  and GDS were not compared byte for byte, as this machine holds no earlier
+  build of it to compare with.
 

@@ -90,8 +90,9 @@ Open:
   measured on its rebuilt base layout, has 101.3 ps of skew and insertion
   delays of 321.0 to 422.2 ps at SS behind 45 delay buffers.
 - Release 1.1 was rebuilt from an empty build folder in a fresh clone with
-  `make eco`; its base layout was measured, and its final DEF and netlist
-  have not been compared byte for byte with main's (runs/clock-220.rst).
+  `make eco`, and its final extraction reads release 1.1's clock figures
+  exactly; its DEF, netlist and GDS were not compared byte for byte, since
+  no earlier build was at hand (runs/clock-220.rst).
 - Mutant survivors in sign-off's default draw (28 of 30 and 18 of 20
   caught). A register-file write gate's enable stuck at 1 changes only
   clock power, and the held-open copy of `make equiv`'s RAM proof catches
