@@ -566,7 +566,7 @@ cells from the port, a clock gate counting as one:
 
   clk -> root -> trunk -> quadrant (4) -> branch (16) -> tap (64) -> leaf driver -> flop
                           quadrant -> bank -> interleaved gate -> leaf buffer   -> flop
-                  trunk -> register-file buffer -> gate                      -> macro pin
+                  trunk -> bank -> register-file buffer -> gate              -> macro pin
 
 The root driver stands at the clock pin on the south edge and the trunk
 buffer at the centroid of all leaf drivers. Below the trunk each level
@@ -595,9 +595,10 @@ Each register-file clock pin (about 25 fF, fifty times a flip-flop's) is
 driven by a clock gate of its own, placed 2.5 um out from the pin edge and
 sized up the ICG range until the pin is within 64 ps at SS. The sixteen
 gates' clock inputs are taken off the port net before the tree is built,
-and each macro's two gates hang on a BUFx12f beside them, fed from the
-trunk in the quadrant buffers' place, so that the macro pins lead the
-flops by about one tree stage. The register files need
+and each macro's two gates hang on a BUFx12f beside them. The eight
+buffers are fed through one BUFx24 bank buffer from the trunk, in the
+quadrant buffers' place, so that the macro pins lead the flops by about
+one tree stage. The register files need
 30 ps of lead at FF for their 50 ps hold requirement.
 
 Clock-path transitions are limited to 80 ps in both modes, a tenth of the
