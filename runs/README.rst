@@ -287,11 +287,11 @@ estimate.
      - `clock-220.rst <clock-220.rst>`_
    * - clock-220 trial g
      - 220.32 x 108.0
-     - trial e with the register-file buffers behind a bank from the trunk; tree stage
-     - +10.21 after the clock tree step
-     - 0 after the clock tree step
-     - +8.03 after the clock tree step
-     - not routed globally
+     - trial e with the register-file buffers behind a bank from the trunk; global routing
+     - +10.21 after the clock tree step; +10.06 at global route
+     - 0 at global route
+     - +8.03 after the clock tree step; +8.00 at global route
+     - none at global route
      - not routed
      - not measured
      - `clock-220.rst <clock-220.rst>`_

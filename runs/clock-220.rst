@@ -236,8 +236,25 @@ buffer's 70.0 ps, and the register files lead the mean by 38.1 ps or more at
 SS but by 21.5 to 36.5 ps at FF, still short of 30 ps on several pins: the
 ICGx6p67DC and ICGx8DC gates that drive the 25 fF macro pins take most of
 the stage that the bank gains. Skew is 62.4 ps at SS, 51.2 ps at TT and
-47.0 ps at FF, with the largest insertion delay at 309.1 ps at SS. Trial g
-was not routed globally.
+47.0 ps at FF, with the largest insertion delay at 309.1 ps at SS.
+
+Trial g routed globally with no overflow after 5 extra iterations, and the
+second repair left setup at +10.06 ps and hold at +8.00 ps on the
+global-route estimate:
+
+================================  =================  =================  =================
+trial g, global route             SS                 TT                 FF
+================================  =================  =================  =================
+insertion delay min/mean/max, ps  259.0/293.0/352.9  191.9/222.5/278.7  153.7/182.5/238.7
+skew, ps                          93.9               86.8               85.0
+port skew, ps (limit 40.7)        37.2               36.6               35.4
+least register-file lead, ps      37.1               26.4               20.0
+================================  =================  =================  =================
+
+The latest flops are again history words (59.9 ps after the mean at SS,
+56.2 ps at FF), the least lead is ``sub_ram[1]``'s, farthest from the bank
+buffer, and the tree's power on mapped sign-off activity is 3.678 mW of
+buffers and 3.535 mW of gates, 7.21 mW in all (``make tree-power``).
 
 Open
 ----
@@ -250,8 +267,10 @@ The tree is not yet routed, and these stand against the targets:
   one centroid (design review finding 49), for example a buffer for each
   word at its flops' centroid fed from a bank one level higher, or gates
   cloned per half of the array, at the price of power.
-- The register-file lead at FF (30 ps needed, 21.5 ps least in trial g).
-- The tree's power, 7.29 mW at global route in trial e against 7.0 mW on
+- The register-file lead at FF (30 ps needed, 20.0 ps least in trial g at
+  global route), and the port skew, 37.2 ps of 40.7 at SS at global route
+  in trial g.
+- The tree's power, 7.21 mW at global route in trial g against 7.0 mW on
   the signed-off layout.
 - The routed extraction of a new tree, and with it the corrections from
   global route, sink slew on the base layout, the clock rule's spacing

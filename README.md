@@ -83,10 +83,12 @@ Open:
   372.0 ps, against 50 and 340 ps on the final extraction. The cause is
   the interleaved history-word gates, whose long gate nets from the
   decoder across the register file bring their flops 79.2 ps late at SS.
-  The register files lead by only 16.5 ps at FF at global route (30 ps
-  needed), and the tree's power at global route on mapped sign-off
-  activity is 7.29 mW (target 7.0 on the signed-off layout; release 1.1:
-  11.11). Not routed yet (runs/clock-220.rst). Release 1.1's tree,
+  Trial g, with the register files behind a bank from the trunk, reads
+  93.9 ps of skew and 352.9 ps at global route, port skew 37.2 ps, and a
+  register-file lead of 20.0 ps at FF (30 ps needed); the tree's power at
+  global route on mapped sign-off activity is 7.21 mW (target 7.0 on the
+  signed-off layout; release 1.1: 11.11). Not routed yet
+  (runs/clock-220.rst). Release 1.1's tree,
   measured on its rebuilt base layout, has 101.3 ps of skew and insertion
   delays of 321.0 to 422.2 ps at SS behind 45 delay buffers.
 - Release 1.1 was rebuilt from an empty build folder in a fresh clone with
