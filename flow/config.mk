@@ -75,43 +75,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gp_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 
 # Clock tree
-# flow/clock_tree.tcl builds the whole tree in PRE_CTS_TCL. The tree builder
-# then gets the port net alone, whose only load is the root driver, so it
-# adds nothing. Timing is repaired in POST_CTS_TCL, after the tree is sized
-# and balanced, the macros are back on the tree and the SDC has been read
-# again.
+# The tree is built from BUFx12 on M5 and above. Timing is repaired in
+# POST_CTS_TCL, after the macros are back on the tree and the SDC has been
+# read again.
 export MIN_CLK_ROUTING_LAYER = M5
-export CTS_ARGS = -clk_nets clk
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# A leaf buffer drives up to 24 flops within 24 um (half perimeter): with
-# BUFx4 to BUFx8 that holds the flops' clock pins to 50 ps at SS on the
-# placement estimate, below the 55 ps that the tree must meet before any
-# repair. A cloned gate drives up to 16, since ICGx4 and ICGx5 reach 50 ps
-# at 16 flops and the larger DC gates take 5.5 fF of clock pin each.
-# Clusters under four flops join their nearest neighbour. Interleaved gates
-# keep 24 flops a leaf over 40 um, as their flops are sparse.
-export CLOCK_LEAF_SIZE = 24
-export CLOCK_LEAF_SPAN = 24.0
-export CLOCK_GATE_LEAF_SIZE = 16
-export CLOCK_LEAST_CLUSTER = 4
-export CLOCK_INTERLEAVED_SPAN = 40.0
-export CLOCK_INTERLEAVED_GATES = u_farrow/u_history/word_write* u_output/entry*
-
-# Slew targets at SS on the placement estimate: 50 ps at the flops, 60 ps
-# inside the tree, whose pins may reach 80, and 45 ps on the top levels,
-# whose buffers are few and set the insertion delay. Subtrees are balanced
-# on their mean flop arrival to within 8 ps.
-export CLOCK_LEAF_SLEW = 50.0
-export CLOCK_TREE_SLEW = 60.0
-export CLOCK_TOP_SLEW = 45.0
-export CLOCK_BALANCE_PS = 8.0
-
 # Routing and final report
-# Signals stay on M2 to M7, as set for the floorplan. The tree is measured
-# before global routing, in PRE_GLOBAL_ROUTE_TCL, and timing
+# Signals stay on M2 to M7, as set for the floorplan. The register tree's
+# entry is moved before global routing, in PRE_GLOBAL_ROUTE_TCL, and timing
 # is repaired once more on the rerouted nets in POST_GLOBAL_ROUTE_TCL.
 # Detailed routing stops after 30 passes: in run slice-220 one M3 spacing
 # marker stood from pass 21 to pass 53, and what is left goes to the ECO.
@@ -133,8 +108,8 @@ $(flow_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(flow_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(flow_results)/3_3_place_gp.odb: $(FLOW_DIR)/place_gp_post.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/release_regions.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/layer_rc.tcl
 $(flow_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl
-$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/clock_pins.tcl $(FLOW_DIR)/scan_restitch.tcl
-$(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
+$(flow_results)/4_1_cts.odb: $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/clock_pins.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/register_tree.tcl
+$(flow_results)/5_1_grt.odb: $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl $(FLOW_DIR)/register_tree.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final_report_pre.tcl $(FLOW_DIR)/final_report_cut.tcl $(FLOW_DIR)/cut_resistance.tcl
 
 # Rerun a stage when its settings change
@@ -147,9 +122,7 @@ stamp_settings_synth = $(ABC_CLOCK_PERIOD_IN_PS) $(CORNER) $(ASAP7_USE_VT) [$(AD
 stamp_settings_floorplan = $(CORE_AREA) / $(DIE_AREA) / $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) / $(CORNERS)
 stamp_settings_macro = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 stamp_settings_global_place = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(NUM_CORES)
-stamp_settings_cts = $(MIN_CLK_ROUTING_LAYER) [$(CTS_ARGS)] $(SKIP_CTS_REPAIR_TIMING) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) \
-  $(CLOCK_LEAF_SIZE) $(CLOCK_LEAF_SPAN) $(CLOCK_GATE_LEAF_SIZE) $(CLOCK_LEAST_CLUSTER) $(CLOCK_INTERLEAVED_SPAN) [$(CLOCK_INTERLEAVED_GATES)] \
-  $(CLOCK_LEAF_SLEW) $(CLOCK_TREE_SLEW) $(CLOCK_TOP_SLEW) $(CLOCK_BALANCE_PS)
+stamp_settings_cts = $(MIN_CLK_ROUTING_LAYER) $(CTS_BUF_LIST) $(SKIP_CTS_REPAIR_TIMING) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
 stamp_settings_detail_route = $(NUM_CORES) $(DETAILED_ROUTE_END_ITERATION)
 stamp_stages = synth floorplan macro global_place cts detail_route
 stage_stamp = $(shell $(FLOW_DIR)/stage_stamp.sh $(flow_results)/stamps/$(1) '$(strip $(stamp_settings_$(1)))')
