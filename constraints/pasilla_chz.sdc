@@ -1,9 +1,10 @@
 # Pasilla-CHZ constraints
 
 # Select the mode
-# Sign-off names the mode in SIGNOFF_MODE. The flow leaves it unset, which
-# times the functional clock with scan_en free so that shift paths get hold
-# repair too.
+# Sign-off names the mode in SIGNOFF_MODE: func, the functional clock with
+# scan_en low, or shift, the 200 MHz test clock with scan_en free. The flow
+# leaves it unset, which times the functional clock with scan_en free so
+# that shift paths and the scan enable's paths get hold repair too.
 if {[info exists ::SIGNOFF_MODE]} {
   set pasilla_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -42,17 +43,21 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
-# Hold scan_en for the mode
+# Set scan_en for the mode
+# A test pattern shifts with scan_en high, lowers it for one capture edge and
+# raises it again, all on the 200 MHz test clock. In shift mode scan_en is
+# therefore left free: its rise and fall are timed on the 5.0 ns clock to
+# every scan flop's SE pin and every clock gate's test enable, against the
+# 400 ps input budget for setup and 0 ps for hold, and the flops' D and SI
+# paths are both timed.
 if {$pasilla_mode eq "func"} {
   # Functional mode: scan_en is low, so every flop loads D and every clock gate follows its enable.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$pasilla_mode eq "shift"} {
-  # Shift mode: scan_en is high, so every flop loads SI and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # Flow mode: scan_en changes only while shifting, which is timed at 5.0 ns.
-  # Its paths to every SE pin get six functional cycles for setup, so repair
-  # leaves the scan enable tree alone, and hold stays at the same edge.
+} elseif {$pasilla_mode eq "flow"} {
+  # Flow mode: scan_en's paths are timed at 5.0 ns in sign-off's shift mode.
+  # Here they get six functional cycles (4.88 ns) for setup, so repair
+  # leaves the scan enable tree alone, and hold stays at the same edge, so
+  # that hold repair covers them.
   set_multicycle_path -setup 6 -from [get_ports scan_en]
   set_multicycle_path -hold 5 -from [get_ports scan_en]
 }
