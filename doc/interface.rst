@@ -355,8 +355,9 @@ The latency of a Farrow beat of frame ``m`` is the number of cycles from the
 sample beat that completes frame ``m`` to the cycle in which the beat is valid
 at ``m_axis``, both taken at the edge where the port is sampled. It is at most
 180 cycles for every Farrow beat. Sub-bank beats cannot delay a Farrow beat,
-because Farrow beats have priority at the output merge. No latency bound is
-given for sub-bank beats.
+because Farrow beats have priority at the output merge. A sub-bank beat of
+sub-frame ``r`` is valid within 512 cycles of the sample beat that completes
+the frame of ``y[4r + 3]``.
 
 Under sustained input a frame is completed every 32 cycles, and the first
 output beats of consecutive frames are 32 cycles apart. The output carries at

@@ -306,12 +306,11 @@ above never produces.
 
 The register file must stay under 35% of the block's cell area and read in
 one cycle at SS on extracted wires. On the signed-off layout (run
-tw-220-eco2) it holds 14.6% of the standard-cell area (1,853.7 of
-12,674.6 um\ :sup:`2`), and its one-cycle read from registered address to
-registered data has +342.5 ps of setup slack at SS on the final extraction
-over its 96 read-data registers, both measured by the project's own checks
-(``make check-history-area``, ``make check-history-read-slack``). On run
-grid-220, before the read was restructured, the read missed by 71.9 ps.
+fold-220-nostep) it holds 14.8% of the standard-cell area, and its one-cycle
+read from registered address to registered data has +330.7 ps of setup slack
+at SS on the final extraction over its 96 read-data registers, both measured
+by the project's own checks (``make check-history-area``, ``make
+check-history-read-slack``).
 
 Sub-bank
 --------
@@ -400,8 +399,8 @@ A cycle is named by the rising edge that ends it, at which the block samples
 its inputs and the environment samples its outputs. Latency is counted from
 the cycle of the sample beat that completes frame ``m`` to the cycle in which
 a Farrow output beat of frame ``m`` is valid at ``m_axis``. It is at most 180
-cycles for every such beat. Sub-bank beats have no latency bound of their own
-beyond leaving within 512 cycles of their last input. Under sustained input
+cycles for every such beat. Sub-bank beats leave within the bound that the
+interface gives (interface, Latency and throughput). Under sustained input
 (one sample beat every four cycles) a frame is completed every 32 cycles, and
 every Farrow output of a frame comes a fixed number of cycles after its
 boundary, so the same channel's beats of consecutive frames are 32 cycles
