@@ -17,22 +17,7 @@ proc fail {text} {
   exit 1
 }
 
-proc need_file {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-  if {![file exists $::env($name)]} {
-    fail "$name names no file: $::env($name)"
-  }
-  return $::env($name)
-}
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source $project/scripts/check_inputs.tcl
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
