@@ -90,9 +90,11 @@ views: eco
 
 # Write the views from VIEWS_RESULTS without running the flow
 write-views:
-	for corner in SS TT FF; do \
-	  PROJECT_DIR=$(CURDIR) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner \
-	    openroad -no_init -no_splash -exit -threads 4 flow/views.tcl || exit 1; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    PROJECT_DIR=$(CURDIR) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      openroad -no_init -no_splash -exit -threads 4 flow/views.tcl || exit 1; \
+	  done; \
 	done
 	for mode in func shift; do \
 	  PROJECT_DIR=$(CURDIR) VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_OUT=$(VIEWS_OUT) VIEWS_MODE=$$mode \
@@ -100,7 +102,7 @@ write-views:
 	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/pasilla_chz.gds
 	$(PYTHON) scripts/view_checksums.py $(VIEWS_OUT)
-	@echo "views: $(VIEWS_OUT) holds GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC (func, shift)"
+	@echo "views: $(VIEWS_OUT) holds GDS, LEF, Liberty (func and shift at SS, TT, FF), netlist, SPEF and SDC (func, shift)"
 
 # Eight-instance trial top on the views, with its bad inputs
 trial-top:
