@@ -1,5 +1,10 @@
 # Designed clock tree
 
+# Not in main's build: the designed tree is deferred, and main's tree stage
+# is release 1.1's. This script runs with the tree stage of commit c1ef62b
+# (flow/config.mk, cts_pre.tcl and cts_post.tcl there), whose trials are in
+# runs/clock-220.rst.
+
 # Every flop is six cells from the clock port: the root driver at the pin,
 # the trunk buffer, a quadrant buffer, a branch buffer, a tap and a leaf
 # driver. A leaf driver is a buffer, or for gated flops a clock gate: a gate
