@@ -557,59 +557,42 @@ Clocking
 --------
 
 ``clk`` is the only clock: 0.8138 ns in the functional mode and 5.0 ns in the
-scan shift mode, on the same port. The tree is designed from the data flow
-and built by ``flow/clock_tree.tcl`` in the tree stage. Every flop is six
-cells from the port, a clock gate counting as one:
+scan shift mode, on the same port. The tree is built from BUFx12-class buffers
+on M5 and above. Each register-file clock pin (about 25 fF, fifty times a
+flip-flop's) is driven by a clock gate of its own, placed 2.5 um out from
+the pin edge. The sixteen gates' clock inputs are taken off the tree before
+clock tree synthesis and put back afterwards, each macro's two gates on a
+BUFx12f of its own, fed from the tree net whose measured delay clocks both
+pins at least 36 ps and at most about 50 ps before the mean register
+arrival at the fast corner. This covers the register files' 50 ps hold
+requirement, and the limit of 30 ps holds at SS as well as at FF. Skew
+repair and both corners are rerun after the reconnection, and the
+constraints are read again with the tree built, so that port budgets count
+from the mean clock arrival.
 
-::
-
-  clk -> root -> trunk -> quadrant (4) -> branch (16) -> tap (64) -> leaf driver -> flop
-                          quadrant -> bank -> interleaved gate -> leaf buffer   -> flop
-                  trunk -> bank -> register-file buffer -> gate              -> macro pin
-
-The root driver stands at the clock pin on the south edge and the trunk
-buffer at the centroid of all leaf drivers. Below the trunk each level
-splits the leaf drivers that it serves into four groups of equal count,
-cutting twice across the longer side as an H-tree does, and each buffer
-stands at its group's centroid. These inner nets carry the clock's
-double-spacing rule and are routed on M6 and M7 only, and the tree is
-estimated with those layers' own resistance and capacitance. The root,
-trunk, quadrant and branch buffers are BUFx24.
-
-A leaf driver serves one cluster of up to 24 flops within 24 um (half
-perimeter). Ungated flops get a leaf buffer (BUFx4 to BUFx8). A clock gate
-whose flops form a region of their own (the FFT, the Farrow stage, the tap
-stages, the sample buffer, the sub-bank and the configuration registers,
-among others) is cloned once for each cluster of up to 16 of its flops, so
-that each copy drives its cluster from the tap level, with the original's
-enable. The 48 history word gates and the 16 output FIFO entry gates share
-their decoders and their flops interleave across their arrays, so they stay
-beside their decoders, fed from the quadrant buffer through a bank buffer
-for each group of eight, with a leaf buffer for each cluster of their
-flops. Every driver is sized up from the smallest of its family until its
-loads are within 50 ps at SS at the flops and 60 ps inside the tree, and
-the subtrees are then balanced on their mean flop arrival by size steps.
-
-Each register-file clock pin (about 25 fF, fifty times a flip-flop's) is
-driven by a clock gate of its own, placed 2.5 um out from the pin edge and
-sized up the ICG range until the pin is within 64 ps at SS. The sixteen
-gates' clock inputs are taken off the port net before the tree is built,
-and each macro's two gates hang on a BUFx12f beside them. The eight
-buffers are fed through one BUFx24 bank buffer from the trunk, in the
-quadrant buffers' place, so that the macro pins lead the flops by about
-one tree stage. The register files need
-30 ps of lead at FF for their 50 ps hold requirement.
+The 48 word gates of the Farrow history register file and the 16 entry
+gates of the output FIFO share their address decoders and stand side by
+side. Each of them drives the leaf buffers of its own tree directly (ICGx3
+to ICGx5, sized for 64 ps at SS), without the root buffer and the
+double-spaced root net that the tree builder gives other gated trees, so
+that the cluster of gates leaves the router room (``flow/cts_post.tcl``).
 
 Clock-path transitions are limited to 80 ps in both modes, a tenth of the
 functional period (``set_max_transition -clock_path`` in the constraints).
-Sign-off holds every register's clock pin to 60 ps at TT as well, and the
-tree is built to 55 ps at SS at the flops on the base layout, before any
-repair. The constraints are read again with the tree built, so that port
-budgets count from the mean clock arrival, and the tree meets the port
-skew limit of 5% of the period (40.7 ps) as built. The project's clock-tree
-check holds the skew over all flop clock pins to 50 ps and the largest
-insertion delay to 340 ps at SS on the final extraction
-(``check-clock-tree``). The tree's state by run is in runs/clock-220.rst.
+The tree's sinks see about 40 ps at SS. The clock port is buffered at its
+pin, each macro buffer is a BUFx12f, each register-file gate is sized up the
+ICG range until its output is within 64 ps at SS (ICGx8DC, about 55 ps into
+the pin), and after the tree is built every
+clock driver whose load pins exceed 64 ps at SS on estimated wires is sized
+up, which leaves a fifth of the limit for extraction. Sign-off holds every
+register's clock pin to 60 ps at TT as well. On the routed layout, the
+second and third ECO rounds move a register clock pin over 60 ps at SS onto
+the nearest clock buffer of its own net within 20 um, and give the loads of
+a clock net over 80 ps at SS a BUFx12f of their own (``flow/eco_clock.tcl``).
+
+The ECO does not move port registers' clocks: the tree meets the port skew
+limit of 5% of the period (40.7 ps) as built (run fold-220's base layout:
+33.8 ps at SS, 25.1 ps at TT and 20.5 ps at FF in sign-off).
 
 Power
 -----
