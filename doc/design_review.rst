@@ -615,12 +615,13 @@ before the work, and gave these findings.
      - ``make unit``: the history test fails on
        ``tests/cases/mutant_history_port1_held.patch`` (FAIL cycle 89).
 
-Review of release 1.2's plan and of release 1.1
------------------------------------------------
+Review of the designed clock tree's plan and of release 1.1
+-----------------------------------------------------------
 
-Release 1.2 replaces the tree builder's clock tree with a designed one
-(runs/clock-220.rst). The plan for it, release 1.1 itself and the first
-trials of the new tree gave these findings.
+A designed clock tree in place of the tree builder's was planned for
+release 1.2 (runs/clock-220.rst) and is deferred: its scripts run at commit
+c1ef62b and are not in main's build. The plan for it, release 1.1 itself
+and the first trials of the new tree gave these findings.
 
 .. list-table::
    :header-rows: 1
@@ -726,3 +727,39 @@ trials of the new tree gave these findings.
        update before each measurement.
      - Trial d: the session and a new session read the same insertion
        delay (246.4/276.7/341.7 ps at SS).
+
+Review of release 1.2
+---------------------
+
+Release 1.2 is to be release 1.1's layout, rebuilt by main's flow, with
+the scan enable timed in sign-off (runs/scan-220.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - No.
+     - Finding and failing case
+     - Fix
+     - Covered by
+   * - 58
+     - Scan enable untimed in sign-off. The functional mode held
+       ``scan_en`` at 0 and the shift mode at 1 by case analysis, so no
+       sign-off mode timed its 400 ps input budget or its paths to the
+       14,147 scan flops' SE pins and the 174 clock gates' test enables. A
+       stuck-at pattern lowers ``scan_en`` for one capture edge: a branch
+       that arrives late at SS or early at FF loads SI for D, or the
+       reverse, and no sign-off figure showed it. The hand-off views
+       carried the same gap.
+     - The shift mode leaves ``scan_en`` free, so its rise and fall are
+       timed on the 5.0 ns test clock with the 400 ps budget for setup and
+       0 ps for hold. The views add a shift-mode timing model at each
+       corner, and the shift-mode SDC times ``scan_en``.
+     - ``check-scan-enable`` (every pin that ``scan_en`` reaches has a
+       setup check at SS and a hold check at FF in some sign-off mode, with
+       no negative slack); ``test-scan-enable`` fails it on the constraints
+       as they were (``tests/cases/scan_en_held.sdc``): on the rebuild's
+       floorplan database all 14,321 pins were untimed in both modes, and
+       with main's constraints all were timed in the shift mode
+       (runs/scan-220.rst). Sign-off's shift mode on the routed layout is
+       not run yet.

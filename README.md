@@ -20,12 +20,20 @@ and the routed-database ECO no longer moves port registers' clocks
 (runs/fold-220.rst). Release 1.0 is commit 3f457f7 (run tw-220-eco2).
 Each release builds from its commit (doc/release.rst).
 
-Main is on its way to release 1.2, whose clock tree is designed rather than
-left to the tree builder (issue 23, runs/clock-220.rst): the tree stage now
-builds a six-level H-tree with per-cluster clones of the region gates by
-script (`flow/clock_tree.tcl`). It has been judged at the tree stage only
-and is not routed yet, so `make signoff` on main does not give a signed-off
-layout; release 1.1 builds from commit dcac94a.
+Main is on its way to release 1.2: release 1.1's layout with the scan
+enable timed in sign-off (issue 29, runs/scan-220.rst). The constraints'
+shift mode now leaves `scan_en` free, so sign-off times its 400 ps input
+budget and its paths to every scan flop's SE pin and every clock gate's
+test enable on the 5.0 ns test clock; before, no sign-off mode timed them.
+The own check `check-scan-enable` fails where such a pin is timed in no
+mode, and `make views` now also writes a shift-mode timing model at each
+corner. Main's tree stage is release 1.1's again, since the designed clock
+tree (issue 23, runs/clock-220.rst) is deferred; its script
+(`flow/clock_tree.tcl`) stays in the tree outside the build and runs with
+the tree stage of commit c1ef62b. The layout has not yet been rebuilt and
+signed off with the new constraints, and `views/` still holds release
+1.1's views, so `make signoff` on main fails sign-off's `rebuilt` check
+until they are rebuilt and committed.
 
 <img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
@@ -77,24 +85,18 @@ files' lead and the tree's power. The design review table
 
 Open:
 
-- Release 1.2's clock tree (issue 23). At the tree stage of trial e the
-  skew is 58.9 ps and the largest insertion delay 305.9 ps at SS on the
-  placement estimate; at global route (no overflow) they are 112.2 and
-  372.0 ps, against 50 and 340 ps on the final extraction. The cause is
-  the interleaved history-word gates, whose long gate nets from the
-  decoder across the register file bring their flops 79.2 ps late at SS.
-  Trial g, with the register files behind a bank from the trunk, reads
-  93.9 ps of skew and 352.9 ps at global route, port skew 37.2 ps, and a
-  register-file lead of 20.0 ps at FF (30 ps needed); the tree's power at
-  global route on mapped sign-off activity is 7.21 mW (target 7.0 on the
-  signed-off layout; release 1.1: 11.11). Not routed yet
-  (runs/clock-220.rst). Release 1.1's tree,
-  measured on its rebuilt base layout, has 101.3 ps of skew and insertion
-  delays of 321.0 to 422.2 ps at SS behind 45 delay buffers.
-- Release 1.1 was rebuilt from an empty build folder in a fresh clone with
-  `make eco`, and its final extraction reads release 1.1's clock figures
-  exactly; its DEF, netlist and GDS were not compared byte for byte, since
-  no earlier build was at hand (runs/clock-220.rst).
+- Release 1.2 (issue 29): the rebuild of release 1.1's layout by main's
+  flow from an empty build folder in one call (run scan-220), its sign-off
+  with `scan_en` timed, the views and the release run
+  (runs/scan-220.rst says how far the run came).
+- The designed clock tree (issue 23), deferred. At global route trial g
+  reads 93.9 ps of skew and 352.9 ps of insertion delay at SS, against
+  its targets of 50 and 340 ps on the final extraction, a register-file
+  lead of 20.0 ps at FF (30 needed) and 7.21 mW of tree power (target
+  7.0); not routed (runs/clock-220.rst). Release 1.1's tree, which main
+  builds, has 101.5 ps of skew and insertion delays of 321.3 to 422.8 ps
+  at SS on its final extraction, so `check-clock-tree` fails on it and is
+  not among the own checks.
 - Mutant survivors in sign-off's default draw (28 of 30 and 18 of 20
   caught). A register-file write gate's enable stuck at 1 changes only
   clock power, and the held-open copy of `make equiv`'s RAM proof catches
