@@ -259,7 +259,10 @@ buffers and 3.535 mW of gates, 7.21 mW in all (``make tree-power``).
 Open
 ----
 
-The tree is not yet routed, and these stand against the targets:
+The designed tree is deferred and not in main's build: main's tree stage is
+release 1.1's again, and ``flow/clock_tree.tcl`` runs with the tree stage
+of commit c1ef62b. The tree is not routed, and these stand against the
+targets:
 
 - The interleaved history word gates' nets, from the decoder across the
   register file, bring their flops 79.2 ps late at SS at global route
