@@ -760,6 +760,8 @@ the scan enable timed in sign-off (runs/scan-220.rst).
        no negative slack); ``test-scan-enable`` fails it on the constraints
        as they were (``tests/cases/scan_en_held.sdc``): on the rebuild's
        floorplan database all 14,321 pins were untimed in both modes, and
-       with main's constraints all were timed in the shift mode
-       (runs/scan-220.rst). Sign-off's shift mode on the routed layout is
-       not run yet.
+       with main's constraints all were timed in the shift mode. On the
+       rebuild's routed base layout the check passes (worst setup
+       +3,330.7 ps at SS, worst hold +67.2 ps at FF), and fails on the
+       constraints as they were (runs/scan-220.rst). Sign-off of the final
+       layout is not run yet.

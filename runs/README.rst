@@ -297,12 +297,12 @@ estimate.
      - `clock-220.rst <clock-220.rst>`_
    * - scan-220
      - 220.32 x 108.0
-     - main's flow (release 1.1's tree stage) from an empty build folder in a fresh clone of 8121cdf (``make eco``), for release 1.2 with ``scan_en`` timed in sign-off; base detailed routing under way when this record was written, ECO rounds and sign-off not run yet
+     - main's flow (release 1.1's tree stage) from an empty build folder in a fresh clone of 8121cdf (``make eco``), for release 1.2 with ``scan_en`` timed in sign-off; base layout routed (0 router markers) and its sign-off slack group equal to fold-220's base; ECO rounds under way when this record was written
      - +10.11 after the clock tree step; -35.88 at global route (one endpoint), as fold-220
      - -35.88 at global route
      - +8.01 after the clock tree step; +8.03 at global route
      - as fold-220
-     - not routed yet
+     - base layout: 0 router markers
      - as fold-220
      - `scan-220.rst <scan-220.rst>`_
 

@@ -71,8 +71,51 @@ the flow buffers ``scan_en``:
 
 The pins are 14,147 SDFH SE pins and 174 ICG SE pins, all on the port's
 own net at that stage, whose 14,321 loads give the setup miss; the flow
-buffers the net in placement. The figures of the routed layout are still
-to come.
+buffers the net in placement.
+
+On the rebuild's routed base layout (``base/6_final.odb`` with its final
+extraction, tree propagated), before any ECO round, ``make -f
+scripts/checks.mk check-scan-enable`` and ``test-scan-enable``:
+
+.. code-block:: text
+
+   constraints as before (tests/cases/scan_en_held.sdc):
+   scan_enable: shift at SS: no setup check on any of the 14321 pins
+   scan_enable: shift at FF: no hold check on any of the 14321 pins
+   FAIL: 14321 of 14321 scan enable pins have no setup check in any sign-off mode (func shift), ...
+
+   constraints of main:
+   scan_enable: func at SS: scan_en reaches 14321 pins through 488 buffers and inverters: 14147 SDFH/SE, 158 ICG/SE, 8 ICGx6p67DC/SE, 8 ICGx8DC/SE
+   scan_enable: func at SS: no setup check on any of the 14321 pins
+   scan_enable: func at FF: no hold check on any of the 14321 pins
+   scan_enable: shift at SS: setup timed on 14321 of 14321 pins, worst 3330.7 ps at tap_ram[0].u_ram/u_write_gate/u_icg/SE
+   scan_enable: shift at FF: hold timed on 14321 of 14321 pins, worst 67.2 ps at u_farrow/u_history/word_write[33].stored[24]$_DFFE_PP_/SE
+   scan_enable: PASS
+
+The worst setup path runs from the 400 ps input delay (at the mean
+register arrival, 381.4 ps at SS) through ``input625`` and eight
+placement buffers of the enable tree (BUFx2 to BUFx5, up to 222.6 ps of
+slew) to the register-file write gate of ``tap_ram[0]``, arriving at
+1,715.7 ps against 5,046.3 ps required. The worst hold path reaches a
+history word flop through ``input625`` and one BUFx2 at 326.1 ps at FF,
+against 258.9 ps required (clock at 246.6 ps, 8 ps uncertainty, 4.3 ps
+hold time).
+
+Sign-off's slack group on the same base layout (``signoff run --only
+slack`` with a copy of the configuration whose files name the base
+variant's database, GDS and netlist) reads exactly fold-220's base layout
+(runs/fold-220.rst) in the functional mode: setup -37.748 ps at SS on
+``stage[4].u_stage/sum[19]`` (5 endpoints), hold -2.31 ps at FF on the
+history word's SI pin (3 endpoints), which the ECO rounds repair. The shift
+mode now has 43,241 endpoints, the functional mode's 28,920 and the
+14,321 scan enable pins, and its worst setup slack at SS is +3.331 ns on
+the path to ``tap_ram[0]``'s write gate above (release 1.1's shift mode:
++4.19 ns); its hold misses are the functional mode's three:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.00231 ns (at least 0), u_farrow/difference_r[7]$_DFF_P_/QN to u_farrow/u_history/word_write[42].stored[22]$_DFFE_PP_/SI; 3 of 43241 endpoints miss, by 0.005654 ns in all
+   setup_slack_shift_SS_ns 3.330658  setup_slack_shift_TT_ns 3.712559  setup_slack_shift_FF_ns 3.905029
 
 ``signoff run signoff/pasilla_chz.toml --early`` on the rebuild's
 ``3_3_place_gp.odb`` with main's constraints: lock, placement, exceptions,
@@ -106,9 +149,9 @@ The flow's own figures equal fold-220's (runs/fold-220.rst): worst slack
 +10.11 ps (setup) and +8.01 ps (hold) after the tree stage, and at global
 route +3.05 ps before the second repair and -35.88 ps at one endpoint with
 hold at +8.03 ps after it. Synthesis took about 6 minutes in all. Detailed routing of the base run
-started at 18:50 and was in its fourth pass at 21:40 (38,801 markers after
-pass 0, 9,595 after pass 1, 7,803 after pass 2), about twice release 1.1's
-1 h 18 min on the machine of that build.
+took 3 h 10 min (18:47 to 21:57; 38,801 markers after pass 0, 9,595 after
+pass 1, 7,803 after pass 2, 0 at the end), against release 1.1's 1 h 18 min
+on the machine of that build, and the base run's GDS was written at 22:08.
 
 CI rehearsal
 ------------
@@ -119,8 +162,11 @@ CI rehearsal
 Not run yet
 -----------
 
-The ECO rounds, the final layout's sign-off in ``func`` and ``shift`` at
-SS, TT and FF, ``check-scan-enable`` on the final extraction before and
-after the change, the port slacks of ``scan_en``, the views, the
-comparison of the final GDS and netlist with release 1.1's checksums
-(doc/release.rst), and the release run.
+The base run ended at 21:58 with 0 router markers, and the first ECO round
+started at 22:08; the ECO rounds had not ended when this record was
+written. Not run yet: the final layout's whole sign-off in ``func`` and
+``shift`` at SS, TT and FF, ``check-scan-enable`` on the final extraction,
+the port slacks of ``scan_en``, the views, the comparison of the final GDS
+and netlist with release 1.1's checksums (doc/release.rst), and the release
+run. The record check will need a new ``runs/signoff.csv``, since the shift
+mode's setup slack moves from +4.19 ns to about +3.33 ns.

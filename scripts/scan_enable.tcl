@@ -229,7 +229,7 @@ set kinds [dict create]
 foreach entry $enable_pins {
   set kind [lindex $entry 1]
   regsub {_ASAP7_75t_[LRS]+} $kind {} kind
-  regsub {x[0-9a-z]+/} $kind {/} kind
+  regsub {x[0-9a-zA-Z]+/} $kind {/} kind
   dict incr kinds $kind
 }
 say "$mode at $corner: scan_en reaches [llength $enable_pins] pins through $buffers buffers and inverters: [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "]"
