@@ -30,10 +30,14 @@ mode, and `make views` now also writes a shift-mode timing model at each
 corner. Main's tree stage is release 1.1's again, since the designed clock
 tree (issue 23, runs/clock-220.rst) is deferred; its script
 (`flow/clock_tree.tcl`) stays in the tree outside the build and runs with
-the tree stage of commit c1ef62b. The layout has not yet been rebuilt and
-signed off with the new constraints, and `views/` still holds release
-1.1's views, so `make signoff` on main fails sign-off's `rebuilt` check
-until they are rebuilt and committed.
+the tree stage of commit c1ef62b. The rebuild of the layout by main's
+flow (run scan-220) has routed its base layout, whose sign-off slack
+figures equal release 1.1's base run's and on which `check-scan-enable`
+passes (worst setup +3,330.7 ps at SS and hold +67.2 ps at FF on the scan
+enable's paths), but its ECO rounds, sign-off, views and release run are
+not done. `views/` still holds release 1.1's views, so `make signoff` on
+main fails sign-off's `rebuilt` check until they are rebuilt and
+committed.
 
 <img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
