@@ -156,8 +156,8 @@ on the machine of that build, and the base run's GDS was written at 22:08.
 CI rehearsal
 ------------
 
-``.ci/run`` in a fresh clone of commit f321e23 with ``HOME`` unset and
-``FLOW_CORES=6``: 6 passed, 0 failed.
+``.ci/run`` in fresh clones of commits f321e23 and b262412 with ``HOME``
+unset and ``FLOW_CORES=6``: 6 passed, 0 failed, each time.
 
 Not run yet
 -----------
