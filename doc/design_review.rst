@@ -731,8 +731,8 @@ and the first trials of the new tree gave these findings.
 Review of release 1.2
 ---------------------
 
-Release 1.2 is to be release 1.1's layout, rebuilt by main's flow, with
-the scan enable timed in sign-off (runs/scan-220.rst).
+Release 1.2 is release 1.1's layout, rebuilt by main's flow, with the
+scan enable timed in sign-off (runs/scan-220.rst).
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +761,8 @@ the scan enable timed in sign-off (runs/scan-220.rst).
        as they were (``tests/cases/scan_en_held.sdc``): on the rebuild's
        floorplan database all 14,321 pins were untimed in both modes, and
        with main's constraints all were timed in the shift mode. On the
-       rebuild's routed base layout the check passes (worst setup
-       +3,330.7 ps at SS, worst hold +67.2 ps at FF), and fails on the
-       constraints as they were (runs/scan-220.rst). Sign-off of the final
-       layout is not run yet.
+       rebuild's final layout (run scan-220) the check passes (worst setup
+       +3,330.8 ps at SS, worst hold +66.4 ps at FF), and fails on the
+       constraints as they were; sign-off's record run on it passes, with
+       the shift mode's setup at +3.331 ns at SS on the scan enable's path
+       (runs/scan-220.rst).

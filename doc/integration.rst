@@ -16,7 +16,11 @@ fold-220's routed layout after the three rounds of the routed-database ECO
 sign-off, the views and the trial top read. Cell counts come from
 ``scripts/cell_counts.tcl`` and port slacks from ``scripts/port_slacks.tcl``
 on its final database, and the latest registers from its clock-tree report.
-The rest come from its sign-off run and its views.
+The rest come from its sign-off run and its views. Release 1.2's layout is
+run scan-220, the same layout rebuilt by the flow from an empty build
+folder: its final netlist, LEF, functional-mode models and SDC are
+byte-identical to fold-220-nostep's, and its port slacks equal the ones
+below. The ``scan_en`` row and the shift-mode models are scan-220's.
 
 Size
 ----
@@ -47,8 +51,8 @@ Hand-off views
 --------------
 
 Every view is written from the same routed database of the block, by ``make
-views`` (``flow/views.tcl`` once per corner and ``scripts/mode_sdc.tcl``
-once per mode, each in a session of its own).
+views`` (``flow/views.tcl`` once per corner and mode, and
+``scripts/mode_sdc.tcl`` once per mode, each in a session of its own).
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +74,10 @@ once per mode, each in a session of its own).
      - Timing model of the functional mode at each corner: setup and hold
        arcs of every input, clock-to-output arcs of every output, and the
        clock-tree path of ``clk``
+   * - ``pasilla_chz_shift_SS.lib``, ``pasilla_chz_shift_TT.lib``,
+       ``pasilla_chz_shift_FF.lib``
+     - Timing model of the shift mode at each corner: the same arcs, and
+       the setup and hold arcs of ``scan_en``
    * - ``pasilla_chz.v``
      - Final netlist with the scan chains stitched, including taps, decap
        and fill
@@ -102,8 +110,8 @@ fold-220-nostep, both on ``scan_in[0]``, by ``scripts/port_slacks.tcl`` with
 Timing model
 ~~~~~~~~~~~~
 
-Each Liberty is written at one corner in a session of its own, from the
-functional constraints without the port drivers, so that the arcs start at an
+Each Liberty is written at one corner and in one mode in a session of its
+own, from that mode's constraints without the port drivers, so that the arcs start at an
 ideal edge on ``clk`` and contain no driving cell. The clock pin carries the
 earliest and the latest clock arrival at the block's registers as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and the library's
@@ -141,8 +149,11 @@ The tree as built clocks every port register within the specification's
 port skew limit. Sign-off reads the worst at 34.8 ps from the mean at SS,
 25.2 ps at TT and 20.6 ps at FF.
 
-The model is of the functional mode only, so ``scan_en`` has no arc. Time the
-shift mode flat, from the netlist, the SPEF and ``pasilla_chz_shift.sdc``.
+The functional model holds ``scan_en`` at 0, so it gives ``scan_en`` no
+arc. The shift model leaves it free and gives its setup and hold arcs
+against ``clk``: time the shift mode at the top level with it, or flat, from
+the netlist, the SPEF and ``pasilla_chz_shift.sdc``, which times
+``scan_en`` too.
 
 Outline and pins
 ----------------
@@ -246,10 +257,13 @@ The block has one clock port, ``clk``, and one clock domain.
    * - ``shift``
      - 200 MHz
      - 5.0 ns
-     - Held at 1
+     - Timed: 400 ps input budget, low for the capture edge
 
 ``scan_en`` is the scan enable of every flop and the test enable of every
-clock gate, so it must be held at 0 in functional operation. The block's clock
+clock gate, so it must be held at 0 in functional operation. In a test
+pattern it is high while the chains shift and low for the capture edge, all
+on the 200 MHz clock, and the shift mode times both of its edges to every
+SE pin and test enable. The block's clock
 tree starts at the ``clk`` pin on the south edge. Timing is signed off in both
 modes at SS (0.63 V, 100 C), TT and FF, with 5% on-chip variation, 25 ps of
 setup uncertainty and 8 ps of hold uncertainty. The clock pin's load is
@@ -282,8 +296,9 @@ Scan
 ----
 
 Every flop is a scan flop on one of eight chains, from ``scan_in[i]`` to
-``scan_out[i]``, shifted at 200 MHz with ``scan_en`` at 1. Time the shift mode
-with ``pasilla_chz_shift.sdc``.
+``scan_out[i]``, shifted at 200 MHz with ``scan_en`` at 1 and captured
+with ``scan_en`` at 0 on the same clock. Time the shift mode with the shift
+models or with ``pasilla_chz_shift.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +350,12 @@ every output drives 10 fF. The minimum delay is 0 on every port.
      - 388.8 ps
      - 150.1 ps
      - 8.7 ps
+   * - ``scan_en``
+     - 400 ps
+     -
+     - 4,575 ps in ``shift``
+     - 3,330.8 ps in ``shift``
+     - 66.4 ps in ``shift``
    * - ``m_axis_*``
      -
      - 370 ps
@@ -351,7 +372,12 @@ every output drives 10 fF. The minimum delay is 0 on every port.
 The time left inside is the period less the budget and the 25 ps setup
 uncertainty. The slacks are those of the block's worst port path in each
 group, timed flat in the functional mode on the run's extraction with the
-block's SDC. The 530 ps on ``s_axis_*`` (65% of the period) is large because
+block's SDC. The functional mode holds ``scan_en`` at 0, so its row gives
+the shift mode on the 5.0 ns clock: the worst setup path ends at the test
+enable of ``tap_ram[0]``'s write gate and the worst hold path at the SE pin
+of a Farrow history word flop (run scan-220, ``scripts/port_slacks.tcl``
+with ``PORT_SLACK_MODE=shift``). In the shift mode the other groups' hold
+slacks at FF equal their functional ones. The 530 ps on ``s_axis_*`` (65% of the period) is large because
 the down-converter drives the stream from its last rounding stage without a
 register to save latency. The block therefore captures the stream in
 registers at its west edge and drives ``m_axis_*`` from an output register at

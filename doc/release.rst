@@ -13,6 +13,11 @@ named by its commit.
      - Date
      - Layout run
      - Release sign-off
+   * - 1.2
+     - the commit that adds this row
+     - 2026-12-28
+     - scan-220 (variant ``eco3``)
+     - record run SIGNOFF PASS, 28 groups pass
    * - 1.1
      - dcac94a
      - 2026-12-27
@@ -28,6 +33,116 @@ To build an earlier release, check out its commit in a clone of its own
 (``git checkout 3f457f7`` for release 1.0) and run the same make commands
 as on main, for example ``make signoff`` for the whole flow, the views and
 sign-off.
+
+Release 1.2
+-----------
+
+Release 1.2 of Pasilla-CHZ is the commit that adds these notes: release 1.1's layout,
+rebuilt by the flow from an empty build folder, signed off with the scan
+enable timed, and the views written from it (run scan-220,
+runs/scan-220.rst). It keeps every target of release 1.1, and the RTL is
+release 1.1's.
+
+* The shift mode of the constraints leaves ``scan_en`` free, so sign-off
+  times its rise and fall on the 5.0 ns test clock, with its 400 ps input
+  budget for setup and 0 ps for hold, to every scan flop's SE pin and every
+  clock gate's test enable. Before, the functional mode held it at 0 and
+  the shift mode at 1, so no sign-off mode timed it (issue 29). Worst
+  slacks: +3,330.8 ps for setup at SS (the write gate of ``tap_ram[0]``)
+  and +66.4 ps for hold at FF (a Farrow history word flop).
+* The own check ``check-scan-enable`` fails unless every pin that
+  ``scan_en`` reaches is timed for setup at SS and for hold at FF in some
+  sign-off mode with no negative slack; on the constraints as they were it
+  fails with all 14,321 pins untimed.
+* The hand-off views add a shift-mode timing model at each corner
+  (``pasilla_chz_shift_SS.lib``, ``_TT`` and ``_FF``) with ``scan_en``'s
+  setup and hold arcs, and the shift-mode SDC times ``scan_en``. The
+  integration notes' port budget table has a ``scan_en`` row.
+* The flow built the layout in one folder from an empty start (``make
+  eco``, then the views): its final netlist and its LEF, functional-mode
+  Liberty and functional-mode SDC views are byte-identical to release
+  1.1's, and sign-off's 16 recorded figures equal release 1.1's apart from
+  the timed endpoints (72,259, with the 14,321 scan enable pins) and the
+  exceptions (1, since the shift mode's case analysis is gone).
+* The designed clock tree once planned for this release is deferred;
+  main's tree stage is release 1.1's, and the designed tree's script stays
+  in the tree outside the build (it runs at commit c1ef62b).
+
+Sign-off's record run, the own checks and the release run read variant
+``eco3`` of scan-220's build.
+
+Figures
+~~~~~~~
+
+The figures of release 1.1 (below) stand for release 1.2, apart from
+these, all from the record run on scan-220 and its own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item (specification's limit)
+     - Limit
+     - scan-220
+   * - Setup, shift mode
+     - 200 MHz
+     - +3.331 ns at SS, +3.713 ns at TT, +3.905 ns at FF, on the scan
+       enable's path to ``tap_ram[0]``'s write gate
+   * - Scan enable
+     - 400 ps input budget, minimum delay 0
+     - setup +3,330.8 ps at SS and hold +66.4 ps at FF over all 14,321
+       pins (14,147 scan flop SE pins and 174 clock gate test enables,
+       through 488 buffers)
+   * - Timed endpoints
+     -
+     - 72,259 (release 1.1: 57,938)
+
+The project's own checks that had ended when these notes were written
+pass with release 1.1's figures (register-file read slack +330.7 ps at SS,
+register-file area 14.8%, SLVT share 22.16%, register-file clock lead at
+least 34.6 ps at FF and 58.3 ps at SS, clock-path transition at most
+76.4 ps at SS, utilization 58.3%), and ``check-scan-enable`` passes
+(runs/scan-220.rst).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes every view from the final database of variant
+``eco3``. The committed views were rebuilt from it, and the record run's
+``rebuilt`` check found each equal to the one built. The built GDS, netlist
+and SPEF:
+
+.. code-block:: text
+
+   ad879b2a5ee0c1b067e107cf864ac291e37b9912640aefd8c3b05904367ba447  142943416  pasilla_chz.gds
+   5c6d88e75bb31aef52d4b9ed46d59d700fffdc6e5466dc940fbe5bc338622836   22237874  pasilla_chz.v
+   ef3242535c1869f2c6fba7a1e5d3e0ae1bbc96149a5016cc77452a3ecf1627f0  157442263  pasilla_chz.spef
+
+The netlist's checksum is release 1.1's. The GDS and the SPEF carry their
+date of writing in their headers, so their checksums differ from release
+1.1's at the same sizes. The committed views:
+
+.. code-block:: text
+
+   84bf30b76d3121c6ed8e918c22edc3b5017035536e491a57dd5d58bb6c20ff64  pasilla_chz.lef
+   9808ca5e85493c34ca4cb21b4e2e11197217075085028b70721c3e8ab35bb394  pasilla_chz_SS.lib
+   95a8cef2003cee6aee80484cbee5e16646a67d1375e3c965c643c5b35eb3c1c3  pasilla_chz_TT.lib
+   6bcf062f511c8d8d5223a3c49ede93e3f2a94905f4bf364e2ade6efba55d3a28  pasilla_chz_FF.lib
+   72ee2cde6f7e4eef965906800b7c345f35fd75ba3eafd6dc3c7ed65697cdba63  pasilla_chz_shift_SS.lib
+   4ca2acedb88448bf37456038ea211ec70518e2f92103aba22d47219173de91b4  pasilla_chz_shift_TT.lib
+   83108d0496c6792b572e912477f593f4d67e683f2378c3ede74bca285d3eaf56  pasilla_chz_shift_FF.lib
+   1c6ca6ac11911b591fba2e970522f82629b1f4869bd029ccfe42b526b5eb4d89  pasilla_chz_func.sdc
+   6134831b09c8f5b63de26d58c6ce53b3ddf0f7ee14cf283799929b97e422d77c  pasilla_chz_shift.sdc
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` runs the flow, the three ECO rounds, the views, a whole
+``signoff run`` and the own checks. Release 1.2's layout was built by
+``make eco`` from an empty build folder in a fresh clone (base run 4 h 33 min
+to its GDS, detailed routing 3 h 10 min of it, and the ECO rounds 89, 82 and 5
+minutes, on 2.0 GHz cores with eight threads); the views, sign-off and own
+checks were then run one after the other in the same clone.
 
 Release 1.1
 -----------

@@ -297,13 +297,13 @@ estimate.
      - `clock-220.rst <clock-220.rst>`_
    * - scan-220
      - 220.32 x 108.0
-     - main's flow (release 1.1's tree stage) from an empty build folder in a fresh clone of 8121cdf (``make eco``), for release 1.2 with ``scan_en`` timed in sign-off; base layout routed (0 router markers) and its sign-off slack group equal to fold-220's base; ECO rounds under way when this record was written
-     - +10.11 after the clock tree step; -35.88 at global route (one endpoint), as fold-220
-     - -35.88 at global route
-     - +8.01 after the clock tree step; +8.03 at global route
+     - main's flow (release 1.1's tree stage) from an empty build folder in a fresh clone of 8121cdf (``make eco``), for release 1.2 with ``scan_en`` timed in sign-off; the final netlist equals release 1.1's (fold-220-nostep); record run SIGNOFF PASS
+     - round 3 +7.27 on round 2's extraction, as fold-220-nostep; +7.27 at sign-off; shift mode +3,331 on the scan enable
+     - 0 at sign-off
+     - +7.12 on round 2's extraction; +7.1 at sign-off (FF); scan enable +66.4 at FF
      - as fold-220
-     - base layout: 0 router markers
-     - as fold-220
+     - round 1 178 markers, round 2 0 after 8 passes, round 3 not routed (nothing changed); sign-off drc passes
+     - 12,690 um^2 of cells, 58.3%; release 1.2
      - `scan-220.rst <scan-220.rst>`_
 
    * - hist-220

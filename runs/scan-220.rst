@@ -1,9 +1,10 @@
-scan-220: scan enable timed in sign-off (release 1.2, in progress)
-==================================================================
+scan-220: scan enable timed in sign-off (release 1.2)
+=====================================================
 
-Release 1.2 is to be release 1.1's layout, built by main's flow, signed off
-with the scan enable timed (issue 29). This record says what changed, what
-was measured, and how far the rebuild came.
+Release 1.2 is release 1.1's layout, rebuilt by main's flow from an empty
+build folder, signed off with the scan enable timed (issue 29). This record
+says what changed, what was measured before and after the change, and what
+the rebuild gave.
 
 The gap
 -------
@@ -47,8 +48,8 @@ Changes
   ``cts_pre.tcl``, ``cts_post.tcl`` and ``grt_pre.tcl`` as at dcac94a),
   since the designed tree is deferred.
 
-Measured so far
----------------
+Before and after the change
+---------------------------
 
 The check on the floorplan database of the rebuild below
 (``2_3_floorplan_tapcell.odb``, placement estimate, ideal clocks), before
@@ -153,20 +154,173 @@ took 3 h 10 min (18:47 to 21:57; 38,801 markers after pass 0, 9,595 after
 pass 1, 7,803 after pass 2, 0 at the end), against release 1.1's 1 h 18 min
 on the machine of that build, and the base run's GDS was written at 22:08.
 
+The ECO rounds
+~~~~~~~~~~~~~~
+
+The base run's first ECO round was stopped by the end of a session at
+23:17, and ``make eco FLOW_CORES=8`` in the same folder, after ``git pull``
+of commits that change no flow input, ran it again from its start at 23:48
+(it wrote the base run's GDS again first, 20 s). Each round repeated
+fold-220-nostep's log figures (runs/fold-220.rst):
+
+.. code-block:: text
+
+   round 1 (flow/eco.tcl)
+   [INFO FLW-0950] routed database: setup -37.75 ps, hold -2.31 ps, 15 slew and 0 capacitance violations
+   [INFO FLW-0951] 49 new cells, 2 resized, 0 moved
+   [INFO FLW-0961] 103 nets rerouted (99 changed, 4 for DRT-1231), 2 routing attempts, 32 detailed routing passes, 178 markers at the end
+   round 2 (flow/eco2.tcl)
+   [INFO FLW-0950] first round's routed database, extracted with cut resistances: setup 0.73 ps, hold 8.00 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0950] repair pass 2, 6 changed nets with their wire capacitance: setup 7.16 ps, hold 5.70 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0975] 1 rounds, 2001 nets rerouted, 0 markers, run time 4961 s
+   round 3 (flow/eco2.tcl, variant eco3)
+   [INFO FLW-0950] first round's routed database, extracted with cut resistances: setup 7.27 ps, hold 7.12 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0939] round 1: no net changed and no marker, detailed routing skipped
+   [INFO FLW-0975] 0 rounds, 0 nets rerouted, 0 markers, run time 310 s
+
+Round 2's markers per pass were 9,139 after pass 0, then 995, 587, 54, 9,
+5, 5 and 0, as in fold-220-nostep. The rounds took 89, 82 and 5 minutes
+(round 3 skips detailed routing when nothing changed, where release 1.1's
+build spent 18 minutes on a pass), and the final GDS was written at
+03:00. The first 20 digits of the SHA-1 of each database:
+
+.. code-block:: text
+
+   base/5_route.odb   72c04ccbd39221c25b7c
+   base/6_final.odb   825cc23d11af3935c17a
+   eco/5_route.odb    048ffb02a3b25920991d
+   eco2/5_route.odb   42d569efacfe365f4d22
+   eco3/6_final.odb   e590f4d1f462bdd1e59e  (equal to eco3/5_route.odb)
+
+The final layout
+----------------
+
+The views
+~~~~~~~~~
+
+The eight sessions of ``make write-views`` on variant ``eco3``, run with the
+same commands and environment, the functional SS session first (it writes
+the netlist, LEF and SPEF) and the other five corner and mode sessions and
+then the two mode SDC sessions side by side. Against release 1.1's views
+(doc/release.rst):
+
+.. code-block:: text
+
+   pasilla_chz.v     5c6d88e75bb31aef52d4b9ed46d59d700fffdc6e5466dc940fbe5bc338622836  equal to release 1.1's
+   pasilla_chz.lef   84bf30b76d3121c6ed8e918c22edc3b5017035536e491a57dd5d58bb6c20ff64  equal
+   pasilla_chz_SS.lib, _TT.lib, _FF.lib, pasilla_chz_func.sdc                           equal byte for byte
+   pasilla_chz.gds   ad879b2a5ee0c1b067e107cf864ac291e37b9912640aefd8c3b05904367ba447  142,943,416 bytes, as release 1.1's
+   pasilla_chz.spef  ef3242535c1869f2c6fba7a1e5d3e0ae1bbc96149a5016cc77452a3ecf1627f0  157,442,263 bytes, as release 1.1's
+
+The GDS's library and structure headers carry the date of writing
+(2026-12-28 03:00:50), and the SPEF's header its date, so their checksums
+differ from release 1.1's; release 1.1's GDS is not on this machine, so the
+two GDS files were not compared past their size and checksum.
+
+The shift-mode SDC changes in two ways: it no longer holds ``scan_en`` at
+1, and its port delays count from the same reference register as the
+functional mode's (``u_config/entry[3]...``, the register nearest the mean
+arrival of 355.8 ps at SS). Release 1.1's shift SDC counted them from a
+Farrow history register (``u_select2/select1[38]``): with ``scan_en`` held
+at 1, OpenSTA passes no rising edge through a clock gate whose test enable
+is held at 1, so the gated registers had no clock arrival in that session
+and the mean was taken over the others. The new shift models give
+``scan_en`` setup arcs of 751.8 ps (rise) and 661.9 ps (fall) and hold arcs
+of 202.5 and 227.7 ps at SS, against an ideal edge at ``clk``.
+
+Scan enable and port slacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f scripts/checks.mk check-scan-enable`` on variant ``eco3`` with
+its final extraction:
+
+.. code-block:: text
+
+   scan_enable: shift at SS: scan_en reaches 14321 pins through 488 buffers and inverters: 14147 SDFH/SE, 174 ICG/SE
+   scan_enable: shift at SS: setup timed on 14321 of 14321 pins, worst 3330.8 ps at tap_ram[0].u_ram/u_write_gate/u_icg/SE
+   scan_enable: shift at FF: hold timed on 14321 of 14321 pins, worst 66.4 ps at u_farrow/u_history/word_write[33].stored[24]$_DFFE_PP_/SE
+   scan_enable: PASS
+
+and ``test-scan-enable`` on the same layout: the constraints as they were
+fail, with 14,321 of 14,321 pins untimed in both modes. The worst pins are
+the base layout's; their slacks moved by +0.1 ps (setup) and -0.8 ps
+(hold) through the ECO rounds.
+
+``scripts/port_slacks.tcl`` on the same extraction, in the shift mode:
+
+.. code-block:: text
+
+   port_slacks: shift SS scan_en   setup 3330.8 ps, scan_en to tap_ram[0].u_ram/u_write_gate/u_icg/SE
+   port_slacks: shift SS scan_en   hold  101.5 ps, scan_en to u_farrow/u_history/word_write[33].stored[24]$_DFFE_PP_/SE
+   port_slacks: shift FF scan_en   setup 3905.4 ps, scan_en to tap_ram[0].u_ram/u_write_gate/u_icg/SE
+   port_slacks: shift FF scan_en   hold   66.4 ps, scan_en to u_farrow/u_history/word_write[33].stored[24]$_DFFE_PP_/SE
+
+In the functional mode at SS and FF every group's slacks equal the
+integration notes' port budget table (fold-220-nostep), and in the shift
+mode the other groups' hold slacks at FF equal their functional ones.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/pasilla_chz.toml --record -j 6`` in the rebuild's
+clone, with the rebuilt views copied into ``views/``: SIGNOFF PASS, 28
+groups pass; lock was not applicable there (the clone has no locked copy
+beside it; the release run below compares it), nor frozen, antenna,
+levels, faults and record (written, not compared). It took 41 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 412 s
+   PASS  clocks       10 of 10 items passed, 1115 s
+   PASS  power        3 of 3 items passed, 1747 s
+   PASS  gatesim      22 of 22 items passed, 2152 s
+   PASS  ir           2 of 2 items passed, 2176 s
+   PASS  drc          3 of 3 items passed, 2375 s
+   PASS  mutants      2 of 2 items passed, 2464 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... cell_area_um2=12690 wire_length_um=5.174e+05 power_mw=90.756 period_ns=0.8138 setup_slack_ns=0.007266 hold_slack_ns=0.007119 timed_endpoints=72259 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pasilla_chz: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Of the 16 recorded figures, two differ from release 1.1's record:
+``timed_endpoints`` rises from 57,938 to 72,259, since the shift mode now
+times the 14,321 scan enable pins, and ``exceptions`` falls from 2 to 1,
+since the shift mode no longer holds ``scan_en`` by case analysis. The
+other 14 (setup +7.266 ps at SS, hold +7.119 ps at FF, power 90.7565 mW,
+cell area 12,689.8 um\ :sup:`2`, wire length 517,399 um and the rest)
+equal release 1.1's. The shift mode's worst setup slack is on the scan
+enable's path to ``tap_ram[0]``'s write gate: +3.331 ns at SS, +3.713 ns
+at TT and +3.905 ns at FF (release 1.1's shift mode: +4.19 ns at SS).
+Its worst hold slack is +7.119 ps at FF, as the functional mode's.
+
+Own checks
+~~~~~~~~~~
+
+On variant ``eco3`` with its final extraction, each own check run on its
+own (``make -f scripts/checks.mk TARGET``), with release 1.1's figures
+again: ``check-history-area`` 14.8% (1,873.2 of 12,689.8 um\ :sup:`2`),
+``check-history-read-slack`` +330.7 ps at SS over 96 read-data
+registers, ``check-slvt-share`` 22.16% (19,106 of 86,211 cells),
+``check-outline`` 58.3%, ``check-macro-clock`` least lead 34.6 ps at FF
+and 58.3 ps at SS, ``check-clock-slew`` 76.4 ps at SS, 58.2 ps at TT and
+56.1 ps at FF in the functional mode, and the same in the shift mode
+over the same 18,846 clock pins, and
+``check-scan-enable`` above: all PASS. ``make own-checks``, which runs them
+all in turn, had passed ``check-scan-shift`` (8 of 8 chains deliver the
+pattern after exactly their length) and was still running when this
+record was written.
+
 CI rehearsal
 ------------
 
 ``.ci/run`` in fresh clones of commits f321e23 and b262412 with ``HOME``
 unset and ``FLOW_CORES=6``: 6 passed, 0 failed, each time.
 
-Not run yet
------------
+Not run
+-------
 
-The base run ended at 21:58 with 0 router markers, and the first ECO round
-started at 22:08; the ECO rounds had not ended when this record was
-written. Not run yet: the final layout's whole sign-off in ``func`` and
-``shift`` at SS, TT and FF, ``check-scan-enable`` on the final extraction,
-the port slacks of ``scan_en``, the views, the comparison of the final GDS
-and netlist with release 1.1's checksums (doc/release.rst), and the release
-run. The record check will need a new ``runs/signoff.csv``, since the shift
-mode's setup slack moves from +4.19 ns to about +3.33 ns.
+``make signoff`` was not run in one call: its parts ran one after the
+other in the same clone (``make eco``, the sessions of ``make
+write-views``, ``signoff run --record`` and ``make own-checks``). The GDS
+was compared with release 1.1's by size and checksum only (above). The
+clock-tree report (``clock-tree-report``) was not run on this layout.

@@ -8,67 +8,66 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block of 224.64 x 112.32 um with
 eight register-file macros.
 
-**Status.** Release 1.1 (commit dcac94a, run fold-220-nostep)
-is signed off: `signoff run signoff/pasilla_chz.toml --release` said SIGNOFF
-PASS on it (runs/release-1.1.rst), and the
-power at the workload's steady window is 90.76 mW against the goal of
-100 mW (release 1.0: 125.19 mW). Its RTL gates the register files' clocks
-by their read and write enables and the Farrow stage's rarely written
-registers by their writes. The tree stage folds the root buffers of the
-Farrow history word gates and the output FIFO entry gates into the gates,
-and the routed-database ECO no longer moves port registers' clocks
-(runs/fold-220.rst). Release 1.0 is commit 3f457f7 (run tw-220-eco2).
-Each release builds from its commit (doc/release.rst).
+**Status.** Release 1.2 (run scan-220) is signed off: `signoff run
+signoff/pasilla_chz.toml --record` said SIGNOFF PASS on its layout
+(runs/scan-220.rst). Its layout is release 1.1's, rebuilt by main's
+flow with `make eco` from an empty build folder (stopped once by a
+session's end in the first ECO round and called again there); its final
+netlist and its LEF and functional-mode Liberty and SDC views are
+byte-identical to release 1.1's (runs/scan-220.rst). Sign-off now times
+the scan enable: the shift mode leaves `scan_en` free, so its 400 ps input
+budget and its paths to the 14,147 scan flops' SE pins and the 174 clock
+gates' test enables are timed on the 5.0 ns test clock, with a worst setup
+slack of +3,330.8 ps at SS and a worst hold slack of +66.4 ps at FF;
+before, no sign-off mode timed them. The hand-off views add a shift-mode
+timing model at each corner. The power at the workload's steady window is
+90.76 mW against the goal of 100 mW. Release 1.1 is commit dcac94a and
+release 1.0 commit 3f457f7; each release builds from its commit
+(doc/release.rst).
 
-Main is on its way to release 1.2: release 1.1's layout with the scan
-enable timed in sign-off (issue 29, runs/scan-220.rst). The constraints'
-shift mode now leaves `scan_en` free, so sign-off times its 400 ps input
-budget and its paths to every scan flop's SE pin and every clock gate's
-test enable on the 5.0 ns test clock; before, no sign-off mode timed them.
-The own check `check-scan-enable` fails where such a pin is timed in no
-mode, and `make views` now also writes a shift-mode timing model at each
-corner. Main's tree stage is release 1.1's again, since the designed clock
-tree (issue 23, runs/clock-220.rst) is deferred; its script
+The designed clock tree (issue 23, runs/clock-220.rst) is deferred: main's
+tree stage is release 1.1's, and the designed tree's script
 (`flow/clock_tree.tcl`) stays in the tree outside the build and runs with
-the tree stage of commit c1ef62b. The rebuild of the layout by main's
-flow (run scan-220) has routed its base layout, whose sign-off slack
-figures equal release 1.1's base run's and on which `check-scan-enable`
-passes (worst setup +3,330.7 ps at SS and hold +67.2 ps at FF on the scan
-enable's paths), but its ECO rounds, sign-off, views and release run are
-not done. `views/` still holds release 1.1's views, so `make signoff` on
-main fails sign-off's `rebuilt` check until they are rebuilt and
-committed.
+the tree stage of commit c1ef62b.
 
-<img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of release 1.1 (run fold-220-nostep): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
+<img src="runs/fold-220-nostep-routing.png" width="560" alt="Routed layout of releases 1.1 and 1.2 (run fold-220-nostep, whose netlist run scan-220 rebuilt): signal wiring on M2 to M7, power straps outlined, macros outlined in white">
 
 ## Targets and results
 
-Release 1.1's figures are those of the sign-off record run on
-fold-220-nostep (runs/fold-220.rst, runs/signoff.csv) and the project's own
-checks on the same layout. Release 1.0's are those of its release run on
-tw-220-eco2 (runs/release-1.0.rst), apart from the power in the steady
-window, which `signoff run --only power` measured on that layout with
-release 1.1's configuration (run so-power-base, runs/power-220.rst).
+Release 1.2's figures are those of the sign-off record run on scan-220
+(runs/scan-220.rst, runs/signoff.csv) and the project's own checks on the
+same layout. Release 1.1's are those of its record run on fold-220-nostep
+(runs/fold-220.rst); release 1.0's are in doc/release.rst.
 
-| target (specification) | limit | release 1.0 (tw-220-eco2) | release 1.1 (fold-220-nostep) |
+| target (specification) | limit | release 1.1 (fold-220-nostep) | release 1.2 (scan-220) |
 |---|---|---|---|
-| clock, setup | 1228.8 MHz (0.8138 ns) at SS, 5% OCV, 25 ps uncertainty | +4.5 ps at SS; shift mode +4.19 ns | +7.3 ps at SS; shift mode +4.19 ns |
-| clock, hold | met at SS and FF, 8 ps uncertainty | +5.1 ps at FF | +7.1 ps at FF |
-| port skew | within 40.7 ps of the mean register arrival | 22.4 ps at most over SS, TT and FF | 34.8 ps at SS, 25.2 at TT, 20.6 at FF |
-| clock slew at registers | 60 ps at TT (sign-off), 80 ps on the clock path at every corner (SDC) | met | 58.2 ps at TT; 76.4 ps on the clock path at SS |
-| slew and capacitance | Liberty, and 0.32 ns | worst 0.3154 ns at SS; capacitance met | worst 0.3179 ns at SS; capacitance met |
-| static IR drop | 2.5% per rail, of which the block's grid 2.1% | 1.976% on VDD, 1.873% on VSS (judged at 2.5% then) | 1.332% on VDD, 1.274% on VSS |
-| power, workload's steady window at TT | at most 100 mW (release 1.1) | 125.19 mW, of which the register files 78.1 mW | 90.76 mW |
+| clock, setup | 1228.8 MHz (0.8138 ns) at SS, 5% OCV, 25 ps uncertainty | +7.3 ps at SS; shift mode +4.19 ns | +7.3 ps at SS; shift mode +3.331 ns |
+| clock, hold | met at SS and FF, 8 ps uncertainty | +7.1 ps at FF | +7.1 ps at FF |
+| scan enable | 400 ps input budget; setup at SS and hold at FF on the 5.0 ns test clock | not timed in sign-off | +3,330.8 ps at SS, +66.4 ps at FF, over all 14,321 pins |
+| port skew | within 40.7 ps of the mean register arrival | 34.8 ps at SS, 25.2 at TT, 20.6 at FF | 34.8 ps at SS, 25.2 at TT, 20.6 at FF |
+| clock slew at registers | 60 ps at TT (sign-off), 80 ps on the clock path at every corner (SDC) | 58.2 ps at TT; 76.4 ps on the clock path at SS | 58.2 ps at TT; 76.4 ps on the clock path at SS |
+| slew and capacitance | Liberty, and 0.32 ns | worst 0.3179 ns at SS; capacitance met | worst 0.3179 ns at SS; capacitance met |
+| static IR drop | 2.5% per rail, of which the block's grid 2.1% | 1.332% on VDD, 1.274% on VSS | 1.332% on VDD, 1.274% on VSS |
+| power, workload's steady window at TT | at most 100 mW (release 1.1) | 90.76 mW | 90.76 mW |
 | DRC, LVS, routing | no marker beyond a stock block's classes | pass; 0 router markers | pass; 0 router markers |
 | function | bit-exact against the model on every beat | 11 of 11 runs on RTL, gate-level simulation 22 of 22 | 11 of 11 runs on RTL, gate-level simulation 22 of 22 |
 | frame interval, latency, dropped beats, output rate | 32 cycles, 180 cycles, 0, 570 beats per 1,000 cycles | 32, 134, 0, 479 | 32, 134, 0, 479 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 30 of 30, 19 of 20 | 100%, 100%; 28 of 30, 18 of 20 |
-| register-file read slack, area share | at least 0 at SS; under 35% | +342.5 ps; 14.6% | +330.7 ps; 14.8% |
-| SLVT share | at most 32% | 22.36% | 22.16% |
-| register-file clock lead | at least 30 ps at FF | 33.6 ps | 34.6 ps |
-| outline | 2:1, long side east to west | 224.64 x 112.32 um, 58.2% utilization | 224.64 x 112.32 um, 58.3% utilization, 86,211 placed cells |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 28 of 30, 18 of 20 | 100%, 100%; 28 of 30, 18 of 20 |
+| register-file read slack, area share | at least 0 at SS; under 35% | +330.7 ps; 14.8% | +330.7 ps; 14.8% |
+| SLVT share | at most 32% | 22.16% | 22.16% |
+| register-file clock lead | at least 30 ps at FF | 34.6 ps | 34.6 ps |
+| outline | 2:1, long side east to west | 224.64 x 112.32 um, 58.3% utilization, 86,211 placed cells | 224.64 x 112.32 um, 58.3% utilization, 86,211 placed cells |
 
 ## Closed and open
+
+Closed for release 1.2: the scan enable is timed in sign-off (issue 29,
+runs/scan-220.rst). The shift mode leaves `scan_en` free, the own check
+`check-scan-enable` fails where a pin that `scan_en` reaches is timed in no
+sign-off mode or misses (and fails on the constraints as they were), the
+views add a shift-mode timing model at each corner, and the integration
+notes' port budget table gives `scan_en`'s row. The layout is release
+1.1's, rebuilt from an empty build folder by `make eco` with the same
+final netlist (design review row 58).
 
 Closed for release 1.1: the new lock (the block is judged at its 2.1% IR
 share, so the stand-in drop check is retired), the steady power window and
@@ -89,10 +88,6 @@ files' lead and the tree's power. The design review table
 
 Open:
 
-- Release 1.2 (issue 29): the rebuild of release 1.1's layout by main's
-  flow from an empty build folder in one call (run scan-220), its sign-off
-  with `scan_en` timed, the views and the release run
-  (runs/scan-220.rst says how far the run came).
 - The designed clock tree (issue 23), deferred. At global route trial g
   reads 93.9 ps of skew and 352.9 ps of insertion delay at SS, against
   its targets of 50 and 340 ps on the final extraction, a register-file
