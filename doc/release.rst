@@ -14,10 +14,10 @@ named by its commit.
      - Layout run
      - Release sign-off
    * - 1.2
-     - the commit that adds this row
+     - 789cd53
      - 2026-12-28
      - scan-220 (variant ``eco3``)
-     - record run SIGNOFF PASS, 28 groups pass
+     - SIGNOFF PASS, 30 groups pass
    * - 1.1
      - dcac94a
      - 2026-12-27
@@ -37,7 +37,7 @@ sign-off.
 Release 1.2
 -----------
 
-Release 1.2 of Pasilla-CHZ is the commit that adds these notes: release 1.1's layout,
+Release 1.2 of Pasilla-CHZ is commit 789cd53: release 1.1's layout,
 rebuilt by the flow from an empty build folder, signed off with the scan
 enable timed, and the views written from it (run scan-220,
 runs/scan-220.rst). It keeps every target of release 1.1, and the RTL is
@@ -68,8 +68,12 @@ release 1.1's.
   main's tree stage is release 1.1's, and the designed tree's script stays
   in the tree outside the build (it runs at commit c1ef62b).
 
-Sign-off's record run, the own checks and the release run read variant
-``eco3`` of scan-220's build.
+The release run, ``signoff run signoff/pasilla_chz.toml --release`` at
+commit 789cd53 on variant ``eco3`` of that build, says SIGNOFF PASS: 30
+groups pass, lock and record among them, and its 55 inputs and its figures
+equal the record run's apart from a simulation's run time
+(runs/release-1.2.rst). The commits after 789cd53 add only this record and
+the own checks' end.
 
 Figures
 ~~~~~~~
@@ -97,12 +101,14 @@ these, all from the record run on scan-220 and its own checks:
      -
      - 72,259 (release 1.1: 57,938)
 
-The project's own checks that had ended when these notes were written
-pass with release 1.1's figures (register-file read slack +330.7 ps at SS,
-register-file area 14.8%, SLVT share 22.16%, register-file clock lead at
-least 34.6 ps at FF and 58.3 ps at SS, clock-path transition at most
-76.4 ps at SS, utilization 58.3%), and ``check-scan-enable`` passes
-(runs/scan-220.rst).
+The project's own checks on the same layout all pass (``make
+own-checks``), with release 1.1's figures: register-file read slack
++330.7 ps at SS, register-file area 14.8%, SLVT share 22.16%,
+register-file clock lead at least 34.6 ps at FF and 58.3 ps at SS,
+clock-path transition at most 76.4 ps at SS, utilization 58.3%, eight scan
+chains shifting a pattern through, and the reset check (0 of 80,096 checks
+failed, all 158 flop clock gates open in reset); ``check-scan-enable``
+passes (runs/scan-220.rst).
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -306,15 +306,17 @@ and 58.3 ps at SS, ``check-clock-slew`` 76.4 ps at SS, 58.2 ps at TT and
 56.1 ps at FF in the functional mode, and the same in the shift mode
 over the same 18,846 clock pins, and
 ``check-scan-enable`` above: all PASS. ``make own-checks``, which runs them
-all in turn, had passed ``check-scan-shift`` (8 of 8 chains deliver the
-pattern after exactly their length) and was still running when this
-record was written.
+all in turn, then said ``own-checks: PASS``, with ``check-scan-shift`` (8 of
+8 chains deliver the pattern after exactly their length) and
+``check-reset`` (0 failed of 80,096 checks over 400 idle cycles, 158 of 158
+clock gates open in reset) among them.
 
 CI rehearsal
 ------------
 
-``.ci/run`` in fresh clones of commits f321e23 and b262412 with ``HOME``
-unset and ``FLOW_CORES=6``: 6 passed, 0 failed, each time.
+``.ci/run`` in fresh clones of commits f321e23, b262412 and 789cd53 (the
+release) with ``HOME`` unset and ``FLOW_CORES=6``: 6 passed, 0 failed, each
+time.
 
 Not run
 -------

@@ -8,9 +8,9 @@ sub-channels. It runs on one 1228.8 MHz clock and is implemented in the ASAP7
 PDK with OpenROAD-flow-scripts as one flat block of 224.64 x 112.32 um with
 eight register-file macros.
 
-**Status.** Release 1.2 (run scan-220) is signed off: `signoff run
-signoff/pasilla_chz.toml --record` said SIGNOFF PASS on its layout
-(runs/scan-220.rst). Its layout is release 1.1's, rebuilt by main's
+**Status.** Release 1.2 (commit 789cd53, run scan-220) is signed off:
+`signoff run signoff/pasilla_chz.toml --release` said SIGNOFF PASS on it
+(runs/release-1.2.rst). Its layout is release 1.1's, rebuilt by main's
 flow with `make eco` from an empty build folder (stopped once by a
 session's end in the first ECO round and called again there); its final
 netlist and its LEF and functional-mode Liberty and SDC views are
